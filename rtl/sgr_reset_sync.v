@@ -1,0 +1,25 @@
+// Reset synchroniser
+module sgr_reset_sync (
+    input  wire clk,
+    input  wire rst_n,
+    input  wire test_mode,
+    output wire rst_n_out
+);
+
+    reg stage1;
+    reg stage2;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage1 <= 1'b0;
+            stage2 <= 1'b0;
+        end else begin
+            stage1 <= 1'b1;
+            stage2 <= stage1;
+        end
+    end
+
+    // Pass the pin through in test mode, so that shifted data never resets the chains
+    assign rst_n_out = test_mode ? rst_n : stage2;
+
+endmodule
