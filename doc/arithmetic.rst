@@ -40,7 +40,8 @@ is rotated by the conjugate phase:
 * ``r_I = I * cos_t[j] + Q * sin_t[j]``
 * ``r_Q = Q * cos_t[j] - I * sin_t[j]``
 
-Each rotated component lies in -42 to +42.
+No table entry has both parts at 7 in magnitude, so each rotated component lies
+in -30 to +30.
 
 Fold
 ----
@@ -48,7 +49,7 @@ Fold
 The store holds sixteen 1 ms code periods of 2,048 samples. Period-buffer entry
 a (0 to 2,047) receives the sum of the rotated samples ``n = 2048 p + a`` for
 p = 0 to 15, in order of n. Each component is a 16-bit signed sum and cannot
-exceed 672 in magnitude. The first period overwrites the entry, so no clearing
+exceed 480 in magnitude. The first period overwrites the entry, so no clearing
 pass is needed.
 
 Entry a lies in bank ``B(a)``, the XOR over i of ``v[i]`` where ``a[i]`` is 1,
@@ -108,8 +109,8 @@ last stage, entry a holds the circular correlation at code phase a, in samples.
 Saturation
 ----------
 
-Every ``sat16`` whose input lies outside the 16-bit range, on either part,
-counts one event. The count covers one whole hypothesis, saturates at 65,535,
+Every complex ``sat16`` result counts one event when its real part, its
+imaginary part or both lay outside the 16-bit range. The count covers one whole hypothesis, saturates at 65,535,
 and is reported with the result.
 
 Peaks
