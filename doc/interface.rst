@@ -110,9 +110,11 @@ code  command             fields after the code (nibbles)       nibbles
 
 The buffer nibble selects spectrum buffer 0 or 1 by its bit 0, and its other
 bits must be 0. A command takes effect at its last nibble. A packet with
-another code, a packet that ends early and the extra nibbles of a packet that
-runs long are dropped and set ``LINK_ERROR``; the command of a long packet
-still takes effect.
+another code, a buffer nibble whose bits [3:1] are not 0, a packet that ends
+early and the extra nibbles of a packet that runs long are dropped and set
+``LINK_ERROR``. The command of a long packet still takes effect. A refused
+``LOAD_SPECTRUM`` is refused at its buffer nibble and the rest of its packet
+is ignored without ``LINK_ERROR``.
 
 ``WRITE_REG`` writes a register. A write to a read-only or unknown address is
 refused.
@@ -130,11 +132,15 @@ short, or cut by ``hl_rst_n``, leaves it not loaded. A load is refused when
 the buffer is used by the running or the waiting hypothesis, or during BIST.
 
 ``HYPOTHESIS`` queues a search of the store with frequency word F and the
-named spectrum buffer. The tag is returned with the result. One hypothesis can
+named spectrum buffer. The tag is returned with the result, and the search uses
+the ``SCALE`` value of the moment the command is accepted. One hypothesis can
 run and one can wait. It is refused when one is already waiting, when the
 buffer is not loaded or is being loaded, and during BIST. A hypothesis that
-arrives during a capture waits for the capture to end. A hypothesis on a store
-that is not valid runs no search and produces a result with ``STORE_INVALID``.
+arrives during a capture takes the running place (``STATUS`` bit 2) but starts
+only when the capture ends, and a second one can wait behind it. A hypothesis on a store
+that is not valid runs no search and produces a result with ``HELD`` and
+``STORE_INVALID`` set, ``DONE`` clear, and a saturation count and peaks of 0.
+A completed search sets ``DONE``.
 
 ``CAPTURE`` starts a capture. It marks the store not valid and takes the next
 2,048 words from the front end. It is refused while a capture or a hypothesis
@@ -161,7 +167,9 @@ peak 0 to 3, each:          11       largest first
 ==========================  =======  ==============================================
 
 With no set held, every field after the code is 0. The response copies the set
-when it starts. Reading does not release the set, so you can read it again.
+that is held when the chip starts to answer the request, so a ``READ_RESULT``
+that follows an accepted ``ACK_RESULT`` gets zeros until the next result is
+stored. Reading does not release the set, so you can read it again.
 
 ``ACK_RESULT`` releases the held set when its tag matches, and is refused
 otherwise. Only a released set lets the next result be stored, so no result is
@@ -232,8 +240,8 @@ Normal operation
 5. On ``hl_irq``, send ``READ_RESULT``, then ``ACK_RESULT`` with the tag you
    read, and ``READ_REG`` of ``EVENTS`` to see other causes.
 
-A hypothesis takes 19,758 ``clk`` cycles (172 us) from the start of its fold
-to its result, and the next one starts right after. A result waits until the
+A hypothesis takes about 19,700 ``clk`` cycles (171 us) from the start of its
+fold to its result, and the next one starts right after. A result waits until the
 previous set is released.
 
 Where requests meet
@@ -250,7 +258,7 @@ any command but ``READ_REG`` during BIST      refused, reason 6
 second waiting hypothesis                     refused, reason 2
 result ready while a set is held              waits, unmerged, until ``ACK_RESULT``
 ``READ_RESULT`` while a result merges         gets the set held at its start
-two requests in flight                        answered in order; a third while two wait is refused, reason 1
+two requests in flight                        answered in order; a third, while one is answered and one waits, is refused, reason 1
 ``ACK_RESULT`` during its own response        the response completes from its copy
 event set while ``ACK_EVENTS`` clears it      the event stays set (set wins)
 front-end word outside a capture              dropped
@@ -278,7 +286,9 @@ reset alone           clears                                                  fi
 
 After any reset that touches the link, the chip takes a packet only from a
 rising edge of ``hl_rx_valid``, so a packet that was running during the reset
-is dropped whole even when ``hl_rx_clk`` was stopped. Hold ``fe_rst_n`` high
+is dropped whole even when ``hl_rx_clk`` was stopped. A packet whose first
+nibble is sampled at an earlier edge than the table gives is dropped whole and
+sets no event. Hold ``fe_rst_n`` high
 for at least 1 us after the last sample of a capture.
 
 Test
