@@ -1,0 +1,77 @@
+// Single-port 512x64 SRAM model with a stuck-at fault
+module RM_IHPSG13_1P_512x64_c2_bm_bist (
+    input  wire        A_CLK,
+    input  wire        A_MEN,
+    input  wire        A_WEN,
+    input  wire        A_REN,
+    input  wire [8:0]  A_ADDR,
+    input  wire [63:0] A_DIN,
+    input  wire        A_DLY,
+    output wire [63:0] A_DOUT,
+    input  wire [63:0] A_BM,
+    input  wire        A_BIST_CLK,
+    input  wire        A_BIST_EN,
+    input  wire        A_BIST_MEN,
+    input  wire        A_BIST_WEN,
+    input  wire        A_BIST_REN,
+    input  wire [8:0]  A_BIST_ADDR,
+    input  wire [63:0] A_BIST_DIN,
+    input  wire [63:0] A_BIST_BM
+);
+
+    reg [63:0] memory [0:511];
+    reg [63:0] read_data;
+    reg [63:0] stuck_mask;
+    reg [8:0]  stuck_row;
+
+    wire        clock = A_BIST_EN ? A_BIST_CLK : A_CLK;
+    wire        enable = A_BIST_EN ? A_BIST_MEN : A_MEN;
+    wire        write = A_BIST_EN ? A_BIST_WEN : A_WEN;
+    wire        read = A_BIST_EN ? A_BIST_REN : A_REN;
+    wire [8:0]  address = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
+    wire [63:0] data = A_BIST_EN ? A_BIST_DIN : A_DIN;
+    wire [63:0] mask = A_BIST_EN ? A_BIST_BM : A_BM;
+    wire [63:0] merged = (memory[address] & ~mask) | (data & mask);
+    wire [63:0] stuck = (address == stuck_row) ? stuck_mask : 64'h0;
+
+    // Arm the fault when +sram_fault names this instance
+    initial begin
+        stuck_mask = 64'h0;
+        stuck_row = 9'd77;
+        if (sgr_sram_fault_selected($sformatf("%m")))
+            stuck_mask = 64'h1 << 37;
+    end
+
+    // Write with bit mask, read registered, write-through when both are set
+    always @(posedge clock) begin
+        if (enable && write) begin
+            memory[address] <= merged | stuck;
+            if (read)
+                read_data <= merged | stuck;
+        end else if (enable && read) begin
+            read_data <= memory[address];
+        end
+    end
+
+    assign A_DOUT = read_data;
+
+    function automatic bit sgr_sram_fault_selected(input string path);
+        string name;
+        string clean;
+        clean = "";
+        if (!$value$plusargs("sram_fault=%s", name))
+            return 1'b0;
+        for (int k = 0; k < path.len(); k++) begin
+            if (path.getc(k) == "/")
+                clean = {clean, "."};
+            else if (path.getc(k) != "\\" && path.getc(k) != " ")
+                clean = {clean, path.substr(k, k)};
+        end
+        for (int k = 0; k + name.len() < clean.len(); k++) begin
+            if (clean.substr(k, k + name.len() - 1) == name && clean.getc(k + name.len()) == ".")
+                return 1'b1;
+        end
+        return 1'b0;
+    endfunction
+
+endmodule

@@ -1,0 +1,117 @@
+// Two-port 512x32 SRAM model with a stuck-at fault
+module RM_IHPSG13_2P_512x32_c2_bm_bist (
+    input  wire        A_CLK,
+    input  wire        A_MEN,
+    input  wire        A_WEN,
+    input  wire        A_REN,
+    input  wire [8:0]  A_ADDR,
+    input  wire [31:0] A_DIN,
+    input  wire        A_DLY,
+    output wire [31:0] A_DOUT,
+    input  wire [31:0] A_BM,
+    input  wire        A_BIST_CLK,
+    input  wire        A_BIST_EN,
+    input  wire        A_BIST_MEN,
+    input  wire        A_BIST_WEN,
+    input  wire        A_BIST_REN,
+    input  wire [8:0]  A_BIST_ADDR,
+    input  wire [31:0] A_BIST_DIN,
+    input  wire [31:0] A_BIST_BM,
+    input  wire        B_CLK,
+    input  wire        B_MEN,
+    input  wire        B_WEN,
+    input  wire        B_REN,
+    input  wire [8:0]  B_ADDR,
+    input  wire [31:0] B_DIN,
+    input  wire        B_DLY,
+    output wire [31:0] B_DOUT,
+    input  wire [31:0] B_BM,
+    input  wire        B_BIST_CLK,
+    input  wire        B_BIST_EN,
+    input  wire        B_BIST_MEN,
+    input  wire        B_BIST_WEN,
+    input  wire        B_BIST_REN,
+    input  wire [8:0]  B_BIST_ADDR,
+    input  wire [31:0] B_BIST_DIN,
+    input  wire [31:0] B_BIST_BM
+);
+
+    reg [31:0] memory [0:511];
+    reg [31:0] read_data_a;
+    reg [31:0] read_data_b;
+    reg [31:0] stuck_mask;
+    reg [8:0]  stuck_row;
+
+    wire        clock_a = A_BIST_EN ? A_BIST_CLK : A_CLK;
+    wire        enable_a = A_BIST_EN ? A_BIST_MEN : A_MEN;
+    wire        write_a = A_BIST_EN ? A_BIST_WEN : A_WEN;
+    wire        read_a = A_BIST_EN ? A_BIST_REN : A_REN;
+    wire [8:0]  address_a = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
+    wire [31:0] data_a = A_BIST_EN ? A_BIST_DIN : A_DIN;
+    wire [31:0] mask_a = A_BIST_EN ? A_BIST_BM : A_BM;
+    wire [31:0] merged_a = (memory[address_a] & ~mask_a) | (data_a & mask_a);
+    wire [31:0] stuck_a = (address_a == stuck_row) ? stuck_mask : 32'h0;
+
+    wire        clock_b = B_BIST_EN ? B_BIST_CLK : B_CLK;
+    wire        enable_b = B_BIST_EN ? B_BIST_MEN : B_MEN;
+    wire        write_b = B_BIST_EN ? B_BIST_WEN : B_WEN;
+    wire        read_b = B_BIST_EN ? B_BIST_REN : B_REN;
+    wire [8:0]  address_b = B_BIST_EN ? B_BIST_ADDR : B_ADDR;
+    wire [31:0] data_b = B_BIST_EN ? B_BIST_DIN : B_DIN;
+    wire [31:0] mask_b = B_BIST_EN ? B_BIST_BM : B_BM;
+    wire [31:0] merged_b = (memory[address_b] & ~mask_b) | (data_b & mask_b);
+    wire [31:0] stuck_b = (address_b == stuck_row) ? stuck_mask : 32'h0;
+
+    // Arm the fault when +sram_fault names this instance
+    initial begin
+        stuck_mask = 32'h0;
+        stuck_row = 9'd300;
+        if (sgr_sram_fault_selected($sformatf("%m")))
+            stuck_mask = 32'h1 << 19;
+    end
+
+    // Port A
+    always @(posedge clock_a) begin
+        if (enable_a && write_a) begin
+            memory[address_a] <= merged_a | stuck_a;
+            if (read_a)
+                read_data_a <= merged_a | stuck_a;
+        end else if (enable_a && read_a) begin
+            read_data_a <= memory[address_a];
+        end
+    end
+
+    // Port B
+    always @(posedge clock_b) begin
+        if (enable_b && write_b) begin
+            memory[address_b] <= merged_b | stuck_b;
+            if (read_b)
+                read_data_b <= merged_b | stuck_b;
+        end else if (enable_b && read_b) begin
+            read_data_b <= memory[address_b];
+        end
+    end
+
+    assign A_DOUT = read_data_a;
+    assign B_DOUT = read_data_b;
+
+    function automatic bit sgr_sram_fault_selected(input string path);
+        string name;
+        string clean;
+        clean = "";
+        if (!$value$plusargs("sram_fault=%s", name))
+            return 1'b0;
+        for (int k = 0; k < path.len(); k++) begin
+            if (path.getc(k) == "/")
+                clean = {clean, "."};
+            else if (path.getc(k) != "\\" && path.getc(k) != " ")
+                clean = {clean, path.substr(k, k)};
+        end
+        for (int k = 0; k + name.len() < clean.len(); k++) begin
+            if (clean.substr(k, k + name.len() - 1) == name && clean.getc(k + name.len()) == ".")
+                return 1'b1;
+        end
+        return 1'b0;
+    endfunction
+
+endmodule
