@@ -1,0 +1,167 @@
+# asolo-sgr build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+export FLOW := flow
+export THREADS ?= 8
+export TMPDIR := /tmp
+export PERIOD_NS := 8.695
+
+BUILD ?= build/flow
+CORE := $(BUILD)/sgr_core
+CHIP := $(BUILD)/sgr_chip
+
+files_of = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+CORE_RTL := $(call files_of,designs/sgr_core.json)
+CHIP_RTL := rtl/sgr_chip.v
+
+COMMON := flow/setup.tcl flow/lib.tcl
+CORE_SDC := flow/sgr_core/flow.sdc
+
+# Rewrite a stamp only when the hashes of its inputs change, so that a stage reruns on new content, not new dates
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: all synth floorplan place cts grt route gds views signoff-core images route-image ci clean FORCE
+FORCE:
+
+all: place
+
+# Synthesis
+synth: $(CORE)/1_synth.v $(CHIP)/1_synth.v
+
+$(CORE)/synth.stamp: $(CORE_RTL) flow/synth.tcl flow/abc.script FORCE
+	$(call stamp,$(PERIOD_NS))
+
+$(CORE)/1_synth.v: $(CORE)/synth.stamp
+	mkdir -p $(CORE)/synth runs
+	TOP=sgr_core OUT=$(CORE)/synth RTL="$(CORE_RTL)" yosys -q -l $(CORE)/synth/yosys.log -c flow/synth.tcl
+	cp $(CORE)/synth/sgr_core.v $@
+	tclsh flow/cells_by_unit.tcl $(CORE)/synth/stat.json sgr_core > runs/sgr_core_cells.csv
+	cat runs/sgr_core_cells.csv
+
+$(CHIP)/synth.stamp: $(CHIP_RTL) rtl/sgr_core.v flow/synth.tcl flow/abc.script FORCE
+	$(call stamp,$(PERIOD_NS))
+
+$(CHIP)/1_synth.v: $(CHIP)/synth.stamp
+	mkdir -p $(CHIP)/synth
+	TOP=sgr_chip OUT=$(CHIP)/synth RTL="$(CHIP_RTL)" BOXES=rtl/sgr_core.v PADS=1 yosys -q -l $(CHIP)/synth/yosys.log -c flow/synth.tcl
+	cp $(CHIP)/synth/sgr_chip.v $@
+
+# Floorplan of sgr_core
+floorplan: $(CORE)/3_pdn.odb
+
+$(CORE)/floorplan.stamp: $(CORE)/1_synth.v $(COMMON) flow/sgr_core/floorplan.tcl $(CORE_SDC) flow/sgr_core/func.sdc FORCE
+	$(call stamp)
+
+$(CORE)/2_floorplan.odb: $(CORE)/floorplan.stamp
+	mkdir -p $(CORE)/logs
+	NETLIST=$(CORE)/1_synth.v SDC=$(CORE_SDC) OUT=$@ openroad -no_init -exit flow/sgr_core/floorplan.tcl 2>&1 | tee $(CORE)/logs/2_floorplan.log
+
+$(CORE)/pdn.stamp: $(CORE)/2_floorplan.odb flow/setup.tcl flow/sgr_core/pdn.tcl FORCE
+	$(call stamp)
+
+$(CORE)/3_pdn.odb: $(CORE)/pdn.stamp
+	IN=$(CORE)/2_floorplan.odb OUT=$@ openroad -no_init -exit flow/sgr_core/pdn.tcl 2>&1 | tee $(CORE)/logs/3_pdn.log
+
+# Placement of sgr_core, and its timing in the functional mode
+place: $(CORE)/reports/worst_paths.csv
+
+$(CORE)/place.stamp: $(CORE)/3_pdn.odb $(COMMON) flow/sgr_core/place.tcl flow/sgr_core/scan.tcl flow/sgr_core/spares.tcl $(CORE_SDC) flow/sgr_core/func.sdc FORCE
+	$(call stamp)
+
+$(CORE)/4_place.odb: $(CORE)/place.stamp
+	IN=$(CORE)/3_pdn.odb OUT=$@ SDC=$(CORE_SDC) openroad -no_init -exit flow/sgr_core/place.tcl 2>&1 | tee $(CORE)/logs/4_place.log
+
+$(CORE)/report.stamp: $(CORE)/4_place.odb $(COMMON) flow/report.tcl flow/sgr_core/func.sdc FORCE
+	$(call stamp)
+
+$(CORE)/reports/worst_paths.csv: $(CORE)/report.stamp
+	IN=$(CORE)/4_place.odb SDC=flow/sgr_core/func.sdc REPORTS=$(CORE)/reports openroad -no_init -exit flow/report.tcl 2>&1 | tee $(CORE)/logs/4_place_report.log
+
+# Clock trees, with setup and hold repaired in the functional mode and hold again in scan shift
+cts: $(CORE)/5_cts.odb
+
+$(CORE)/cts.stamp: $(CORE)/4_place.odb $(COMMON) flow/sgr_core/cts.tcl flow/sgr_core/shift_hold.tcl $(CORE_SDC) flow/sgr_core/func.sdc flow/sgr_core/shift.sdc FORCE
+	$(call stamp)
+
+$(CORE)/5_cts.odb: $(CORE)/cts.stamp
+	IN=$(CORE)/4_place.odb OUT=$(CORE)/5_1_cts.odb SDC=$(CORE_SDC) openroad -no_init -exit flow/sgr_core/cts.tcl 2>&1 | tee $(CORE)/logs/5_1_cts.log
+	IN=$(CORE)/5_1_cts.odb OUT=$@ openroad -no_init -exit flow/sgr_core/shift_hold.tcl 2>&1 | tee $(CORE)/logs/5_2_shift_hold.log
+
+# Global route, with repair on its parasitics and decap in the row gaps
+grt: $(CORE)/6_1_grt.odb
+
+$(CORE)/grt.stamp: $(CORE)/5_cts.odb $(COMMON) flow/sgr_core/grt.tcl $(CORE_SDC) flow/sgr_core/func.sdc FORCE
+	$(call stamp)
+
+$(CORE)/6_1_grt.odb: $(CORE)/grt.stamp
+	IN=$(CORE)/5_cts.odb OUT=$@ SDC=$(CORE_SDC) openroad -no_init -exit flow/sgr_core/grt.tcl 2>&1 | tee $(CORE)/logs/6_1_grt.log
+
+# Detailed route, antenna repair and fill cells
+route: $(CORE)/6_final.odb
+
+$(CORE)/route.stamp: $(CORE)/6_1_grt.odb $(COMMON) flow/sgr_core/route.tcl FORCE
+	$(call stamp)
+
+$(CORE)/6_final.odb: $(CORE)/route.stamp
+	IN=$(CORE)/6_1_grt.odb OUT=$@ SDC=$(CORE_SDC) openroad -no_init -exit flow/sgr_core/route.tcl 2>&1 | tee $(CORE)/logs/6_2_route.log
+
+# Stream the routed core with the kit's cells and macros; the technology file finds its LEFs relative to the DEF
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+CORE_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+CORE_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+gds: $(CORE)/6_final.gds
+
+$(CORE)/6_final.gds: $(CORE)/6_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/sg13g2.lyt --output $(CORE)/klayout.lyt \
+		--lef-files $(CORE_LEFS) --reference-dir $(CORE) --map-files $(PLATFORM)/sg13g2.map
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	klayout -zz -rd design_name=sgr_core -rd in_def=$(CORE)/6_final.def -rd in_files="$(CORE_GDS)" -rd seal_file="" \
+		-rd out_file=$@ -rd tech_file=$(CORE)/klayout.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(CORE)/logs/6_3_gds.log
+
+# Views for the chip level: the abstract and one timing model per corner, each in a session of its own
+VIEWS := $(CORE)/views
+VIEW_STAGE ?= routed
+VIEW_DB = $(if $(filter placed,$(VIEW_STAGE)),$(CORE)/4_place.odb,$(CORE)/6_final.odb)
+views: $(VIEW_DB) flow/sgr_core/views.tcl
+	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+		IN=$(VIEW_DB) VIEWS=$(VIEWS) CORNER=$$corner STAGE=$(VIEW_STAGE) openroad -no_init -exit flow/sgr_core/views.tcl 2>&1 | tee $(CORE)/logs/views_$$corner.log; \
+	done
+
+# Sign-off run of the core on its final files
+signoff-core: $(CORE)/1_synth.v $(CORE)/6_final.odb $(CORE)/6_final.gds
+	signoff run signoff/sgr_core.toml -j $(THREADS) --out build/signoff/sgr_core 2>&1 | tee $(CORE)/logs/signoff.log
+
+# Pictures of the placed core, under a virtual display
+images: $(CORE)/4_place.odb
+	printf 'read_db %s\ngui::show "source flow/images.tcl" false\n' $< > $(CORE)/images.tcl
+	IMAGES=$(CORE)/images xvfb-run -a openroad -no_init -exit $(CORE)/images.tcl
+
+# Picture of the routed core, reduced to a small palette for the run records
+route-image: $(CORE)/6_final.odb
+	mkdir -p $(CORE)/images
+	printf 'read_db %s\ngui::show "source flow/route_image.tcl" false\n' $< > $(CORE)/route_image.tcl
+	IMAGE=$(CORE)/images/routed.png xvfb-run -a openroad -no_init -exit $(CORE)/route_image.tcl
+	convert $(CORE)/images/routed.png -colors 64 PNG8:runs/images/sgr_core_routed.png
+
+# Landing checks
+ci:
+	scripts/ci.sh
+
+# Chip level
+-include flow/sgr_chip/chip.mk
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,100 @@
+# sgr_chip: pad ring, core ring and routing around the hardened sgr_core
+
+.PHONY: chip chip-floorplan chip-route chip-early chip-signoff chip-images
+
+# Four threads on four pinned cores
+CHIP_CPUS ?= 0-3
+CHIP_RUN := THREADS=4 taskset -c $(CHIP_CPUS)
+KLAYOUT_RUN := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout KLAYOUT_HOME=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+	taskset -c $(CHIP_CPUS) klayout -n sg13g2 -zz
+
+# The top is built on a copy of sgr_core's abstract that carries antenna figures, from the database of its views
+CHIP_CORE_LEF := $(CHIP)/sgr_core.lef
+
+CHIP_COMMON := $(COMMON) flow/sgr_chip/pads.tcl
+
+chip: $(CHIP)/6_final.gds
+chip-floorplan: $(CHIP)/3_pdn.odb
+chip-route: $(CHIP)/6_final.odb
+
+$(VIEWS)/sgr_core.lef: $(VIEW_DB) flow/sgr_core/views.tcl
+	$(MAKE) views
+
+$(CHIP_CORE_LEF): $(VIEWS)/sgr_core.lef $(VIEW_DB) flow/setup.tcl flow/sgr_chip/abstract.tcl
+	mkdir -p $(CHIP)/logs
+	IN=$(VIEW_DB) VIEW=$< OUT=$@ $(CHIP_RUN) openroad -no_init -exit flow/sgr_chip/abstract.tcl 2>&1 | tee $(CHIP)/logs/abstract.log
+
+# Floorplan: outline, block, pads and bond pads
+$(CHIP)/floorplan.stamp: $(CHIP)/1_synth.v $(CHIP_CORE_LEF) $(CHIP_COMMON) flow/sgr_chip/floorplan.tcl FORCE
+	$(call stamp)
+
+$(CHIP)/2_floorplan.odb: $(CHIP)/floorplan.stamp
+	mkdir -p $(CHIP)/logs
+	NETLIST=$(CHIP)/1_synth.v CORE_LEF=$(CHIP_CORE_LEF) OUT=$@ $(CHIP_RUN) openroad -no_init -exit flow/sgr_chip/floorplan.tcl 2>&1 | tee $(CHIP)/logs/2_floorplan.log
+
+# Power grid: core ring, pad straps and the TopMetal2 straps over the block
+$(CHIP)/pdn.stamp: $(CHIP)/2_floorplan.odb $(CHIP_COMMON) flow/sgr_chip/pdn.tcl FORCE
+	$(call stamp)
+
+$(CHIP)/3_pdn.odb: $(CHIP)/pdn.stamp
+	IN=$(CHIP)/2_floorplan.odb OUT=$@ $(CHIP_RUN) openroad -no_init -exit flow/sgr_chip/pdn.tcl 2>&1 | tee $(CHIP)/logs/3_pdn.log
+
+# Antenna diodes, global and detailed routing
+$(CHIP)/route.stamp: $(CHIP)/3_pdn.odb $(CHIP_COMMON) flow/sgr_chip/route.tcl FORCE
+	$(call stamp)
+
+$(CHIP)/5_route.odb: $(CHIP)/route.stamp
+	mkdir -p $(CHIP)/reports
+	IN=$(CHIP)/3_pdn.odb PLACED=$(CHIP)/4_place.odb GLOBAL=$(CHIP)/5_1_grt.odb OUT=$@ REPORTS=$(CHIP)/reports \
+		$(CHIP_RUN) openroad -no_init -exit flow/sgr_chip/route.tcl 2>&1 | tee $(CHIP)/logs/5_route.log
+
+$(CHIP)/4_place.odb $(CHIP)/5_1_grt.odb: $(CHIP)/5_route.odb
+
+$(CHIP)/6_final.odb: $(CHIP)/5_route.odb flow/sgr_chip/final.tcl
+	IN=$< OUT=$@ $(CHIP_RUN) openroad -no_init -exit flow/sgr_chip/final.tcl 2>&1 | tee $(CHIP)/logs/6_final.log
+
+# Stream the DEF with every cell's GDS; the LEF paths in the technology file are absolute, so vias survive
+$(CHIP)/klayout.lyt: $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt $(CHIP_CORE_LEF)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --reference-dir $(CHIP) \
+		--lef-files $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
+		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef \
+		$(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef $(abspath $(CHIP_CORE_LEF)) \
+		--map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+
+# The SRAMs' bit-cell views are empty in the kit's GDS, as in the block's own stream
+$(CHIP)/6_1_merged.gds: $(CHIP)/6_final.odb $(CHIP)/klayout.lyt $(CORE)/6_final.gds
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	taskset -c $(CHIP_CPUS) klayout -zz -r $(FLOW_HOME)/util/def2stream.py -rd design_name=sgr_chip \
+		-rd in_def=$(CHIP)/6_final.def -rd tech_file=$(CHIP)/klayout.lyt -rd layer_map= -rd seal_file= -rd out_file=$@ \
+		-rd in_files="$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds $(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds $(CORE)/6_final.gds" \
+		2>&1 | tee $(CHIP)/logs/6_1_merged.log
+
+# Seal ring, then the kit's metal fill, then Activ and GatPoly fill off the cells
+$(CHIP)/6_2_seal.gds: $(CHIP)/6_1_merged.gds flow/sgr_chip/finish.py
+	$(KLAYOUT_RUN) -r flow/sgr_chip/finish.py -rd step=seal -rd input=$< -rd def_file=$(CHIP)/6_final.def -rd output=$@ 2>&1 | tee $(CHIP)/logs/6_2_seal.log
+
+$(CHIP)/6_3_metal_fill.gds: $(CHIP)/6_2_seal.gds
+	$(KLAYOUT_RUN) -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py -rd output_file=$@ -rd no_activ $< \
+		2>&1 | tee $(CHIP)/logs/6_3_metal_fill.log
+
+$(CHIP)/6_4_device_fill.gds: $(CHIP)/6_2_seal.gds flow/sgr_chip/finish.py
+	$(KLAYOUT_RUN) -r flow/sgr_chip/finish.py -rd step=mask -rd input=$< -rd output=$(CHIP)/6_4_fill_mask.gds 2>&1 | tee $(CHIP)/logs/6_4_device_fill.log
+	$(KLAYOUT_RUN) -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py -rd output_file=$@ -rd no_metal -rd no_topmetal \
+		$(CHIP)/6_4_fill_mask.gds 2>&1 | tee -a $(CHIP)/logs/6_4_device_fill.log
+
+$(CHIP)/6_final.gds: $(CHIP)/6_3_metal_fill.gds $(CHIP)/6_4_device_fill.gds flow/sgr_chip/finish.py
+	$(KLAYOUT_RUN) -r flow/sgr_chip/finish.py -rd step=merge -rd input=$< -rd filled=$(CHIP)/6_4_device_fill.gds -rd output=$@ \
+		2>&1 | tee $(CHIP)/logs/6_final_gds.log
+
+# Sign-off: constraints on the placed top, and the whole run
+chip-early: $(CHIP)/4_place.odb
+	signoff run signoff/sgr_chip.toml -j 4 --early $<
+
+chip-signoff: $(CHIP)/6_final.gds
+	signoff run signoff/sgr_chip.toml -j 4 --out build/signoff/sgr_chip
+
+# Pictures of the routed top, under a virtual display
+chip-images: $(CHIP)/6_final.odb
+	printf 'read_db %s\ngui::show "source flow/sgr_chip/images.tcl" false\n' $< > $(CHIP)/images.tcl
+	IMAGES=$(CHIP)/images xvfb-run -a openroad -no_init -exit $(CHIP)/images.tcl

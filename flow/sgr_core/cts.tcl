@@ -1,0 +1,86 @@
+# sgr_core clock trees
+source $::env(FLOW)/setup.tcl
+source $::env(FLOW)/lib.tcl
+read_db $::env(IN)
+source $platform/setRC.tcl
+set_dont_use $dont_use
+read_sdc $::env(SDC)
+set_routing_layers -signal Metal2-Metal5
+
+# Build the core, link and front-end trees. The kit's fanout limit of 8 binds clock nets too, so a leaf buffer
+# takes 8 sinks at most and the trunk gets a buffer every 100 um. With the clock gates' subtrees counted as
+# insertion delay, the builder strung 138 delay buffers ahead of the shallow gates and clocked the SRAMs 0.8 ns
+# late, so that balancing is left out.
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 100 -repair_clock_nets -no_insertion_delay
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+report_corners tree
+
+# Read the constraints again now that the tree stands, so that the port budgets count from the registers' mean
+# clock arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+
+# Clock latency of a pin at the slow corner, in seconds
+proc slow_latency {pin} {
+    sta::worst_slack_cmd max
+    dict get [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise] clk_core slow
+}
+
+# Move a clock gate's clock input up the tree until it is reached at least a given time earlier, on a net with
+# room for one more load under the fanout limit of 8
+proc tap_early {gate advance} {
+    if {$advance <= 0.0} {
+        return 0.0
+    }
+    set iterm [[[ord::get_db_block] findInst $gate] findITerm CLK]
+    set start [slow_latency $gate/CLK]
+    set net [$iterm getNet]
+    while {[$net getFirstOutput] ne "NULL"} {
+        set buffer [[$net getFirstOutput] getInst]
+        if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+            break
+        }
+        set net [[$buffer findITerm A] getNet]
+        set earlier [expr {$start - [slow_latency [$buffer getName]/A]}]
+        if {$earlier >= $advance && [llength [$net getITerms]] <= 8} {
+            $iterm disconnect
+            $iterm connect $net
+            return $earlier
+        }
+    }
+    return 0.0
+}
+
+# Tap each SRAM's clock gate early, so that the macro is clocked about 0.3 ns ahead of the mean register: the read
+# path has the least slack, and the address and data inputs can spare the time
+set mean [expr {[mean_clock_arrival clk_core slow] * 1e-9}]
+foreach cell [get_cells *.u_sram*.u_clock_gate.u_cell] {
+    set gate [get_full_name $cell]
+    set macro [string map {u_clock_gate.u_cell u_macro} $gate]
+    set macro_pin [get_full_name [lindex [get_pins $macro/*_CLK] 0]]
+    set advance [expr {[slow_latency $macro_pin] - $mean + 0.3e-9}]
+    set moved [tap_early $gate $advance]
+    puts [format "early tap: %s %.2f ns earlier, %.2f ns wanted" $gate [expr {$moved * 1e9}] [expr {$advance * 1e9}]]
+}
+estimate_parasitics -placement
+report_checks -path_delay max -from [get_cells *.u_macro] -format full_clock_expanded
+report_checks -path_delay max -to [get_cells *.u_macro] -format full_clock_expanded
+
+# Repair setup and hold at both corners
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement
+global_connect
+report_corners repaired
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew}
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
+
+write_db $::env(OUT)

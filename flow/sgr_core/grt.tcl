@@ -1,0 +1,42 @@
+# sgr_core global route
+source $::env(FLOW)/setup.tcl
+source $::env(FLOW)/lib.tcl
+read_db $::env(IN)
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# Route signals on Metal2 to Metal5, with Metal1 for pin access only. Metal2 holds the most pins and vias, so it
+# keeps the most room, which shortens detailed routing.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set reports [file dirname $::env(OUT)]/reports
+file mkdir $reports
+global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 100 -verbose
+estimate_parasitics -global_routing
+report_corners routed
+
+# Repair slew and timing on the routed parasitics, then reroute what moved
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_corners repaired
+
+# Fill the row gaps with decap before detailed routing, where the router keeps clear of their Metal1
+filler_placement {sg13g2_decap_8 sg13g2_decap_4}
+global_connect
+check_placement
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew}
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(OUT)

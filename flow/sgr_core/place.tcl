@@ -1,0 +1,34 @@
+# sgr_core placement
+source $::env(FLOW)/setup.tcl
+source $::env(FLOW)/lib.tcl
+read_db $::env(IN)
+source $platform/setRC.tcl
+set_dont_use $dont_use
+read_sdc $::env(SDC)
+set_routing_layers -signal Metal2-Metal5
+
+# Global placement, timing and routing driven
+global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+
+# Stitch the scan chains in placement order
+source $::env(FLOW)/sgr_core/scan.tcl
+
+# Give every constant input a tie cell of its own beside it, since synthesis left one for the whole block
+foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
+    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+    repair_tie_fanout -separation 2 $library/$cell/$port
+}
+
+# Add the spare clusters, which bring their own ties
+source $::env(FLOW)/sgr_core/spares.tcl
+
+# Repair slew, capacitance and fanout on the placed nets
+estimate_parasitics -placement
+repair_design
+
+# Legalise, and tie the new buffers to the supplies
+detailed_placement
+check_placement
+global_connect
+
+write_db $::env(OUT)

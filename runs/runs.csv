@@ -1,0 +1,11 @@
+run,record,netlist,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,utilisation_pct
+stub_ripple,synthesis_adders.rst,floorplan stand-in,placed,-9.65,-527.51,-0.70,,,7434,1687328,39
+stub_noabc,synthesis_adders.rst,floorplan stand-in,placed,0.84,0.00,-0.70,,,8505,1687201,39
+core_hier1,synthesis_hierarchy.rst,sgr_core RTL first landing,placed,0.91,0.00,-0.64,,,65057,2325015,53
+core_hier2,synthesis_hierarchy.rst,sgr_core RTL with the reworked peak lanes,placed,-1.96,-37.52,-0.69,,,76622,2461993,56
+core_units,placement_first.rst,sgr_core RTL with the reworked peak lanes,placed,0.75,0.00,-0.66,,,45569,2167144,50
+core_flow_sdc,placement_first.rst,sgr_core RTL with the reworked peak lanes,placed,0.84,0.00,-0.67,,,45569,2166707,50
+core_pin_order,placement_first.rst,sgr_core RTL with the reworked peak lanes,placed,0.99,0.00,-0.67,,,45569,2166267,50
+chip_route1,chip_floorplan.rst,sgr_chip on the placed sgr_core views,routed,0.54,0.00,-0.06,0,0,32,8799525,96
+chip_route2,chip_floorplan.rst,sgr_chip on the placed sgr_core views,routed,0.51,0.00,-0.04,0,0,32,9132525,96
+core_area_map,synthesis_mapping.rst,sgr_core RTL with the digit squarers,placed,0.64,0.00,-0.55,,,33049,2212217,51
