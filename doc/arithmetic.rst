@@ -11,14 +11,14 @@ Samples
 The front end supplies one complex sample per ``fe_clk`` rising edge. Each
 component has a sign bit and a magnitude bit.
 
-============  ======  =====
-pins          value   code
-============  ======  =====
-sign 0, mag 0   +1    00
-sign 0, mag 1   +3    01
-sign 1, mag 0   -1    10
-sign 1, mag 1   -3    11
-============  ======  =====
+=====  ==========  =====
+sign   magnitude   value
+=====  ==========  =====
+0      0           +1
+0      1           +3
+1      0           -1
+1      1           -3
+=====  ==========  =====
 
 ``fe_i[1]`` and ``fe_q[1]`` are the sign bits, ``fe_i[0]`` and ``fe_q[0]`` the
 magnitude bits. Sample n of a capture is stored as the nibble

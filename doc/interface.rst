@@ -188,18 +188,18 @@ Registers
 
 Registers are 32 bits wide. Unused bits read as 0.
 
-=======  ===============  ======  ===========  =================================================
-address  name             access  reset        content
-=======  ===============  ======  ===========  =================================================
-0x00     ``ID``           RO      0x53475201   identification
-0x01     ``STATUS``       RO      0            state, below
-0x02     ``EVENTS``       RO      0            sticky events, cleared by ``ACK_EVENTS``
-0x03     ``IRQ_ENABLE``   RW      0x1F         which events raise ``hl_irq``
-0x04     ``SCALE``        RW      0x3FFFFF     transform shift schedule, bits [21:0]
-0x05     ``CAPTURE_WORDS``  RO    0            words written by the current or last capture
-0x06     ``BIST_FAIL``    RO      0            bits [9:0] one per macro, bit 31 a BIST has ended
-0x07     ``REFUSAL``      RO      0            bits [3:0] code, bits [7:4] reason
-=======  ===============  ======  ===========  =================================================
+=======  =================  ======  ==========  =================================================
+address  name               access  reset       content
+=======  =================  ======  ==========  =================================================
+0x00     ``ID``             RO      0x53475201  identification
+0x01     ``STATUS``         RO      0           state, below
+0x02     ``EVENTS``         RO      0           sticky events, cleared by ``ACK_EVENTS``
+0x03     ``IRQ_ENABLE``     RW      0x1F        which events raise ``hl_irq``
+0x04     ``SCALE``          RW      0x3FFFFF    transform shift schedule, bits [21:0]
+0x05     ``CAPTURE_WORDS``  RO      0           words written by the current or last capture
+0x06     ``BIST_FAIL``      RO      0           bits [9:0] one per macro, bit 31 a BIST has ended
+0x07     ``REFUSAL``        RO      0           bits [3:0] code, bits [7:4] reason
+=======  =================  ======  ==========  =================================================
 
 ``STATUS`` bits: 0 capture running, 1 store valid, 2 hypothesis running, 3
 hypothesis waiting, 4 result held, 5 BIST running, 6 spectrum 0 loaded, 7
@@ -271,18 +271,45 @@ Each domain has its own reset pin, asserted asynchronously and released in
 step with its clock. In the core, ``hl_rst_n`` and ``fe_rst_n`` act as
 synchronised clears, so core logic never clears in the middle of a cycle.
 
-====================  ======================================================  ==============================================
-reset alone           clears                                                  first transfer after release
-====================  ======================================================  ==============================================
-``rst_n``             everything in every domain; the store is not valid     a packet whose first nibble is sampled at the
-                      and no spectrum is loaded                               4th ``hl_rx_clk`` edge after release, with
-                                                                              ``hl_rx_valid`` low at the 3rd
-``hl_rst_n``          both link FIFOs, the packet in progress, the response  the same, counted from ``hl_rst_n``
-                      and pending requests, a spectrum load in progress
-                      (its buffer is not loaded); the held result stays
-``fe_rst_n``          the packer; a running capture fails with               the sample taken at the 3rd ``fe_clk`` edge
-                      ``CAPTURE_FAILED``                                     after release is the first of a word
-====================  ======================================================  ==============================================
+The table gives, for each reset pin asserted alone, what it clears in its own
+domain, what the other domains see, and the first transfer that the chip
+accepts after the pin rises. Edges are counted from the release, the first
+rising edge after the pin goes high being edge 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - reset alone
+     - own domain
+     - other domains see
+     - first transfer after release
+   * - ``rst_n``
+     - every flop of every domain. Afterwards ``STATUS``, ``EVENTS`` and
+       ``REFUSAL`` are 0, the registers hold their reset values, the store is
+       not valid, no spectrum is loaded and no result is held.
+     - not applicable, because every domain is reset.
+     - core logic acts from ``clk`` edge 3. A packet whose first nibble is
+       sampled at ``hl_rx_clk`` edge 4, with ``hl_rx_valid`` low at edge 3.
+       The sample taken at ``fe_clk`` edge 3 is the first of a word.
+   * - ``hl_rst_n``
+     - both link FIFOs, the receive pin registers and the transmit output.
+       ``hl_tx_valid`` falls at once.
+     - the core drops the packet in progress without ``LINK_ERROR``, drops a
+       command not yet carried out, the response being generated and the
+       pending request, and leaves the buffer of a cut spectrum load not
+       loaded. Registers, ``EVENTS``, ``REFUSAL``, the held result, the other
+       buffer and any running hypothesis or capture are kept. The front end
+       sees nothing.
+     - a packet whose first nibble is sampled at ``hl_rx_clk`` edge 4, with
+       ``hl_rx_valid`` low at edge 3.
+   * - ``fe_rst_n``
+     - the packer and its word toggle.
+     - a running capture fails with ``CAPTURE_FAILED``, and ``CAPTURE`` is
+       refused (reason 9) while the pin is low and for 2 ``clk`` cycles after
+       it rises. The link sees nothing.
+     - the sample taken at ``fe_clk`` edge 3 is sample 0 of a word, and word
+       k is complete at edge 18 + 16k.
 
 After any reset that touches the link, the chip takes a packet only from a
 rising edge of ``hl_rx_valid``, so a packet that was running during the reset
