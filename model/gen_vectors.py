@@ -88,6 +88,12 @@ def shared_scale(words, spectra, rows):
     return scale
 
 
+def drop_shifts(scale, count):
+    for _ in range(count):
+        scale &= scale - 1
+    return scale
+
+
 def read_back(capture_name, hypotheses_name):
     words = np.array(model.read_hex(os.path.join(OUTPUT, capture_name)), dtype=np.uint64)
     spectra = [model.unpack_spectrum(model.read_hex(os.path.join(OUTPUT, f"spectrum_{s}.hex"))) for s in SPECTRA]
@@ -121,6 +127,7 @@ def main():
     freq = {name: model.frequency_word(doppler) for name, (_, doppler, _) in SATELLITES.items()}
     wrong_b = model.frequency_word(SATELLITES["b"][1] + 1000.0)
     one_bin = model.frequency_word(SATELLITES["a"][1] + BIN_HZ)
+    c_one_bin = model.frequency_word(SATELLITES["c"][1] + BIN_HZ)
     half_bin = model.frequency_word(SATELLITES["a"][1] + BIN_HZ / 2)
     rows = [("a true Doppler", 0, freq["a"], 0),
             ("b true Doppler", 1, freq["b"], 0),
@@ -135,14 +142,24 @@ def main():
              ("a true Doppler, reset schedule", 0, freq["a"], model.SCALE_ALL),
              ("c true Doppler, own schedule", 2, freq["c"], scale_c),
              ("a Doppler + half bin", 0, half_bin, scale),
-             ("d absent, a Doppler", 3, freq["a"], scale)]
+             ("d absent, a Doppler", 3, freq["a"], scale),
+             ("b true Doppler, first shift dropped", 1, freq["b"], drop_shifts(scale, 1)),
+             ("d absent, c Doppler + one bin, first three shifts dropped", 3, c_one_bin, drop_shifts(scale, 3))]
     print("hypotheses on capture.hex")
     packed, comments = run_rows(words, spectra, rows)
-    for k in (0, 1, 2, 3, 4, 7, 8, 9):
+    for k in (0, 1, 2, 3, 4, 7, 8, 9, 10, 11):
         if (packed[k] >> 176) & 0xFFFF:
             raise SystemExit(f"row {k} saturates")
     if not (packed[5] >> 176) & 0xFFFF:
         raise SystemExit("row 5 does not saturate")
+
+    # check that rows 10 and 11 rank close peaks of one lane, all at or above 2^23
+    lane = set(int(a) for a in model.inverse_groups(model.STAGES - 1)[:, 3])
+    for k, count in ((10, 2), (11, 4)):
+        _, _, _, _, peaks = unpack_row(packed[k])
+        large = sorted(mag for phase, mag in peaks if phase in lane and mag >= 1 << 23)
+        if len(large) < count or large[-1] - large[0] >= 1 << 23:
+            raise SystemExit(f"row {k} has no {count} close peaks of lane 3 at or above 2^23")
     write_hex("hypotheses.hex", 64, packed, comments)
 
     # build the saturation case from a constant +3+3j capture

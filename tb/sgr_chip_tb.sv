@@ -102,7 +102,7 @@ module sgr_chip_tb;
     localparam int WORDS            = 2048;
     localparam int SAMPLES          = 32768;
     localparam int ENTRIES          = 2048;
-    localparam int ROWS             = 11;
+    localparam int ROWS             = 12;
     localparam int SAT_ROWS         = 3;
     localparam int SAT_CAPTURE      = 32768;
     localparam int RESULT_NIBBLES   = 53;
@@ -130,6 +130,7 @@ module sgr_chip_tb;
     longint       load_first_cycle = 0;
     longint       load_last_cycle = 0;
     longint       fe_last_edge_cycle = 0;
+    longint       merge_delay = 0;
 
     // Messages and checks
     function automatic void note(input string text);
@@ -199,6 +200,16 @@ module sgr_chip_tb;
         end
     end
 
+    longint irq_fall_cycle [0:255];
+    int     irq_falls = 0;
+
+    always @(negedge hl_irq) begin
+        if (out_of_reset && irq_falls < 256) begin
+            irq_fall_cycle[irq_falls] = cycle;
+            irq_falls = irq_falls + 1;
+        end
+    end
+
     always @(posedge clk) begin
         if (out_of_reset && $isunknown(hl_irq))
             fail("hl_irq is unknown");
@@ -264,6 +275,7 @@ module sgr_chip_tb;
     int           host_entries = 0;
     int           host_poison = 0;
     longint       host_last_edge = 0;
+    longint       host_last_cycle = 0;
     logic [255:0] host_data = '0;
     int           host_length = 0;
     longint       host_start = 0;
@@ -320,6 +332,7 @@ module sgr_chip_tb;
         if (host_op == HOST_PACKET || host_op == HOST_REQUEST || host_op == HOST_LOAD) begin
             @(posedge hl_rx_clk);
             host_last_edge = link_edge;
+            host_last_cycle = cycle;
             #3;
             hl_rx_valid = 1'b0;
             hl_rx_data = 4'h0;
@@ -503,6 +516,15 @@ module sgr_chip_tb;
 
     function automatic int row_spectrum(input int row);
         return int'(hypotheses[row][255:248]);
+    endfunction
+
+    // Spectrum buffer that holds a row's spectrum while both buffers hold those of rows 0 and 1
+    function automatic int row_buffer(input int row);
+        if (row_spectrum(row) == row_spectrum(0))
+            return 0;
+        if (row_spectrum(row) != row_spectrum(1))
+            fail($sformatf("row %0d needs a spectrum that neither buffer holds", row));
+        return 1;
     endfunction
 
     function automatic bit result_empty();
@@ -1126,8 +1148,92 @@ module sgr_chip_tb;
         check(hl_irq === 1'b0, "hl_irq high at the end");
     endtask
 
+    // Send ACK_RESULT so that the release, seen as the fall of hl_irq, lands near a core cycle
+    task automatic release_near(input logic [7:0] tag, input longint target, input longint release_delay);
+        longint last_edge;
+        real    aim;
+        link_wake();
+        wait_until_cycle(target - release_delay - 60);
+        aim = $realtime + real'(target - release_delay - cycle) * clk_period;
+        @(posedge hl_rx_clk);
+        while ($realtime + 80.0 < aim)
+            @(posedge hl_rx_clk);
+        send_packet({tag, CMD_ACK_RESULT}, 3, link_edge + 1, last_edge);
+        link_rest();
+    endtask
+
+    // Release each held set within a few cycles of the end of the next search's transforms
+    task automatic release_at_transform_end();
+        int         rows [0:4];
+        int         offsets [0:2];
+        logic [7:0] tag;
+        longint     stored [0:4];
+        longint     period;
+        longint     release_delay;
+        longint     transforms_end;
+        longint     released;
+        longint     expected_store;
+        int         rise;
+        int         fall;
+
+        rows = '{10, 0, 1, 4, 8};
+        offsets = '{-1, 1, 3};
+        rise = irq_rises;
+        for (int k = 0; k < 2; k++) begin
+            write_reg(REG_SCALE, row_scale(rows[k]));
+            hypothesis_row(8'(8'h70 + k), row_buffer(rows[k]), rows[k]);
+        end
+        wait_rises(rise + 1, 40000, "for the first search of the release sweep");
+        stored[0] = irq_rise_cycle[rise];
+
+        // Release the first set at once, which times an unblocked search and the release itself
+        expect_result(8'h70, rows[0], "first set of the release sweep");
+        write_reg(REG_SCALE, row_scale(rows[2]));
+        hypothesis_row(8'h72, row_buffer(rows[2]), rows[2]);
+        fall = irq_falls;
+        ack_result(8'h70);
+        wait_irq(1'b0, 200, "after the prompt release");
+        release_delay = irq_falls > fall ? irq_fall_cycle[fall] - host_last_cycle : 0;
+        wait_rises(rise + 2, 40000, "for the unblocked search");
+        stored[1] = irq_rise_cycle[rise + 1];
+        period = stored[1] - stored[0];
+        note($sformatf("unblocked search every %0d cycles, release %0d cycles after the last nibble",
+                       period, release_delay));
+
+        // Aim each later release at the end of the transforms, a few cycles either side
+        // The end is not seen at the pins, so it is taken as the unblocked completion less the store delay
+        // measured after a late release.
+        for (int k = 1; k < 4; k++) begin
+            tag = 8'(8'h70 + k);
+            expect_result(tag, rows[k], $sformatf("set %0d of the release sweep", k));
+            if (k + 2 < 5) begin
+                write_reg(REG_SCALE, row_scale(rows[k + 2]));
+                hypothesis_row(8'(8'h70 + k + 2), row_buffer(rows[k + 2]), rows[k + 2]);
+            end
+            transforms_end = stored[k] + period - merge_delay;
+            fall = irq_falls;
+            release_near(tag, transforms_end + offsets[k - 1], release_delay);
+            wait_irq(1'b0, 200, "after an aimed release");
+            released = irq_falls > fall ? irq_fall_cycle[fall] : cycle;
+            wait_rises(rise + k + 2, 40000, $sformatf("for search %0d of the release sweep", k + 1));
+            stored[k + 1] = irq_rise_cycle[rise + k + 1];
+            note($sformatf("released %0d cycles from the end of the transforms, next set stored %0d cycles later",
+                           released - transforms_end, stored[k + 1] - released));
+            check(stored[k + 1] > released, "a set was stored before the held one was released");
+            expected_store = stored[k] + period > released + merge_delay ? stored[k] + period : released + merge_delay;
+            check(stored[k + 1] <= expected_store + 20,
+                  $sformatf("set stored %0d cycles after the later of completion and release",
+                            stored[k + 1] - expected_store));
+        end
+        expect_result(8'h74, rows[4], "last set of the release sweep");
+        ack_result(8'h74);
+        write_reg(REG_SCALE, row_scale(0));
+    endtask
+
     task automatic run_results();
         longint last_edge;
+        int fall;
+        int rise;
 
         power_up();
         link_sleep = 1'b1;
@@ -1168,12 +1274,20 @@ module sgr_chip_tb;
 
         // Read right after the release, during the merge of the waiting set
         link_wake();
+        fall = irq_falls;
+        rise = irq_rises;
         send_packet({8'h51, CMD_ACK_RESULT}, 3, 0, last_edge);
         send_packet({124'h0, CMD_READ_RESULT}, 1, 0, last_edge);
         wait_response("READ_RESULT during a merge");
         link_rest();
         check(result_empty(), "READ_RESULT right after ACK_RESULT did not answer zeros");
         wait_result(2000, "for the merged second result");
+        if (irq_falls > fall && irq_rises > rise) begin
+            merge_delay = irq_rise_cycle[rise] - irq_fall_cycle[fall];
+            note($sformatf("waiting set stored %0d cycles after the release", merge_delay));
+        end else begin
+            fail("hl_irq did not fall and rise again around a late release");
+        end
 
         // Release during the set's own response
         link_wake();
@@ -1192,11 +1306,21 @@ module sgr_chip_tb;
         wait_cycles(50000);
         expect_result(8'h63, 8, "read 50,000 cycles late");
         ack_result(8'h63);
+        release_at_transform_end();
         load_full(1, row_spectrum(9));
         hypothesis_row(8'h64, 1, 9);
         wait_result(30000, "for the hypothesis on an absent satellite");
         expect_result(8'h64, 9, "absent satellite");
         ack_result(8'h64);
+
+        // Rank four close noise peaks above 2^23 that all come from one peak lane
+        check(row_spectrum(11) == row_spectrum(9), "row 11 does not use the spectrum in buffer 1");
+        write_reg(REG_SCALE, row_scale(11));
+        hypothesis_row(8'h65, 1, 11);
+        wait_result(30000, "for the hypothesis with four close peaks in one lane");
+        expect_result(8'h65, 11, "four close large peaks in one lane");
+        ack_result(8'h65);
+        write_reg(REG_SCALE, row_scale(0));
         expect_reg(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE written before sleeping");
         expect_status(32'h1FF, ST_VALID | ST_SPEC0 | ST_SPEC1, "at the end");
         check(hl_irq === 1'b0, "hl_irq high at the end");
