@@ -7,8 +7,9 @@ fix is now part of *Design plan*, *asolo-sgr interface* or *Search
 arithmetic*. Findings R1 to R14 come from the review of the first plan, and
 R15 to R20 from a second reading of the plan against the interface.
 
-The last column names the test or run that shows each fix. Where that test
-or run has not been made yet, it is marked as planned.
+The last column names the test or run that shows each fix. Testbench runs
+are named by their ``+test`` argument. Where a run has not been made yet, it
+is marked as planned.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +27,9 @@ or run has not been made yet, it is marked as planned.
      - serious
      - The window holds only the forward and inverse transform of one
        hypothesis, and the next spectrum load runs through all of it.
-     - planned: workload run, sign-off power and IR at both levels
+     - testbench ``workload`` (figures ``peak_begin_ns``, ``peak_end_ns``,
+       checks that the load covers the window); planned: sign-off power and
+       IR at both levels
    * - R2
      - ``fe_clk`` stops one sample short. The capture waits at word 2,047,
        the queued hypothesis waits for ever and ``hl_irq`` never rises. An
@@ -36,8 +39,8 @@ or run has not been made yet, it is marked as planned.
        capture leaves the store not valid, and a hypothesis on it returns
        ``STORE_INVALID`` at once. ``fe_rst_n`` stays high 1 us after the last
        sample.
-     - planned: testbench runs with ``fe_clk`` stopped mid-capture and with
-       ``fe_rst_n`` mid-capture
+     - testbench ``capture`` (front end stopped after 100 words, timeout,
+       ``ABORT``), ``reset_fe`` (``fe_rst_n`` inside a capture)
    * - R3
      - ``rst_n`` for 1 us inside a spectrum load. The decoder then reads a
        payload nibble as a command code and may run any command, BIST among
@@ -45,8 +48,9 @@ or run has not been made yet, it is marked as planned.
      - serious
      - Packets are framed by ``hl_rx_valid``. After a reset that touches the
        link, a packet is taken only from a rising edge of ``hl_rx_valid``.
-     - planned: testbench runs with ``rst_n`` and ``hl_rst_n`` inside a
-       spectrum load, then a packet at the first allowed cycle
+     - testbench ``reset_core`` and ``reset_link`` (each reset inside a
+       spectrum load, with the link clock running and stopped, then packets
+       at edges 3 and 4)
    * - R4
      - ``hl_rst_n`` during a result response. The FIFOs clear, but the
        response generator resumes and sends the rest of the response ahead
@@ -55,8 +59,8 @@ or run has not been made yet, it is marked as planned.
      - The core side of ``hl_rst_n`` clears the response generator and the
        pending requests. A spectrum load that it cuts off leaves its buffer
        not loaded.
-     - planned: testbench run with ``hl_rst_n`` mid-response, then a request
-       at the first allowed cycle
+     - testbench ``reset_link`` (``hl_rst_n`` inside a result response,
+       then a request at the first allowed edge)
    * - R5
      - Scan shift passes through the reset synchronisers. Shifting 0101 puts
        a 0 on a second stage and clears every core flop in mid-shift.
@@ -81,8 +85,8 @@ or run has not been made yet, it is marked as planned.
      - serious
      - The channel is 575 um high with 495 um of rows (0.73 mm2, 41 to 53%).
        Banks 2 and 3 move to y 795 to 1,015, and the outline is unchanged.
-     - planned: placement run with density map and congestion picture of
-       the channel
+     - placement runs in ``runs/`` (``placement_first.rst``, density and
+       congestion pictures of the channel)
    * - R8
      - The sizing rule picked the butterfly count nearest 31,000 cells. At
        about 33,700 cells it chose one butterfly, which gives 31,022 cycles
@@ -90,13 +94,15 @@ or run has not been made yet, it is marked as planned.
      - serious
      - ``BUTTERFLIES`` stays 2 unless the first synthesis exceeds 38,750
        cells. A smaller difference corrects the planned size.
-     - planned: first synthesis, cell count by unit
+     - first synthesis by unit, ``runs/synthesis_mapping.rst`` (33,049
+       cells, two butterflies kept)
    * - R9
      - ``sgr_peak`` was planned at 4,500 cells. Four magnitude lanes with 16
        stored candidates need about 6,900.
      - minor
      - Planned at 6,500 cells, about 33,000 in total.
-     - planned: first synthesis, cell count by unit
+     - first synthesis by unit: ``sgr_peak`` has 12,327 cells, about twice
+       the plan, and the block 33,049 (``runs/sgr_core_cells.csv``)
    * - R10
      - The macro times read data only from ``A_CLK`` and ``B_CLK``, while
        BIST clocks it through the BIST clock pins. With the pins on separate
@@ -112,15 +118,15 @@ or run has not been made yet, it is marked as planned.
      - minor
      - The rule is stated for aligned groups, and the fold writes aligned
        groups only.
-     - planned: model test of the bank map over every stage and the fold
+     - ``model/check_model.py`` (bank map over every stage and the fold)
    * - R12
      - The merged spectrum multiply needs two spectrum values per cycle in
        each of two stages, not four in one. The last forward stage uses
        entries 4k+1 and 4k+3, the first inverse stage 4k and 4k+2.
      - minor
      - Code-store word k is read once in each of the two stages.
-     - planned: model against a floating-point correlation, workload peaks
-       against the model
+     - ``model/check_model.py`` (floating-point correlation, code-store
+       words per stage), testbench ``workload`` peaks against the model
    * - R13
      - The host queues two hypotheses and sleeps. The second merge (30
        cycles) would overwrite or tear the first set while a response of
@@ -128,8 +134,8 @@ or run has not been made yet, it is marked as planned.
      - minor
      - A response copies the held set when it starts. The next merge waits
        until the held set is released (R20).
-     - planned: testbench run with two hypotheses queued and results read
-       late and during a merge
+     - testbench ``results`` (two completions read late, overlapping
+       reads, releases at the end of the next transforms)
    * - R14
      - SRAM clock-to-output at the slow corner is 6.56 to 6.86 ns by slew
        and load, not 6.5 ns.
@@ -146,14 +152,16 @@ or run has not been made yet, it is marked as planned.
      - The host keeps ``hl_rx_clk`` running 4 cycles after each packet and
        until 4 cycles after a response ends. The last word starts to cross
        at the edge that takes its sixteenth sample.
-     - planned: testbench run with both clocks stopped at those points
+     - testbench ``results`` (link clock stopped 4 cycles after every
+       packet), ``capture`` (``fe_clk`` stopped after the last sample)
    * - R16
      - Nothing defined what clears ``hl_irq``. A sticky interrupt that is
        cleared after reading the first result loses the second completion.
      - serious
      - ``hl_irq`` is a level, high while a result set is held or an enabled
        event is set. Releasing one never clears another.
-     - planned: testbench run with two completions while the host sleeps
+     - testbench ``results`` (host asleep through two completions) and
+       ``registers`` (interrupt levels)
    * - R17
      - ``hl_rst_n`` and ``fe_rst_n`` cleared core flops asynchronously while
        the rest of the core ran. A spectrum write could land in the wrong
@@ -161,8 +169,8 @@ or run has not been made yet, it is marked as planned.
      - serious
      - In the core both act as synchronised clears. Asynchronous assertion
        stays in the link and front-end domains.
-     - planned: testbench run with ``hl_rst_n`` during a spectrum load
-       beside a running hypothesis
+     - testbench ``reset_link`` and ``reset_core`` (resets inside a load
+       beside a running and a waiting hypothesis)
    * - R18
      - The start of a capture was undefined. Counting the timeout from the
        command aborts a slow front end, and starting at the first word lets
@@ -173,7 +181,8 @@ or run has not been made yet, it is marked as planned.
        hypothesis or BIST. The timeout counts from the first word, ``ABORT``
        ends a burst that never comes, and words outside a capture are
        dropped.
-     - planned: testbench capture runs
+     - testbench ``capture`` (words before ``CAPTURE`` and after word
+       2,047 dropped, timeout from the first word, ``ABORT``)
    * - R19
      - Scan capture between clock trees was timed in no mode. ``func``
        treats the trees as asynchronous and shift disabled the D inputs. A
@@ -192,8 +201,8 @@ or run has not been made yet, it is marked as planned.
      - serious
      - The held set stays until ``ACK_RESULT`` names its tag, and
        ``hl_rst_n`` leaves it held. The result carries the tag.
-     - planned: testbench run with ``hl_rst_n`` mid-response and a second
-       completion waiting
+     - testbench ``reset_link`` (``hl_rst_n`` inside a result response,
+       then ``READ_RESULT`` returns the same set)
 
 The review also checked and found sound: the bank map over all eleven stages,
 the fold's 4-cycle loop, the merged multiply against a floating-point

@@ -26,10 +26,10 @@ step() {
 }
 
 # Start the benches of both levels beside the flow
-jobs=${BENCH_JOBS:-2}
+jobs=${BENCH_JOBS:-4}
 signoff run signoff/sgr_core.toml --only lock,design,bench -j $jobs --out "$out/signoff_core_bench" > "$out/bench_core.log" 2>&1 &
 core_bench=$!
-signoff run signoff/sgr_chip.toml --only lock,design,bench -j $jobs --out "$out/signoff_chip_bench" > "$out/bench_chip.log" 2>&1 &
+signoff run signoff/sgr_chip.toml --only lock,design,bench,coverage,mutants -j $jobs --out "$out/signoff_chip_bench" > "$out/bench_chip.log" 2>&1 &
 chip_bench=$!
 
 step model python3 model/check_model.py
