@@ -53,6 +53,11 @@ set_input_delay {*}$sample_clock -min 0.0 [get_ports {fe_i* fe_q*}]
 set_max_delay 8.695 -to [get_ports hl_irq]
 set_false_path -hold -to [get_ports hl_irq]
 
+# Scan outputs
+# In use each scan output shows the last flop of its chain and nothing samples it, so its path is bounded to one core period
+set_max_delay 8.695 -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
+
 # Resets
 # Each reset pin is asynchronous and reaches only reset synchronisers, so its path is bounded to one core period
 set_max_delay 8.695 -from [get_ports {rst_n hl_rst_n fe_rst_n}]
