@@ -159,6 +159,7 @@ item                 size                                area
 placed cells         about 33,000 after tree and repair  0.75 mm2
 core at 53%          (1.50 + 0.75) / 0.53                4.25 mm2
 first cut            2,300 x 1,900 um                    4.37 mm2
+current outline      2,500 x 1,750 um                    4.38 mm2
 ===================  ==================================  =========
 
 The height is set by the east stack of banks, control band and code store.
@@ -183,6 +184,16 @@ and bank 0. The first cut is therefore 2,300 um wide, which leaves two gaps of
 grid it is 2,300.16 x 1,901.34 um, and it comes to 51.6% with the estimated
 cell area. The outline is fixed at RTL freeze from the first placed cell area,
 so that the utilisation is 53%.
+
+The first global route on the first cut overflowed by 10,837 in one band
+across the core (``runs/global_route_wall.rst``). Banks 2 and 3 and the top
+of the sample-store column block Metal1 to Metal4, and Metal5 runs
+horizontally, so every vertical wire between the transform channel and the
+control band must pass the two 72 um gaps of that row. The core is therefore
+2,500.32 x 1,750.14 um, the same area. The gaps grow to 172 um, and the
+control band loses 151 um of height. Global route then converged with no
+overflow. The bands below are those of the first cut, with the control band
+464 um high in the current outline.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -211,8 +222,9 @@ The channel between the two rows of banks holds the fold lanes, the port
 muxes, both crossbars and the butterflies, about 16,000 cells. It is 575 um
 high, which leaves 495 um of rows inside the halos. Its width is the core
 width less the sample-store column and one halo (2,300 - 784.5 - 40 =
-1,475.5 um), which gives 0.73 mm2 of rows. The 16,000 cells take 0.30 to
-0.39 mm2, a density of 41 to 53%. That leaves room for the crossbar's
+1,475.5 um on the first cut, 1,675.8 um now), which gives 0.73 mm2 of rows
+(0.83 mm2 now). The 16,000 cells take 0.30 to 0.39 mm2, a density of 41 to
+53% on the first cut. That leaves room for the crossbar's
 buffers, spares and decap, and keeps the crossbar off the SRAMs (see *Design
 review*, R7). Read data is registered at each bank's pin edge.
 
@@ -227,8 +239,8 @@ that its port flops see the link clock with little skew.
 Keep-out
 ~~~~~~~~
 
-The keep-out is a square of one sixth of the core width (383.3 um for
-2,300 um) at the north-west core corner. It has no rows and carries a routing
+The keep-out is a square of one sixth of the core width (416.7 um for the
+current 2,500.32 um) at the north-west core corner. It has no rows and carries a routing
 blockage on Metal1 to Metal5. No cell, macro or signal wire enters it.
 TopMetal1 and TopMetal2 supply straps may cross it.
 
@@ -250,7 +262,7 @@ total      32  6 + 6     4                     52
 
 The east side carries the seven 50 MHz outputs, so it gets two of the four
 I/O supply pairs. Its 22 pads of 80 um take 1,760 um, which fits along the
-1,900 um core height. Inputs use ``sg13g2_IOPadIn`` and outputs
+east side of the die between its corner cells. Inputs use ``sg13g2_IOPadIn`` and outputs
 ``sg13g2_IOPadOut16mA``. The 10 pF board load is above the output pads'
 Liberty max_capacitance but inside their delay tables, so each output pad's
 ``pad`` pin is listed as a macro pin with that reason. The pads next to the

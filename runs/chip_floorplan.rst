@@ -1,10 +1,12 @@
 First routed chip top
 =====================
 
-``sgr_chip`` is built around an abstract of ``sgr_core`` (2,309.76 x
-1,916.46 um) by ``make chip`` (``flow/sgr_chip/chip.mk``). This run used the
-views that the placed block gave (``build/flow/sgr_core/views``), so its
-timing figures are estimates until the routed block's views replace them.
+``sgr_chip`` is built around an abstract of ``sgr_core`` by ``make chip``
+(``flow/sgr_chip/chip.mk``). The runs below used the views that the placed
+block gave (``build/flow/sgr_core/views``), first of the 2,309.76 x 1,916.46 um
+outline and last of the 2,509.92 x 1,765.26 um one, so their timing figures
+are estimates until the routed block's views replace them. The outline
+follows the block's LEF, and the last run needed no change to the scripts.
 
 .. image:: images/sgr_chip_routed.png
 
@@ -17,12 +19,12 @@ diodes, the core ring, the pads and the bond pads inside the seal ring.
 =========================================  ==========  ===========
 item, each side                            across      up
 =========================================  ==========  ===========
-``sgr_core``, whole                        2,309.76    1,916.46
+``sgr_core``, whole                        2,509.92    1,765.26
 rows beside the block                      20.16       18.90
-core ring and its gap to the pads          150         90
+core ring and its gap to the pads          90          90
 pads (sg13g2 I/O cells)                    180         180
 bond pads and seal ring                    140         140
-die, rounded up to whole microns           3,291       2,775
+die, rounded up to whole microns           3,371       2,624
 =========================================  ==========  ===========
 
 The pads are spread evenly along the rows of the core area in the order of
@@ -33,27 +35,33 @@ its pads with a filler between them (it did with 25 pads on the east side).
 =====  ====  =========  =========  =======================
 side   pads  length um  pitch um   filler between pads um
 =====  ====  =========  =========  =======================
-north     6   2,350.08        391                      311
-east     22   1,954.26         88                        8
-south    14   2,350.08        167                       87
-west     10   1,954.26        195                      115
+north     6   2,550.24        425                      345
+east     22   1,803.06         81                        1
+south    14   2,550.24        182                      102
+west     10   1,803.06        180                      100
 =====  ====  =========  =========  =======================
 
-The east side binds: its 22 pads need 1,782 um at the least pitch of 81 um.
+The east side binds: its 22 pads need 1,782 um at the least pitch of 81 um,
+and the new outline leaves it 21 um more than that (the first outline left
+172 um, at a pitch of 88 um).
 
 Power grid
 ----------
 
-The ring has VDD outside VSS, 5 um from the rows, on TopMetal2 across
-(30 um lines) and TopMetal1 up (60 um lines). TopMetal2 straps (10 um, 50 um
-pitch) cross the block and join its TopMetal1 supply pins through a macro
-grid with only ``add_pdn_connect``. The straps meet only the east and west
-sides of the ring, so those sides carry the block's whole current, fed from
-two pads each on the east and one on the west. With 30 um lines a hand
-estimate gave about 6 mV along the east side alone at 100 mW, against 7.2 mV
-(0.6% of 1.2 V) for the whole top, so those lines were made 60 um wide, which
-widened the die from 3,171 to 3,291 um. The measured drop awaits the block's
-power run. ``pdngen -connect_to_pads`` joins the ring to every
+The ring has VDD outside VSS, 5 um from the rows, two lines of 28 um on
+TopMetal2 across and TopMetal1 up. TopMetal2 straps (10 um, 50 um pitch)
+cross the block and join its TopMetal1 supply pins through a macro grid with
+only ``add_pdn_connect``. The straps meet only the east and west sides of the
+ring, so those sides carry the block's whole current. A hand estimate gave
+about 6 mV along the east side at 100 mW, against 7.2 mV (0.6% of 1.2 V) for
+the whole top, and the east and west lines were widened to 60 um for a while.
+The kit's extra rules then failed them: metal wider than 30 um needs slits
+(``Slt.c.TM1``, 7 items, the 60 um lines and the 70 um pad straps;
+``Slt.c.TM2``, 9 items, the pad straps). Every line and strap is now 28 um at
+most, each pad has two straps side by side, and the drop is left to the
+measured figure, which awaits the block's power run.
+
+``pdngen -connect_to_pads`` joins the ring to every
 pad on the net, since the I/O cells all carry the core supply bus, and it
 could not reach the VDD pads, whose TopMetal2 pin lies clear of the pad's
 edges. ``pdn.tcl`` therefore draws one strap from each of the six VDD and six
@@ -124,4 +132,26 @@ The scan outputs drive the same 10 pF as the link outputs, so their pad pins
 are listed under ``[[timing.macro_pin]]`` too. In the functional mode they
 are bounded by the shift mode's 25 ns budget, since nobody samples them there.
 
-Not run yet: power, ir, drc and lvs, which need the routed block's GDS.
+With the block's placed views of the new outline the same groups pass but for
+two items: ``electrical`` (the clock pin's 1.67 pF before the block's tree) and
+``constrained`` (``u_core/hl_tx_clk``); setup slack +0.57 ns, hold +0.028 ns.
+
+Trial DRC
+---------
+
+``signoff run ... --only drc`` ran on a trial GDS, with the placed block's
+database streamed in place of its routed GDS (``-D block_gds=``, build folder
+``build/flow/sgr_chip/trial``), to find faults of the top before the block is
+routed. Besides the slits above, it found:
+
+* ``AFil.c1`` (320) and ``GFil.d`` (5): the top's Activ and GatPoly fill ran
+  into the seal ring, because the mask that the kit's filler worked on held
+  only the seal ring's EdgeSeal. It now holds every shape of the top cell.
+* ``NW.b`` (10 outside the block): gaps between the antenna diodes. The rows
+  are now filled with ``sg13g2_fill_*`` after routing.
+* ``pSD.b`` (29), ``NW.b`` (2,418), ``AFil.g``, ``AFil.g2``, ``GFil.g`` and
+  ``M1Fil.h``: inside the block or its windows (no fill cells and no Activ or
+  GatPoly fill in a placed block), left to the block's own GDS.
+
+Not run yet: power, ir, lvs and the whole run, which need the routed block's
+GDS, views and sign-off run.

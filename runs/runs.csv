@@ -9,3 +9,13 @@ core_pin_order,placement_first.rst,sgr_core RTL with the reworked peak lanes,pla
 chip_route1,chip_floorplan.rst,sgr_chip on the placed sgr_core views,routed,0.54,0.00,-0.06,0,0,32,8799525,96
 chip_route2,chip_floorplan.rst,sgr_chip on the placed sgr_core views,routed,0.51,0.00,-0.04,0,0,32,9132525,96
 core_area_map,synthesis_mapping.rst,sgr_core RTL with the digit squarers,placed,0.64,0.00,-0.55,,,33049,2212217,51
+core_scan,scan_and_spares.rst,sgr_core RTL of 06:16 (33049 cells),placed,0.64,0.00,-0.55,,,40784,707482,51
+cts_balanced,clock_tree.rst,sgr_core RTL of 06:16 (33049 cells),clock tree,0.106,0.00,0.057,,,,,53
+cts_tapped,clock_tree.rst,sgr_core RTL of 06:16 (33049 cells),clock tree,0.139,0.00,0.054,,,,,53
+cts_no_insertion_delay,clock_tree.rst,sgr_core RTL of 06:16 (33049 cells),clock tree,0.375,0.00,0.059,,,,,53
+grt_wall,global_route_wall.rst,sgr_core RTL of 06:16 (33049 cells),global route (stopped),-1.222,-9.086,-0.576,10837,,,,53
+grt_wide_core,global_route_wall.rst,sgr_core RTL of 06:16 (33049 cells),global route (probe),-2.221,-111.389,-0.174,26,,44614,821827,53
+chip_route3,chip_floorplan.rst,sgr_chip on the placed sgr_core views of the 2509.92 x 1765.26 um outline,routed,0.57,0.00,0.03,0,0,32,8845504,96
+cts_wide_core,clock_tree.rst,sgr_core RTL of 06:16 (33049 cells),clock tree,0.411,0.00,0.051,,,44614,821827,53
+grt_repaired,global_route_repair.rst,sgr_core RTL of 06:16 (33049 cells),global route,0.106,0.00,0.012,0,,44811,,53
+route,detailed_route.rst,sgr_core RTL of 06:16 (33049 cells),routed (antennas 0),,,,0,0,,,53

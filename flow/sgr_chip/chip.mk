@@ -5,8 +5,7 @@
 # Four threads on four pinned cores
 CHIP_CPUS ?= 0-3
 CHIP_RUN := THREADS=4 taskset -c $(CHIP_CPUS)
-KLAYOUT_RUN := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout KLAYOUT_HOME=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
-	taskset -c $(CHIP_CPUS) klayout -n sg13g2 -zz
+KLAYOUT_RUN := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout taskset -c $(CHIP_CPUS) klayout -n sg13g2 -zz
 
 # The top is built on a copy of sgr_core's abstract that carries antenna figures, from the database of its views
 CHIP_CORE_LEF := $(CHIP)/sgr_core.lef
@@ -53,7 +52,7 @@ $(CHIP)/4_place.odb $(CHIP)/5_1_grt.odb: $(CHIP)/5_route.odb
 $(CHIP)/6_final.odb: $(CHIP)/5_route.odb flow/sgr_chip/final.tcl
 	IN=$< OUT=$@ $(CHIP_RUN) openroad -no_init -exit flow/sgr_chip/final.tcl 2>&1 | tee $(CHIP)/logs/6_final.log
 
-# Stream the DEF with every cell's GDS; the LEF paths in the technology file are absolute, so vias survive
+# Stream the DEF with every cell's GDS. The technology file's LEF paths count from the DEF's folder, or the vias are lost.
 $(CHIP)/klayout.lyt: $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt $(CHIP_CORE_LEF)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --reference-dir $(CHIP) \
 		--lef-files $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \

@@ -2,7 +2,6 @@
 import re
 import pya
 
-EDGE_SEAL = (39, 0)
 NO_FILL = [(1, 23), (5, 23)]
 FILL = [(1, 22), (5, 22)]
 KEEPOUT_UM = 2.0
@@ -42,15 +41,16 @@ def add_seal_ring(layout, die):
 
 
 # The kit's Activ and GatPoly filler takes far too long on the whole die. So the filler runs on a small layout that
-# holds only the seal ring and a keep-out box over every cell, and its shapes are then copied into the top cell,
-# which also keeps every device layer off the cells.
+# holds only the top cell's own shapes (the seal ring among them) and a keep-out box over every cell, and its shapes
+# are then copied into the top cell, which also keeps every device layer off the cells.
 def write_mask(layout, output):
     top = layout.top_cell()
     mask = pya.Layout()
     mask.dbu = layout.dbu
     cell = mask.create_cell(top.name)
-    seal = mask.layer(*EDGE_SEAL)
-    cell.shapes(seal).insert(pya.Region(top.begin_shapes_rec(layout.layer(*EDGE_SEAL))))
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        cell.shapes(mask.layer(info.layer, info.datatype)).insert(top.shapes(index))
     keepout = pya.Region()
     for instance in top.each_inst():
         keepout.insert(instance.bbox())

@@ -14,19 +14,18 @@ read_verilog $::env(NETLIST)
 link_design sgr_chip
 
 # Outline: the core block, a band of rows for the antenna diodes, the core ring (5 um off the rows, two lines of
-# 30 um across and 60 um up, 20 um from the pads), the pad ring and its bond pads
+# 28 um, 24 um from the pads), the pad ring and its bond pads
 set block [ord::get_db_block]
 set core [[ord::get_db] findMaster sgr_core]
 set core_width [ord::dbu_to_microns [$core getWidth]]
 set core_height [ord::dbu_to_microns [$core getHeight]]
 set row_margin_x 20.16
 set row_margin_y 18.9
-set ring_band_x 150.0
-set ring_band_y 90.0
+set ring_band 90.0
 set pad_depth 180.0
 set pad_offset 140.0
-set die_width [expr {ceil($core_width + 2 * ($row_margin_x + $ring_band_x + $pad_depth + $pad_offset))}]
-set die_height [expr {ceil($core_height + 2 * ($row_margin_y + $ring_band_y + $pad_depth + $pad_offset))}]
+set die_width [expr {ceil($core_width + 2 * ($row_margin_x + $ring_band + $pad_depth + $pad_offset))}]
+set die_height [expr {ceil($core_height + 2 * ($row_margin_y + $ring_band + $pad_depth + $pad_offset))}]
 
 # Centre the rows on the routing grid, 0.48 um across and 0.42 um up
 set rows_width [expr {$core_width + 2 * $row_margin_x}]

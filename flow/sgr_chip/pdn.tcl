@@ -11,12 +11,10 @@ add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Ring geometry: VDD outside, VSS inside. The east and west sides are twice as wide as the others, because the
-# TopMetal2 straps draw the block's whole current from them.
+# Ring geometry: VDD outside, VSS inside. No line is wider than 28 um, since TopMetal wider than 30 um needs slits.
 set ring_offset 5.0
 set ring_spacing 5.0
-set across_width 30.0
-set up_width 60.0
+set ring_width 28.0
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_box [list [ord::dbu_to_microns [$core xMin]] [ord::dbu_to_microns [$core yMin]] \
@@ -51,30 +49,33 @@ proc pad_box {pad along depth} {
 # The straps, each a net, a layer, a box and the boxes that need TopVia2 down to TopMetal1. VDD leaves its pad on
 # the pad's TopMetal2 pin, VSS on its TopMetal1 pin, and each strap crosses a ring line of the other net on the
 # layer that line is not drawn on.
+# Each pad gets two straps of 28 um side by side.
 set straps {}
 foreach inst [get_cells u_pad_*_vdd*] {
     set pad [get_full_name $inst]
-    set width [expr {[string match u_pad_north_* $pad] || [string match u_pad_south_* $pad] ? $across_width : $up_width}]
-    set near [pad_depth $pad [expr {$ring_offset + 2 * $width + $ring_spacing}]]
-    set far [pad_depth $pad [expr {$ring_offset + $width + $ring_spacing}]]
-    set box [pad_box $pad {7.5 72.5} [list 141.5 $far]]
-    if {[string match u_pad_north_* $pad] || [string match u_pad_south_* $pad]} {
-        lappend straps VDD TopMetal2 $box {}
-    } else {
-        lappend straps VDD TopMetal2 $box [list [pad_box $pad {7.5 72.5} [list $near $far]]]
+    set near [pad_depth $pad [expr {$ring_offset + 2 * $ring_width + $ring_spacing}]]
+    set far [pad_depth $pad [expr {$ring_offset + $ring_width + $ring_spacing}]]
+    foreach along {{7.5 35.5} {44.5 72.5}} {
+        set box [pad_box $pad $along [list 141.5 $far]]
+        if {[string match u_pad_north_* $pad] || [string match u_pad_south_* $pad]} {
+            lappend straps VDD TopMetal2 $box {}
+        } else {
+            lappend straps VDD TopMetal2 $box [list [pad_box $pad $along [list $near $far]]]
+        }
     }
 }
 foreach inst [get_cells u_pad_*_vss*] {
     set pad [get_full_name $inst]
-    set width [expr {[string match u_pad_north_* $pad] || [string match u_pad_south_* $pad] ? $across_width : $up_width}]
-    set near [pad_depth $pad [expr {$ring_offset + $width}]]
+    set near [pad_depth $pad [expr {$ring_offset + $ring_width}]]
     set far [pad_depth $pad $ring_offset]
-    set box [pad_box $pad {5.0 75.0} [list 160.0 $far]]
-    set ring_via [pad_box $pad {5.0 75.0} [list $near $far]]
-    if {[string match u_pad_north_* $pad] || [string match u_pad_south_* $pad]} {
-        lappend straps VSS TopMetal1 $box [list $ring_via]
-    } else {
-        lappend straps VSS TopMetal2 $box [list [pad_box $pad {5.0 75.0} {160.0 178.0}] $ring_via]
+    foreach along {{5.0 33.0} {47.0 75.0}} {
+        set box [pad_box $pad $along [list 160.0 $far]]
+        set ring_via [pad_box $pad $along [list $near $far]]
+        if {[string match u_pad_north_* $pad] || [string match u_pad_south_* $pad]} {
+            lappend straps VSS TopMetal1 $box [list $ring_via]
+        } else {
+            lappend straps VSS TopMetal2 $box [list [pad_box $pad $along {160.0 178.0}] $ring_via]
+        }
     }
 }
 
@@ -91,8 +92,7 @@ foreach {net layer box vias} $straps {
 
 # Core ring, TopMetal2 across and TopMetal1 up
 define_pdn_grid -name chip -voltage_domains CORE
-add_pdn_ring -grid chip -layers {TopMetal2 TopMetal1} -widths [list $across_width $up_width] -spacings $ring_spacing \
-    -core_offsets $ring_offset
+add_pdn_ring -grid chip -layers {TopMetal2 TopMetal1} -widths $ring_width -spacings $ring_spacing -core_offsets $ring_offset
 
 # Rails of the diode rows, joined to the ring's TopMetal1 sides
 add_pdn_stripe -grid chip -layer Metal1 -width 0.44 -followpins -extend_to_core_ring

@@ -62,5 +62,10 @@ repair_antennas -iterations 3
 detailed_route -output_drc $::env(REPORTS)/route_drc.rpt -verbose 1
 check_antennas -report_file $::env(REPORTS)/antenna.rpt
 
+# Fill the rows, so that the wells run on between the diodes
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
 report_stage route
 write_db $::env(OUT)

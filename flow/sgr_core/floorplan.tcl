@@ -16,9 +16,12 @@ remove_buffers
 # on an IHP database that has one. Placement stitches the chains.
 scan_replace
 
-# Outline, first cut from the macro area and 53% utilisation; the margins keep the core on the row grid
-set core_width 2300.16
-set core_height 1901.34
+# Outline at 53% utilisation. SRAMs block Metal1 to Metal4, so banks 2 and 3 and the sample-store column form a
+# wall across the core that vertical wires pass only in the gaps between them. The core is therefore wider than
+# the plan's first cut, which gives gaps of 172 um instead of 72 um, and lower by the same area, taken from the
+# control band. The margins keep the core on the row grid.
+set core_width 2500.32
+set core_height 1750.14
 set margin_x 4.8
 set margin_y 7.56
 initialize_floorplan -site CoreSite \

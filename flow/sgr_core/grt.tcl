@@ -9,17 +9,20 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # Route signals on Metal2 to Metal5, with Metal1 for pin access only. Metal2 holds the most pins and vias, so it
-# keeps the most room, which shortens detailed routing.
+# keeps the most room, which shortens detailed routing. The vertical layers alone pass the gaps in the wall of
+# SRAMs, and the horizontal ones alone leave the sample-store channels, where 256 BIST read bits meet the read
+# and write data, so those keep more of their tracks than a flat setting would.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
 set reports [file dirname $::env(OUT)]/reports
 file mkdir $reports
-global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 100 -verbose
+global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 50 -verbose
 estimate_parasitics -global_routing
 report_corners routed
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew}
 
 # Repair slew and timing on the routed parasitics, then reroute what moved
 repair_design
@@ -31,9 +34,6 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 estimate_parasitics -global_routing
 report_corners repaired
 
-# Fill the row gaps with decap before detailed routing, where the router keeps clear of their Metal1
-filler_placement {sg13g2_decap_8 sg13g2_decap_4}
-global_connect
 check_placement
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew}
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded

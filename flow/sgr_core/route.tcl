@@ -9,19 +9,26 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
+# Fill the row gaps with decap, and what is left with plain fill cells, before detailed routing: the router then
+# keeps clear of their Metal1, which it does not for decap added after routing
+filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
 # Route, then repair antennas with diodes and route again until none is left
 set reports [file dirname $::env(OUT)]/reports
 file mkdir $reports
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+
+# The diodes need free sites, so the fillers make room for each round and fill the rows again after it
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-    repair_antennas
-    detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+    remove_fillers
+    repair_antennas sg13g2_antennanp
+    filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 }
 check_antennas -report_file $reports/antennas.rpt
-
-# Fill the remaining gaps with plain fill cells; decap placed after routing breaks Metal1 spacing to the wires
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
 check_placement
 
 write_db $::env(OUT)

@@ -32,8 +32,8 @@ for {set column 0} {$column < $columns} {incr column} {
         set x [expr {min([$core xMin] + $column * $pitch + $pitch / 2, [$core xMax])}]
         set y [expr {min([$core yMin] + $row * $pitch + $pitch / 2, [$core yMax])}]
         lassign [nearest_row_point $x $y] x y
-        set low [odb::dbNet_create $block ${prefix}_low]
-        set high [odb::dbNet_create $block ${prefix}_high]
+        set low [odb::dbNet_create $block ${prefix}_tie_low]
+        set high [odb::dbNet_create $block ${prefix}_tie_high]
         foreach {role master} $spare_cells {
             set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$role]
             $inst setLocation $x $y
