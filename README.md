@@ -8,11 +8,12 @@ search folds the burst into one 1 ms code period, correlates it with the
 satellite's code spectrum by FFT and reports the four strongest code phases.
 The core runs at 115 MHz and holds about 33,000 cells and ten SRAM macros.
 
-![sgr_core after placement](runs/images/sgr_core_placed.png)
+![sgr_core routed](runs/images/sgr_core_routed.png)
 
-The picture shows the placement density of `sgr_core`: the sample store in the
-west column, the period-buffer banks around the transform channel, the code
-store in the north-east and the empty keep-out in the north-west.
+The picture shows the routed wiring of `sgr_core` (macros not drawn): the
+transform channel between the two rows of period-buffer banks, the control
+band above them, the two gaps in the bank row that carry the vertical wires,
+and the empty keep-out in the north-west corner.
 
 ## Targets
 
@@ -25,17 +26,19 @@ not sign-off figures.
 |---|---|---|
 | at most 21,000 cycles per hypothesis | 19,683 | testbench `workload`, `signoff --only bench` |
 | about 31,000 cells (planned 33,000); two butterflies unless over 38,750 | 33,049 cells, two butterflies | `make synth`, `runs/synthesis_mapping.rst` |
-| core clock 115 MHz (8.695 ns) in func and bist | placed: +0.64 ns worst setup slack in func | `make place`, run `core_area_map` in `runs/runs.csv` |
-| host link 50 MHz, input 9 ns, output 8 ns into 10 pF | constraints pass `signoff --early` at both levels; not yet timed after routing | CI |
+| core clock 115 MHz (8.695 ns) in func and bist | placed with scan: +0.64 ns; global route after repair: +0.106 ns setup at slow, +0.012 ns hold at fast; no sign-off timing yet | runs `core_scan`, `grt_repaired` in `runs/runs.csv` |
+| host link 50 MHz, input 9 ns, output 8 ns into 10 pF | constraints pass `signoff --early` at both levels; chip top on the placed core's views: +0.57 ns setup, +0.028 ns hold | CI; run `chip_route3` |
 | front end 2.048 MHz, input 200 ns | as above | CI |
-| scan shift 20 MHz on four chains | not yet measured | shift-mode sign-off timing, scan flush simulation |
-| memory BIST at 115 MHz, passes and catches a faulty macro | passes in RTL simulation, catches a stuck bit in a bank and in a spectrum buffer; bist-mode timing not yet measured | testbench `bist` runs |
-| core utilisation 53% | placed: 51% on the first-cut outline | `make place` |
-| keep-out of W/6 at the north-west core corner | empty of rows, cells and signal wiring at placement | `scripts/check_floorplan.tcl` in CI |
+| scan shift 20 MHz on four chains | four chains of 1,310 flops; flush passes on the routed core; shift-mode sign-off timing not yet run | `scripts/scan_flush`, `runs/routed_core_checks.rst` |
+| memory BIST at 115 MHz, passes and catches a faulty macro | passes in RTL simulation and catches a stuck bit in a bank and in a spectrum buffer; bist-mode timing not yet signed off | testbench `bist` runs |
+| core utilisation 53% | 53.3% on the routed core (2,500 x 1,750 um) | `runs/routed_core_checks.rst` |
+| keep-out of W/6 at the north-west core corner | 416.7 um square: no rows, no cells, routing blockage on Metal1 to Metal5, on the routed core | `runs/routed_core_checks.rst` |
 | pins on their planned sides, macros R0 or MX | pass at placement | `scripts/check_floorplan.tcl` in CI |
+| routing on Metal1 to Metal5, antenna clean | router: 0 violations, 0 antenna violations on `sgr_core` and on the chip top; not yet judged by sign-off | `runs/detailed_route.rst`, `runs/chip_floorplan.rst` |
+| decap at least 5% of cell area, one spare cluster per 200 um square | 146.7% decap, 117 clusters (at least 110) on the routed core | `scripts/check_spares.tcl`, `runs/routed_core_checks.rst` |
+| no control output unknown after reset | passes on the RTL and the routed core netlist | `scripts/reset_xcheck` |
 | static IR drop at most 2% at 1.25 times peak power | not yet measured | sign-off IR at both levels |
-| antenna clean, fill and density, DRC and LVS on the merged GDS | not yet measured | sign-off at both levels |
-| decap at least 5% of cell area, one spare cluster per 200 um square | not yet measured | final layout of `sgr_core` |
+| fill and density, DRC and LVS on the merged GDS | not yet measured; a trial DRC of the chip found faults now fixed in the scripts but not rechecked | `runs/chip_floorplan.rst` |
 | metal-only ECO inverting `hl_irq` | not yet made | ECO sign-off |
 | testbench quality: 90% of lines and branches, 26 of 30 mutants | 99.3% of lines, 99.1% of branches; 26 of 30 and 17 of 20 in control logic | `signoff --only coverage,mutants` in CI |
 
@@ -66,13 +69,17 @@ review of the plan. The reference model is `model/sgr_model.py`, and
 
 ## Status
 
-The design is not signed off. No level has been routed to a sign-off GDS yet,
-so every layout, timing, power and deck figure of the table above is open.
+The design is not signed off. Neither level has had a whole `signoff run`
+yet, so every sign-off figure is open.
 
 Closed: the specification, the reference model, the RTL of every unit at full
-size, the chip testbench (12 runs, bit-exact against the model), the sign-off
-configuration of both levels, and the flow through global placement of
-`sgr_core`.
+size, the chip testbench (12 runs, bit-exact against the model, coverage and
+mutants above their bars), the sign-off configuration of both levels, the flow
+through global placement in CI, and the project's scan flush, reset and
+spare checks.
 
-Open: scan insertion, clock trees, routing, the chip's pad ring, GDS and the
-whole sign-off at both levels; the outline at RTL freeze; the ECO.
+Open: the whole sign-off run of `sgr_core` (its first attempt stopped on
+netlist names of the spare tie cells, now renamed in the flow and being
+rebuilt), the chip top on the routed core's views with its GDS, seal ring and
+fill, IR drop, DRC and LVS, the outline at RTL freeze, and the ECO. The rows
+of `signoff/pending` list the known misses.
