@@ -30,3 +30,23 @@ from its first iteration (8,865 violations), where the repair itself changes
 only 269 nets. A round therefore costs almost as much as the first route.
 Antenna diodes belong ahead of the fill: a repair on the global route (before
 the fill in this script) would leave the detailed router only the residue.
+
+Result and what is unchecked
+----------------------------
+
+The third antenna round ended with no antenna violation and no router
+violation; ``6_final.odb``, ``6_final.def`` and ``6_final.gds`` were written.
+``scripts/check_spares.tcl`` passes on it: 117 clusters (13 x 9 squares of
+the wider core), 1,223,114 um2 of decap against 833,552 um2 of cells, and no
+fill cell of four or eight sites.
+
+The first sign-off run stopped at the netlist: the spare tie nets were named
+like the spare tie cells (``spare_0_0_high``), which Verilog does not allow.
+``flow/sgr_core/spares.tcl`` now names the nets ``*_tie_low`` and
+``*_tie_high``, and the same rename was applied to the routed database (234
+nets), which was then streamed again. The rebuild from placement that the
+script change starts has not been carried through detailed route, so
+``make`` will route again before it trusts ``6_final.odb``. Not run on the
+routed database: sign-off, timing with extracted parasitics, and the
+keep-out wiring check of ``scripts/check_floorplan.tcl``, which reads wire
+boxes in a way that fails on a routed database.
