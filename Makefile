@@ -29,7 +29,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place cts grt route gds views signoff-core images route-image ci clean FORCE
+.PHONY: all synth floorplan place cts grt route gds views signoff-core core-checks flat-timing images route-image ci clean FORCE
 FORCE:
 
 all: place
@@ -143,6 +143,17 @@ views: $(VIEW_DB) flow/sgr_core/views.tcl
 # Sign-off run of the core on its final files
 signoff-core: $(CORE)/1_synth.v $(CORE)/6_final.odb $(CORE)/6_final.gds
 	signoff run signoff/sgr_core.toml -j $(THREADS) --out build/signoff/sgr_core 2>&1 | tee $(CORE)/logs/signoff.log
+
+# Project checks on the routed core: scan flush, reset to known outputs, spares and decap
+core-checks: $(CORE)/6_final.odb
+	scripts/scan_flush $<
+	scripts/reset_xcheck rtl
+	scripts/reset_xcheck -top sgr_core $<
+	FLOW=flow IN=$< openroad -no_init -exit scripts/check_spares.tcl
+
+# Flat timing of sgr_chip with sgr_core, from both levels' sign-off runs
+flat-timing:
+	tclsh scripts/flat_timing.tcl
 
 # Pictures of the placed core, under a virtual display
 images: $(CORE)/4_place.odb

@@ -55,10 +55,16 @@ Run the checks of every landing with
 
     make ci
 
-This runs the model checks, the testbench with coverage and mutants at both
-levels, synthesis, the floorplan and global placement of `sgr_core`, the
+This runs the model checks, the testbench at both levels with coverage and
+mutants at the chip level, synthesis, the floorplan and global placement of `sgr_core`, the
 floorplan-target script and `signoff run --early` at both levels, and ends
 with a line `N passed, N failed`.
+
+Past CI, `make route` takes `sgr_core` to a routed database, `make gds` and
+`make views` write its GDS and timing views, `make signoff-core` runs the
+whole sign-off of the core, and `make core-checks` runs the project's own
+scan flush, reset and spare checks on it. `make chip` builds the chip top
+(`flow/sgr_chip/chip.mk`). There is no `make signoff` for both levels yet.
 
 The specification is in `doc/`: `interface.rst` for the pins, packets,
 registers and resets, `arithmetic.rst` for the search arithmetic, `plan.rst`
