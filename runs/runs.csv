@@ -19,4 +19,4 @@ chip_route3,chip_floorplan.rst,sgr_chip on the placed sgr_core views of the 2509
 cts_wide_core,clock_tree.rst,sgr_core RTL of 06:16 (33049 cells),clock tree,0.411,0.00,0.051,,,44614,821827,53
 grt_repaired,global_route_repair.rst,sgr_core RTL of 06:16 (33049 cells),global route,0.106,0.00,0.012,0,,44811,,53
 route,detailed_route.rst,sgr_core RTL of 06:16 (33049 cells),routed (antennas 0),,,,0,0,,,53
-signoff_core_routed,signoff_core_routed.rst,sgr_core RTL of 06:16 (33049 cells),routed (sign-off timing and layout),-1.498,-23.07,-0.148,0,,,,53
+signoff_core_routed,signoff_core_routed.rst,sgr_core RTL of 06:16 (33049 cells),routed (sign-off timing and layout),-1.498,-23.07,-0.240,0,0,,833550,53

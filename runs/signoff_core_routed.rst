@@ -27,7 +27,17 @@ every mode was timed at every corner with 5% OCV.
    PASS  sdc          31 of 31 items passed
    PASS  exceptions   3 of 3 items passed
 
-The routing check had not ended when this record was written.
+The routing check ended last, after 984 s, and passed: the router's checker
+found no marker with the technology LEF's rules, and the trace found no open,
+no short and nothing outside the die.
+
+::
+
+   PASS  routing      6 of 6 items passed, 984 s
+         note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+   figures: die_area_um2=4.4307e+06 core_area_um2=4.3759e+06 cell_area_um2=8.3355e+05
+            wire_length_um=3.3955e+06 setup_slack_ns=-1.4983 hold_slack_ns=-0.23987
+   SIGNOFF FAIL sgr_core (not signed off): 9 passed; failed: parasitics, slack, clocks, electrical
 
 Diagnosis
 ---------
@@ -56,5 +66,6 @@ figure                      global route        sign-off, routed
 setup WNS, slow (ns)        +0.106              -1.498
 setup TNS, slow (ns)        0.00                -23.07
 hold WNS, fast (ns)         +0.012              -0.059 (func)
+worst hold, any mode (ns)   not read            -0.240 (shift, hl_irq)
 slew misses                 10                  232 (slow)
 ==========================  ==================  ==================

@@ -26,7 +26,7 @@ not sign-off figures.
 |---|---|---|
 | at most 21,000 cycles per hypothesis | 19,683 | testbench `workload`, `signoff --only bench` |
 | about 31,000 cells (planned 33,000); two butterflies unless over 38,750 | 33,049 cells, two butterflies | `make synth`, `runs/synthesis_mapping.rst` |
-| core clock 115 MHz (8.695 ns) in func and bist | routed `sgr_core`, sign-off timing: -1.498 ns setup at slow (60 endpoints in the peak lanes), -0.148 ns worst hold; placed with scan +0.64 ns | `runs/signoff_core_routed.rst`, run `core_scan` |
+| core clock 115 MHz (8.695 ns) in func and bist | routed `sgr_core`, sign-off timing: -1.498 ns setup at slow (60 endpoints in the peak lanes), -0.240 ns worst hold (shift, `hl_irq`); placed with scan +0.64 ns | `runs/signoff_core_routed.rst`, run `core_scan` |
 | host link 50 MHz, input 9 ns, output 8 ns into 10 pF | constraints pass `signoff --early` at both levels; chip top on the placed core's views: +0.57 ns setup, +0.028 ns hold | CI; run `chip_route3` |
 | front end 2.048 MHz, input 200 ns | as above | CI |
 | scan shift 20 MHz on four chains | four chains of 1,310 flops; flush passes on the routed core; shift-mode sign-off timing not yet run | `scripts/scan_flush`, `runs/routed_core_checks.rst` |
@@ -34,7 +34,7 @@ not sign-off figures.
 | core utilisation 53% | 53.3% on the routed core (2,500 x 1,750 um) | `runs/routed_core_checks.rst` |
 | keep-out of W/6 at the north-west core corner | 416.7 um square: no rows, no cells, routing blockage on Metal1 to Metal5, on the routed core | `runs/routed_core_checks.rst` |
 | pins on their planned sides, macros R0 or MX | pass at placement | `scripts/check_floorplan.tcl` in CI |
-| routing on Metal1 to Metal5, antenna clean | `sgr_core`: sign-off antenna, grid, macros and placement pass; router 0 violations on `sgr_core` and the chip top | `runs/detailed_route.rst`, `runs/chip_floorplan.rst` |
+| routing on Metal1 to Metal5, antenna clean | `sgr_core`: sign-off routing (no marker, open or short), antenna, grid, macros and placement pass; the chip top: router 0 violations, not yet judged by sign-off | `runs/detailed_route.rst`, `runs/chip_floorplan.rst` |
 | decap at least 5% of cell area, one spare cluster per 200 um square | 146.7% decap, 117 clusters (at least 110) on the routed core | `scripts/check_spares.tcl`, `runs/routed_core_checks.rst` |
 | no control output unknown after reset | passes on the RTL and the routed core netlist | `scripts/reset_xcheck` |
 | static IR drop at most 2% at 1.25 times peak power | not yet measured | sign-off IR at both levels |
@@ -76,8 +76,8 @@ review of the plan. The reference model is `model/sgr_model.py`, and
 ## Status
 
 The design is not signed off. Neither level has had a whole `signoff run`
-yet. The routed `sgr_core` has passed the sign-off placement, antenna, grid,
-macro, constraint and exception checks, and misses setup, hold, slew and
+yet. The routed `sgr_core` has passed the sign-off placement, routing, antenna,
+grid, macro, constraint and exception checks, and misses setup, hold, slew and
 clock slew (`runs/signoff_core_routed.rst`); `signoff/pending` lists each miss
 with its figure.
 
