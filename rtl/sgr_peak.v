@@ -53,6 +53,7 @@ module sgr_peak (
                 .HEAD (k == 0)
             ) u_lane (
                 .clk      (peak_clk),
+                .free_clk (clk),
                 .rst_n    (rst_n),
                 .scan_en  (scan_en),
                 .clear    (clear),

@@ -3,6 +3,7 @@ module sgr_peak_lane #(
     parameter HEAD = 0
 ) (
     input  wire        clk,
+    input  wire        free_clk,
     input  wire        rst_n,
     input  wire        scan_en,
 
@@ -127,10 +128,12 @@ module sgr_peak_lane #(
     );
 
     // Clear only the valid bits
+    // The list's gate takes the ungated clock, because its enable already implies the unit's and a nested gate
+    // would clock the list a gate delay after the registers that feed it.
     wire list_clk;
 
     sgr_clock_gate u_list_gate (
-        .clk         (clk),
+        .clk         (free_clk),
         .enable      (shift | magnitude_valid),
         .test_enable (scan_en),
         .gated_clk   (list_clk)

@@ -2,10 +2,14 @@
 include = "signoff/sgr_core.limits.toml"
 design = "designs/sgr_core.json"
 
+# The flow's build folder, which a trial run may move with -D build=PATH
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/sgr_core/1_synth.v"
-odb = "build/flow/sgr_core/6_final.odb"
-gds = "build/flow/sgr_core/6_final.gds"
+synth = "$build/sgr_core/1_synth.v"
+odb = "$build/sgr_core/6_final.odb"
+gds = "$build/sgr_core/6_final.gds"
 
 # The kit's corners, with the pads' Liberty beside the cells'
 [[corner]]

@@ -24,8 +24,11 @@ estimate_parasitics -global_routing
 report_corners routed
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew}
 
-# Repair slew and timing on the routed parasitics, then reroute what moved
-repair_design
+# Repair slew and timing on the routed parasitics, then reroute what moved. The first routed sign-off found 232 slew
+# misses where global route saw 10: long nets grow on the detailed routes, so slew and capacitance keep a margin.
+# Nets that cross the bank row between the control band and the transform channel run 300 to 500 um, and a
+# placement buffer of drive 1 on such a net cost 2.4 ns, so long wires are split as well.
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 250
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
@@ -34,7 +37,12 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 estimate_parasitics -global_routing
 report_corners repaired
 
+# Antenna diodes and jumpers now, on the global routes: each round after detailed routing reroutes most of the block
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_placement
+estimate_parasitics -global_routing
+report_corners antennas
+
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew}
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
 report_check_types -max_slew -max_capacitance -max_fanout -violators

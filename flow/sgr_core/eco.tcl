@@ -1,0 +1,96 @@
+# sgr_core: repair on the extracted parasitics of the routed core, then route what the repair changed
+source $::env(FLOW)/setup.tcl
+source $::env(FLOW)/lib.tcl
+read_db $::env(IN)
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(SPEF)
+}
+report_corners extracted
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew}
+report_check_types -max_slew -max_capacitance -violators
+
+# Where each cell stands and what each net joins, to find the nets that the repair changes
+proc snapshot {} {
+    set places [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    }
+    set joins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+        dict set joins [$net getName] [lsort $pins]
+    }
+    return [list $places $joins]
+}
+
+remove_fillers
+global_route -start_incremental
+lassign [snapshot] places_before joins_before
+
+# Slew and capacitance first, then setup and hold, each with the margin that the routed wires showed was needed
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 250
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement
+
+# Every net whose pins changed or whose cells moved loses its wires and is routed again
+lassign [snapshot] places_after joins_after
+set moved {}
+dict for {name place} $places_after {
+    if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+        lappend moved $name
+    }
+}
+set touched [dict create]
+foreach name $moved {
+    foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+dict for {name pins} $joins_after {
+    if {![dict exists $joins_before $name] || [dict get $joins_before $name] ne $pins} {
+        dict set touched $name 1
+    }
+}
+foreach name [dict keys $touched] {
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [llength $moved] cells placed or moved, [dict size $touched] nets rerouted"
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_corners repaired
+
+# Fill and route again, with antenna repair until none is left
+filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+set reports [file dirname $::env(OUT)]/reports
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp
+    filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+}
+check_antennas -report_file $reports/eco_antennas.rpt
+check_placement
+
+write_db $::env(OUT)
+write_def [file rootname $::env(OUT)].def
