@@ -1,5 +1,5 @@
 unit,cells
-sgr_fft,13137
+sgr_fft,13118
 sgr_capture,190
 sgr_capture_fe,138
 sgr_clock_mux,2
@@ -14,4 +14,4 @@ sgr_reset_sync,15
 sgr_sample_store,418
 sgr_sequencer,235
 sgr_core,2
-total,33049
+total,33030
