@@ -36,8 +36,11 @@ remove_fillers
 global_route -start_incremental
 lassign [snapshot] places_before joins_before
 
-# Slew and capacitance first, then setup and hold, each with the margin that the routed wires showed was needed
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 250
+# Repair slew and capacitance first, then setup and hold. Nets that cross the bank row between the control band and
+# the transform channel run 300 to 500 um, and a placement buffer of drive 1 on one of them cost 2.4 ns at a slew
+# of 1.9 ns, inside the limit. Such nets are repaired to half the slew limit. Splitting every net over 250 um
+# instead added 2,400 buffers and stopped global routing on congestion.
+repair_design -slew_margin 50 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 detailed_placement

@@ -26,9 +26,7 @@ report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -f
 
 # Repair slew and timing on the routed parasitics, then reroute what moved. The first routed sign-off found 232 slew
 # misses where global route saw 10: long nets grow on the detailed routes, so slew and capacitance keep a margin.
-# Nets that cross the bank row between the control band and the transform channel run 300 to 500 um, and a
-# placement buffer of drive 1 on such a net cost 2.4 ns, so long wires are split as well.
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 250
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
