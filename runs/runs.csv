@@ -20,3 +20,6 @@ cts_wide_core,clock_tree.rst,sgr_core RTL of 06:16 (33049 cells),clock tree,0.41
 grt_repaired,global_route_repair.rst,sgr_core RTL of 06:16 (33049 cells),global route,0.106,0.00,0.012,0,,44811,,53
 route,detailed_route.rst,sgr_core RTL of 06:16 (33049 cells),routed (antennas 0),,,,0,0,,,53
 signoff_core_routed,signoff_core_routed.rst,sgr_core RTL of 06:16 (33049 cells),routed (sign-off timing and layout),-1.498,-23.07,-0.240,0,0,,833550,53
+grt_nested_gate,global_route_clock_gates.rst,sgr_core RTL of 06:16 (33049 cells),global route,-0.313,-1.10,0.021,0,,45365,2336857,53
+grt_list_gate,global_route_clock_gates.rst,sgr_core RTL with the list gate on the free clock (33030 cells),global route,-0.921,-6.80,-0.163,0,,,2331679,53
+grt_wire_split,global_route_clock_gates.rst,sgr_core RTL with the list gate on the free clock (33030 cells),global route (stopped GRT-0232),,,,,,47455,2320165,53
