@@ -140,14 +140,15 @@ stage = "layout"
 reason = "the scan chains are stitched after placement"
 
 # Crossings
+# The netlist names each Gray pointer register after the synchroniser input that it drives
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_link_phy.u_rx_fifo.write_gray", "u_link_phy.u_rx_fifo.read_gray", "u_link_phy.u_tx_fifo.write_gray", "u_link_phy.u_tx_fifo.read_gray", "u_capture_fe.word_toggle"]
+from = ["u_capture_fe.word_toggle_reg", "u_link_phy.u_rx_fifo.g_pointer_sync[*].u_read_sync.d_reg", "u_link_phy.u_rx_fifo.g_pointer_sync[*].u_write_sync.d_reg", "u_link_phy.u_tx_fifo.g_pointer_sync[*].u_read_sync.d_reg", "u_link_phy.u_tx_fifo.g_pointer_sync[*].u_write_sync.d_reg"]
 reason = "Gray-coded FIFO pointers and the front end's word toggle, each bit through sgr_sync"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_link_phy.u_rx_fifo.g_entry*", "u_link_phy.u_tx_fifo.g_entry*", "u_capture_fe.word"]
+from = ["u_link_phy.u_rx_fifo.entries[*]_reg", "u_link_phy.u_tx_fifo.entries[*]_reg", "u_capture_fe.word[*]_reg"]
 reason = "a FIFO entry is read only behind the synchronised write pointer, and the packed word is held until its toggle has crossed"
 
 [[crossing]]
@@ -161,9 +162,3 @@ scheme = "static"
 from = ["test_mode", "scan_en", "scan_in"]
 modes = ["func", "bist"]
 reason = "test pins, held low in use"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "hl_rst_n", "fe_rst_n"]
-modes = ["shift"]
-reason = "with test_mode high the reset pins reach the flops directly, and the tester holds them inactive"
