@@ -19,6 +19,8 @@ chip-route: $(CHIP)/6_final.odb
 $(VIEWS)/sgr_core.lef: $(VIEW_DB) flow/sgr_core/views.tcl
 	$(MAKE) views
 
+$(VIEWS)/sgr_core_slow_1p08V_125C.lib $(VIEWS)/sgr_core_fast_1p32V_m40C.lib: $(VIEWS)/sgr_core.lef
+
 $(CHIP_CORE_LEF): $(VIEWS)/sgr_core.lef $(VIEW_DB) flow/setup.tcl flow/sgr_chip/abstract.tcl
 	mkdir -p $(CHIP)/logs
 	IN=$(VIEW_DB) VIEW=$< OUT=$@ $(CHIP_RUN) openroad -no_init -exit flow/sgr_chip/abstract.tcl 2>&1 | tee $(CHIP)/logs/abstract.log
@@ -39,12 +41,12 @@ $(CHIP)/3_pdn.odb: $(CHIP)/pdn.stamp
 	IN=$(CHIP)/2_floorplan.odb OUT=$@ $(CHIP_RUN) openroad -no_init -exit flow/sgr_chip/pdn.tcl 2>&1 | tee $(CHIP)/logs/3_pdn.log
 
 # Antenna diodes, global and detailed routing
-$(CHIP)/route.stamp: $(CHIP)/3_pdn.odb $(CHIP_COMMON) flow/sgr_chip/route.tcl FORCE
+$(CHIP)/route.stamp: $(CHIP)/3_pdn.odb $(CHIP_COMMON) flow/sgr_chip/route.tcl flow/sgr_chip/func.sdc $(VIEWS)/sgr_core_slow_1p08V_125C.lib $(VIEWS)/sgr_core_fast_1p32V_m40C.lib FORCE
 	$(call stamp)
 
 $(CHIP)/5_route.odb: $(CHIP)/route.stamp
 	mkdir -p $(CHIP)/reports
-	IN=$(CHIP)/3_pdn.odb PLACED=$(CHIP)/4_place.odb GLOBAL=$(CHIP)/5_1_grt.odb OUT=$@ REPORTS=$(CHIP)/reports \
+	IN=$(CHIP)/3_pdn.odb VIEWS=$(VIEWS) PLACED=$(CHIP)/4_place.odb GLOBAL=$(CHIP)/5_1_grt.odb OUT=$@ REPORTS=$(CHIP)/reports \
 		$(CHIP_RUN) openroad -no_init -exit flow/sgr_chip/route.tcl 2>&1 | tee $(CHIP)/logs/5_route.log
 
 $(CHIP)/4_place.odb $(CHIP)/5_1_grt.odb: $(CHIP)/5_route.odb
@@ -61,15 +63,28 @@ $(CHIP)/klayout.lyt: $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt $(CHIP_CORE_LE
 		$(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef $(abspath $(CHIP_CORE_LEF)) \
 		--map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 
+# The block's GDS: its own stream, or for a trial on the placed views the placed block with its rows filled
+CHIP_BLOCK_GDS = $(if $(filter placed,$(VIEW_STAGE)),$(CHIP)/sgr_core_placed.gds,$(CORE)/6_final.gds)
+
+$(CHIP)/sgr_core_placed.gds: $(CORE)/4_place.odb flow/setup.tcl flow/sgr_chip/placed_block.tcl
+	mkdir -p $(CHIP)/logs
+	IN=$< OUT=$(CHIP)/sgr_core_placed.def $(CHIP_RUN) openroad -no_init -exit flow/sgr_chip/placed_block.tcl 2>&1 | tee $(CHIP)/logs/placed_block.log
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/sg13g2.lyt --output $(CHIP)/sgr_core_placed.lyt \
+		--lef-files $(CORE_LEFS) --reference-dir $(CHIP) --map-files $(PLATFORM)/sg13g2.map
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	taskset -c $(CHIP_CPUS) klayout -zz -rd design_name=sgr_core -rd in_def=$(CHIP)/sgr_core_placed.def -rd in_files="$(CORE_GDS)" \
+		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(CHIP)/sgr_core_placed.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(CHIP)/logs/placed_block_gds.log
+
 # The SRAMs' bit-cell views are empty in the kit's GDS, as in the block's own stream
-$(CHIP)/6_1_merged.gds: $(CHIP)/6_final.odb $(CHIP)/klayout.lyt $(CORE)/6_final.gds
+$(CHIP)/6_1_merged.gds: $(CHIP)/6_final.odb $(CHIP)/klayout.lyt $(CHIP_BLOCK_GDS)
 	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
 	taskset -c $(CHIP_CPUS) klayout -zz -r $(FLOW_HOME)/util/def2stream.py -rd design_name=sgr_chip \
 		-rd in_def=$(CHIP)/6_final.def -rd tech_file=$(CHIP)/klayout.lyt -rd layer_map= -rd seal_file= -rd out_file=$@ \
-		-rd in_files="$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds $(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds $(CORE)/6_final.gds" \
+		-rd in_files="$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds $(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds $(CHIP_BLOCK_GDS)" \
 		2>&1 | tee $(CHIP)/logs/6_1_merged.log
 
-# Seal ring, then the kit's metal fill, then Activ and GatPoly fill off the cells
+# Seal ring, then the kit's metal fill, and an own Activ and GatPoly fill off the cells, since the kit's is too slow
 $(CHIP)/6_2_seal.gds: $(CHIP)/6_1_merged.gds flow/sgr_chip/finish.py
 	$(KLAYOUT_RUN) -r flow/sgr_chip/finish.py -rd step=seal -rd input=$< -rd def_file=$(CHIP)/6_final.def -rd output=$@ 2>&1 | tee $(CHIP)/logs/6_2_seal.log
 
@@ -78,20 +93,20 @@ $(CHIP)/6_3_metal_fill.gds: $(CHIP)/6_2_seal.gds
 		2>&1 | tee $(CHIP)/logs/6_3_metal_fill.log
 
 $(CHIP)/6_4_device_fill.gds: $(CHIP)/6_2_seal.gds flow/sgr_chip/finish.py
-	$(KLAYOUT_RUN) -r flow/sgr_chip/finish.py -rd step=mask -rd input=$< -rd output=$(CHIP)/6_4_fill_mask.gds 2>&1 | tee $(CHIP)/logs/6_4_device_fill.log
-	$(KLAYOUT_RUN) -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py -rd output_file=$@ -rd no_metal -rd no_topmetal \
-		$(CHIP)/6_4_fill_mask.gds 2>&1 | tee -a $(CHIP)/logs/6_4_device_fill.log
+	$(KLAYOUT_RUN) -r flow/sgr_chip/finish.py -rd step=fill -rd input=$< -rd output=$@ 2>&1 | tee $(CHIP)/logs/6_4_device_fill.log
 
 $(CHIP)/6_final.gds: $(CHIP)/6_3_metal_fill.gds $(CHIP)/6_4_device_fill.gds flow/sgr_chip/finish.py
 	$(KLAYOUT_RUN) -r flow/sgr_chip/finish.py -rd step=merge -rd input=$< -rd filled=$(CHIP)/6_4_device_fill.gds -rd output=$@ \
 		2>&1 | tee $(CHIP)/logs/6_final_gds.log
 
-# Sign-off: constraints on the placed top, and the whole run
+# Sign-off: constraints on the placed top, and the whole run on this build's views and block GDS
+CHIP_SIGNOFF_VARS = -D build=$(BUILD) -D block_gds=$(CHIP_BLOCK_GDS)
+
 chip-early: $(CHIP)/4_place.odb
-	signoff run signoff/sgr_chip.toml -j 4 --early $<
+	signoff run signoff/sgr_chip.toml $(CHIP_SIGNOFF_VARS) -j 4 --early $<
 
 chip-signoff: $(CHIP)/6_final.gds
-	signoff run signoff/sgr_chip.toml -j 4 --out build/signoff/sgr_chip
+	signoff run signoff/sgr_chip.toml $(CHIP_SIGNOFF_VARS) -j 8 --out build/signoff/sgr_chip
 
 # Pictures of the routed top, under a virtual display
 chip-images: $(CHIP)/6_final.odb

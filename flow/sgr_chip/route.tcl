@@ -44,6 +44,19 @@ detailed_placement
 check_placement
 global_connect
 puts "antenna diodes [llength [get_cells diode_*]]"
+
+# Repair hold at the block's pins. The block's views carry the insertion of its own clock trees, which the pin
+# budgets of the front-end and link inputs leave to the top.
+read_liberty -corner slow $::env(VIEWS)/sgr_core_slow_1p08V_125C.lib
+read_liberty -corner fast $::env(VIEWS)/sgr_core_fast_1p32V_m40C.lib
+read_sdc flow/sgr_chip/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement
+global_connect
+report_checks -path_delay min -group_path_count 3
 write_db $::env(PLACED)
 
 # Global route on Metal2 to Metal5, the rails keeping Metal1

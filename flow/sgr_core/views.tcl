@@ -32,4 +32,71 @@ if {$::env(STAGE) eq "placed"} {
     set_propagated_clock [all_clocks]
     extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 }
-write_timing_model -library_name sgr_core_$corner -cell_name sgr_core $folder/sgr_core_$corner.lib
+
+# Leave the forwarded clock and its output budgets to the top. On an output that carries a generated clock the model
+# writer gives arcs from that clock's own pin, and the top then takes hl_tx_clk for a register clock pin with no clock.
+unset_output_delay [get_ports {hl_tx_valid hl_tx_data*}]
+delete_generated_clock [get_clocks clk_hl_tx]
+set model $folder/sgr_core_$corner.lib
+write_timing_model -library_name sgr_core_$corner -cell_name sgr_core $model
+
+# Write the paths through the clock muxes to hl_tx_clk with no clock defined, so that they come out as combinational
+# arcs, once for each value of test_mode
+delete_clock [all_clocks]
+foreach value {0 1} {
+    set_case_analysis $value [get_ports test_mode]
+    write_timing_model -library_name forwarded_$value -cell_name sgr_core $folder/forwarded_$value.lib
+}
+
+# Bounds of a Liberty group, from the first match of a pattern to its closing brace
+proc liberty_group {text pattern {from 0}} {
+    if {![regexp -indices -start $from -- $pattern $text match]} {
+        error "no $pattern in the timing model"
+    }
+    set depth 0
+    for {set index [lindex $match 0]} {$index < [string length $text]} {incr index} {
+        set character [string index $text $index]
+        if {$character eq "\{"} {
+            incr depth
+        } elseif {$character eq "\}" && [incr depth -1] == 0} {
+            return [list [lindex $match 0] $index]
+        }
+    }
+    error "unbalanced group $pattern in the timing model"
+}
+
+# Put those arcs on hl_tx_clk in the view, each under the test_mode value that it was written with, so that the top's
+# case analysis picks the clock of its mode: hl_rx_clk in func and bist, clk in shift
+set channel [open $model]
+set text [read $channel]
+close $channel
+lassign [liberty_group $text {pin\("hl_tx_clk"\)}] pin_start pin_end
+regexp {capacitance : [0-9.]+;} [string range $text $pin_start $pin_end] capacitance
+set pin "pin(\"hl_tx_clk\") \{\n      direction : output;\n      $capacitance\n"
+set templates ""
+foreach value {0 1} condition {!test_mode test_mode} source {hl_rx_clk clk} {
+    set channel [open $folder/forwarded_$value.lib]
+    set arcs [read $channel]
+    close $channel
+    file delete $folder/forwarded_$value.lib
+    lassign [liberty_group $arcs {pin\("hl_tx_clk"\)}] start end
+    lassign [liberty_group $arcs {timing\(\)} $start] arc_start arc_end
+    set arc [string range $arcs $arc_start $arc_end]
+    if {![string match "*related_pin : \"$source\";*timing_type : combinational;*" $arc]} {
+        error "no combinational arc from $source to hl_tx_clk with test_mode at $value"
+    }
+    foreach name [lsort -unique [regexp -all -inline {template_\d+} $arc]] {
+        lassign [liberty_group $arcs "lu_table_template\\($name\\)"] template_start template_end
+        append templates "  [string map [list $name forwarded_${value}_$name] [string range $arcs $template_start $template_end]]\n"
+    }
+    set arc [string map [list "timing_type : combinational;" "timing_type : combinational;\n        when : \"$condition\";"] $arc]
+    append pin "      [regsub -all {template_(\d+)} $arc "forwarded_${value}_template_\\1"]\n"
+}
+append pin "    \}"
+set text [string replace $text $pin_start $pin_end $pin]
+regexp -indices {\n\s*cell\s*\("sgr_core"\)} $text cell_line
+set text "[string range $text 0 [lindex $cell_line 0]]$templates[string range $text [expr {[lindex $cell_line 0] + 1}] end]"
+set channel [open $model w]
+puts -nonewline $channel $text
+close $channel
+puts "hl_tx_clk: combinational arcs from hl_rx_clk (test_mode 0) and clk (test_mode 1) in $model"
