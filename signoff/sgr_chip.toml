@@ -4,13 +4,14 @@ design = "design.json"
 
 # The top is built around a copy of sgr_core's abstract; block_lef and block_gds name the views that it used
 [vars]
-block_lef = "build/flow/sgr_chip/sgr_core.lef"
-chip_gds = "build/flow/sgr_chip/6_final.gds"
-block_gds = "build/flow/sgr_core/6_final.gds"
+build = "build/flow"
+block_lef = "$build/sgr_chip/sgr_core.lef"
+chip_gds = "$build/sgr_chip/6_final.gds"
+block_gds = "$build/sgr_core/6_final.gds"
 
 [files]
-synth = "build/flow/sgr_chip/1_synth.v"
-odb = "build/flow/sgr_chip/6_final.odb"
+synth = "$build/sgr_chip/1_synth.v"
+odb = "$build/sgr_chip/6_final.odb"
 gds = "$chip_gds"
 
 # The kit's corners, with the pads' Liberty beside the cells'
@@ -29,6 +30,15 @@ name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# Leave out the kit's extra DRC rules, as a release run does for a design of over 10,000 cells; on this die they
+# take over an hour
+[decks]
+extra_rules = false
+
+# The power workload runs the front end at its own 488.28 ns, where the bench's other runs use 60 ns to keep short
+[power]
+workload = "test=workload +fe_period_ns=488.28 +watchdog_us=30000"
+
 [[mode]]
 name = "func"
 sdc = ["flow/sgr_chip/func.sdc"]
@@ -45,7 +55,7 @@ sdc = ["flow/sgr_chip/bist.sdc"]
 name = "sgr_core"
 lef = "$block_lef"
 gds = "$block_gds"
-lib = { slow = "build/flow/sgr_core/views/sgr_core_slow_1p08V_125C.lib", typical = "build/flow/sgr_core/views/sgr_core_typ_1p20V_25C.lib", fast = "build/flow/sgr_core/views/sgr_core_fast_1p32V_m40C.lib" }
+lib = { slow = "$build/sgr_core/views/sgr_core_slow_1p08V_125C.lib", typical = "$build/sgr_core/views/sgr_core_typ_1p20V_25C.lib", fast = "$build/sgr_core/views/sgr_core_fast_1p32V_m40C.lib" }
 
 # The bench's models add a stuck-at fault that +sram_fault arms in one instance
 [[macro]]

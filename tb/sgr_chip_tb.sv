@@ -120,6 +120,7 @@ module sgr_chip_tb;
     int           errors = 0;
     real          clk_period = 8.695;
     real          fe_half = 30.0;
+    real          fe_period;
     longint       cycle = 0;
     longint       link_edge = 0;
     longint       fe_edge = 0;
@@ -1954,6 +1955,12 @@ module sgr_chip_tb;
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("period_ns=%f", clk_period));
         note($sformatf("clk period %0.3f ns", clk_period));
+
+        // Run the front end at another period, such as its own 488.28 ns for the power workload
+        if ($value$plusargs("fe_period_ns=%f", fe_period)) begin
+            fe_half = fe_period / 2.0;
+            note($sformatf("fe_clk period %0.2f ns", fe_period));
+        end
         load_vectors();
         if (errors == 0) begin
             case (test_name)
