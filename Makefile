@@ -29,7 +29,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place cts grt route gds views signoff signoff-core core-checks flat-timing images route-image ci clean FORCE
+.PHONY: all synth floorplan place cts grt route eco gds views signoff signoff-core core-checks flat-timing images route-image ci clean FORCE
 FORCE:
 
 all: place
@@ -105,22 +105,25 @@ $(CORE)/grt.stamp: $(CORE)/5_cts.odb $(COMMON) flow/sgr_core/grt.tcl $(CORE_SDC)
 $(CORE)/6_1_grt.odb: $(CORE)/grt.stamp
 	IN=$(CORE)/5_cts.odb OUT=$@ SDC=$(CORE_SDC) openroad -no_init -exit flow/sgr_core/grt.tcl 2>&1 | tee $(CORE)/logs/6_1_grt.log
 
-# Detailed route, antenna repair and fill cells, then the repair stage on the routed wires
+# Detailed route, antenna repair and fill cells
 route: $(CORE)/6_final.odb
 
 $(CORE)/route.stamp: $(CORE)/6_1_grt.odb $(COMMON) flow/sgr_core/route.tcl FORCE
 	$(call stamp)
 
-$(CORE)/6_2_route.odb: $(CORE)/route.stamp
+$(CORE)/6_final.odb: $(CORE)/route.stamp
 	IN=$(CORE)/6_1_grt.odb OUT=$@ SDC=$(CORE_SDC) openroad -no_init -exit flow/sgr_core/route.tcl 2>&1 | tee $(CORE)/logs/6_2_route.log
 
-# Repair on the routed wires' extracted parasitics, as a scripted stage on the routed database
-$(CORE)/eco.stamp: $(CORE)/6_2_route.odb $(COMMON) flow/sgr_core/extract.tcl flow/sgr_core/eco.tcl $(CORE_SDC) flow/sgr_core/func.sdc FORCE
+# Repair on the routed wires' extracted parasitics, as a scripted stage on the routed database. It is not yet part
+# of the path to 6_final.odb.
+eco: $(CORE)/6_5_eco.odb
+
+$(CORE)/eco.stamp: $(CORE)/6_final.odb $(COMMON) flow/sgr_core/extract.tcl flow/sgr_core/eco.tcl $(CORE_SDC) flow/sgr_core/func.sdc FORCE
 	$(call stamp)
 
-$(CORE)/6_final.odb: $(CORE)/eco.stamp
-	IN=$(CORE)/6_2_route.odb OUT=$(CORE)/6_2_route.spef openroad -no_init -exit flow/sgr_core/extract.tcl 2>&1 | tee $(CORE)/logs/6_3_extract.log
-	IN=$(CORE)/6_2_route.odb SPEF=$(CORE)/6_2_route.spef OUT=$@ SDC=$(CORE_SDC) openroad -no_init -exit flow/sgr_core/eco.tcl 2>&1 | tee $(CORE)/logs/6_4_eco.log
+$(CORE)/6_5_eco.odb: $(CORE)/eco.stamp
+	IN=$(CORE)/6_final.odb OUT=$(CORE)/6_3_route.spef openroad -no_init -exit flow/sgr_core/extract.tcl 2>&1 | tee $(CORE)/logs/6_3_extract.log
+	IN=$(CORE)/6_final.odb SPEF=$(CORE)/6_3_route.spef OUT=$@ SDC=$(CORE_SDC) openroad -no_init -exit flow/sgr_core/eco.tcl 2>&1 | tee $(CORE)/logs/6_5_eco.log
 
 # Stream the routed core with the kit's cells and macros; the technology file finds its LEFs relative to the DEF
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -150,7 +153,7 @@ views: $(VIEW_DB) flow/sgr_core/views.tcl
 
 # Sign-off run of the core on its final files
 signoff-core: $(CORE)/1_synth.v $(CORE)/6_final.odb $(CORE)/6_final.gds
-	signoff run signoff/sgr_core.toml -j $(THREADS) --out build/signoff/sgr_core 2>&1 | tee $(CORE)/logs/signoff.log
+	signoff run signoff/sgr_core.toml -j $(THREADS) --record --out build/signoff/sgr_core 2>&1 | tee $(CORE)/logs/signoff.log
 
 # Whole sign-off: both levels to GDS, the sign-off runs at sgr_core then sgr_chip, and the project's own checks.
 # Every step runs even when an earlier one fails, and the target fails if any did.

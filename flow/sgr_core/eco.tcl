@@ -11,6 +11,13 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(SPEF)
 }
+
+# Time scan_en against the core tree's mean arrival, as the shift mode does, so that its hold to the scan flops'
+# enables is repaired here too. The first routed sign-off missed it by 0.15 ns at the fast corner.
+# Its setup is the shift mode's, with 25 ns, so it is left out here.
+set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk_core] -max 0.0 [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 report_corners extracted
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew}
 report_check_types -max_slew -max_capacitance -violators
@@ -43,7 +50,15 @@ lassign [snapshot] places_before joins_before
 repair_design -slew_margin 50 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
-detailed_placement
+
+# Delay the interrupt output by one delay cell. In shift the tester strobes hl_irq at the tree's mean arrival, and
+# its register is clocked early, so the first routed sign-off missed output hold by 0.24 ns at the slow corner. The
+# functional bound on hl_irq has over 5 ns to spare.
+set irq_net [[[ord::get_db_block] findBTerm hl_irq] getNet]
+insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets [$irq_net getName]] -buffer_name irq_hold
+
+# Legalise with a wide reach, since wire buffers can land over the keep-out or a macro, up to 400 um from a row
+detailed_placement -max_displacement {2000 400}
 check_placement
 
 # Every net whose pins changed or whose cells moved loses its wires and is routed again
@@ -76,8 +91,13 @@ foreach name [dict keys $touched] {
 }
 puts "eco: [llength $moved] cells placed or moved, [dict size $touched] nets rerouted"
 global_route -end_incremental
-estimate_parasitics -global_routing
-report_corners repaired
+
+# Read the repaired timing on the new global routes where the router keeps them
+if {[catch {estimate_parasitics -global_routing} message]} {
+    puts "eco: no global-route parasitics to read after the repair ($message)"
+} else {
+    report_corners repaired
+}
 
 # Fill and route again, with antenna repair until none is left
 filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
