@@ -195,6 +195,31 @@ control band loses 151 um of height. Global route then converged with no
 overflow. The bands below are those of the first cut, with the control band
 464 um high in the current outline.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at the routed core of the first full sign-off run. Its
+cell area with scan, clock trees, repair, spares, decap and antenna diodes
+is 0.829 mm2 (sign-off figure ``cell_area_um2``), and with the ten macros the
+placed area is 2.332 mm2. At 53% this needs a core of 4.400 mm2, or 2,507 x
+1,755 um at the current aspect ratio. The current core of 2,500.32 x
+1,750.14 um (4.376 mm2) gives 53.3%, and the nearest outline on the site and
+row grid that gives 53.0% adds one row and eighteen sites, so the outline is
+kept.
+
+===========================  =======================  ==========
+level                        outline (um)             area (mm2)
+===========================  =======================  ==========
+``sgr_core`` rows            2,500.32 x 1,750.14      4.376
+``sgr_core`` block           with its row margins     4.431
+``sgr_chip`` die             3,371 x 2,624            8.845
+===========================  =======================  ==========
+
+The die adds to the block a band of rows for antenna and hold cells (20 um
+across, 19 um up), the core ring band (90 um), the pads (180 um) and their
+bond pads (140 um) on each side. After freeze, every RTL change cites a
+report line, a review finding or a failing test.
+
 Macro placement
 ~~~~~~~~~~~~~~~
 
