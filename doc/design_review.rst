@@ -8,8 +8,8 @@ arithmetic*. Findings R1 to R14 come from the review of the first plan, and
 R15 to R20 from a second reading of the plan against the interface.
 
 The last column names the test or run that shows each fix. Testbench runs
-are named by their ``+test`` argument. Where a run has not been made yet, it
-is marked as planned.
+are named by their ``+test`` argument, and sign-off runs by their record in
+``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +28,9 @@ is marked as planned.
      - The window holds only the forward and inverse transform of one
        hypothesis, and the next spectrum load runs through all of it.
      - testbench ``workload`` (figures ``peak_begin_ns``, ``peak_end_ns``,
-       checks that the load covers the window); planned: sign-off power and
-       IR at both levels
+       checks that the load covers the window); sign-off power and IR on
+       that window with the front end at 488.28 ns (run
+       ``signoff_core_whole``: 84.24 mW, 0.098% drop in the core)
    * - R2
      - ``fe_clk`` stops one sample short. The capture waits at word 2,047,
        the queued hypothesis waits for ever and ``hl_irq`` never rises. An
@@ -67,8 +68,8 @@ is marked as planned.
      - serious
      - With ``test_mode`` high each reset synchroniser passes its pin
        through, and the shift mode holds the reset pins inactive.
-     - planned: scan shift simulation of all four chains on the final
-       netlist
+     - ``scripts/scan_flush`` on the routed core: four chains of 1,310
+       flops, alternating patterns and a walking one, 0 mismatches
    * - R6
      - No output pad is rated for 10 pF. Liberty max_capacitance at the slow
        corner is 2.10 pF (16 mA) and 2.63 pF (30 mA), so the seven east
@@ -76,8 +77,8 @@ is marked as planned.
      - serious
      - The ``pad`` pin of each output pad is listed as a macro pin with the
        board load as reason. 10 pF lies inside the pads' delay tables.
-     - planned: sign-off electrical and slack of ``sgr_chip`` at both
-       corners
+     - sign-off electrical and slack of ``sgr_chip`` at every corner (run
+       ``signoff_chip_whole``)
    * - R7
      - The transform channel had 270 um of rows (0.40 mm2) for about 16,000
        cells (0.30 to 0.39 mm2). At 75 to 97% density before buffers, spares
@@ -110,8 +111,10 @@ is marked as planned.
      - minor
      - Each SRAM wrapper drives both clock pins from one gated net, which
        is enabled in BIST.
-     - planned: bist-mode timing at both corners, BIST run on the final
-       netlist
+     - sign-off bist-mode timing at every corner (run
+       ``signoff_core_whole``: the BIST paths meet, setup misses in the
+       transform as in func) and gatesim of the ``bist`` runs, with and
+       without a faulty macro, on both netlists
    * - R11
      - Four consecutive entries lie in four banks only for aligned groups.
        Entries 3 to 6 map to banks 3, 3, 2 and 1.
@@ -142,7 +145,9 @@ is marked as planned.
      - minor
      - The read path is budgeted at 6.9 ns, read data is registered at the
        macro edge and the SRAM clocks are tapped early.
-     - planned: routed slow-corner timing of the read paths
+     - routed slow-corner timing on sign-off's netlist and parasitics: the
+       worst SRAM read path has +1.22 ns (bank 2 into its BIST read
+       register)
    * - R15
      - The host stops ``hl_rx_clk`` right after the last nibble of a
        command. The input flop, FIFO write and Gray pointer still need
@@ -192,8 +197,9 @@ is marked as planned.
      - The shift mode sets only ``test_mode`` by case analysis and leaves
        ``scan_en`` free. The capture paths between trees, all on ``clk``,
        are timed at both corners.
-     - planned: sign-off timing in shift mode, with the first full sign-off
-       run
+     - sign-off shift-mode timing of the routed core at every corner (run
+       ``signoff_core_whole``: setup +14.6 ns, hold -0.065 ns at six SRAM
+       data inputs, listed as open)
    * - R20
      - A link reset during a result response lost the only copy of the
        result, while the next hypothesis had already merged. A retry then
