@@ -23,3 +23,5 @@ signoff_core_routed,signoff_core_routed.rst,sgr_core RTL of 06:16 (33049 cells),
 grt_nested_gate,global_route_clock_gates.rst,sgr_core RTL of 06:16 (33049 cells),global route,-0.313,-1.10,0.021,0,,45365,2336857,53
 grt_list_gate,global_route_clock_gates.rst,sgr_core RTL with the list gate on the free clock (33030 cells),global route,-0.921,-6.80,-0.163,0,,,2331679,53
 grt_wire_split,global_route_clock_gates.rst,sgr_core RTL with the list gate on the free clock (33030 cells),global route (stopped GRT-0232),,,,,,47455,2320165,53
+route_list_gate,signoff_whole.rst,sgr_core frozen RTL (33022 cells),routed (34 antenna nets after the first pass and 0 after two diode rounds),,,,0,0,45177,,53
+signoff_core_whole,signoff_whole.rst,sgr_core frozen RTL (33022 cells),routed (sign-off whole run),-1.929,-24.85,-0.065,0,0,45177,828970,53.3

@@ -75,8 +75,93 @@ power (mW), IR (%)          not run             84.24, 0.098
 ==========================  ==================  ==================
 
 The repair stage on extracted parasitics (``make eco``, not yet on the path
-to the final database) was tried on this database: its repair reached +0.031
-ns of setup on its own extraction with 313 buffers, 146 resizes and 114 hold
-buffers, before its incremental routing. Sign-off reads the slow corner with
-1.12 times the extracted capacitance, so the margin it leaves is not yet
-known.
+to the final database) was tried on this database. It read -1.438 ns on its
+own extraction, and its repair reached +0.031 ns with 313 buffers, 146
+resizes and 114 hold buffers, touching 1,585 cells and 2,633 nets. Its first
+attempt stopped in legalisation on one wire buffer over a macro (DPL-0036),
+now legalised with a wider reach. The second attempt was stopped after 66
+minutes in the incremental global route that follows the repair, which had
+printed nothing but disabled non-default rules on clock nets to relieve
+congestion (GRT-0273). On a database read from disk the incremental router
+has no routes of its own to start from, so the stage needs another way to
+route the changed nets before it can join the flow.
+
+sgr_chip
+--------
+
+The top was built on the routed core's views: the abstract and one timing
+model per corner, each written in a session of its own. The models now carry
+combinational arcs to ``hl_tx_clk``, from ``hl_rx_clk`` with ``test_mode``
+low and from ``clk`` with it high, so the forwarded clock at the chip port
+has the block's insertion delay. Pads, core ring, TopMetal2 straps, antenna
+diodes at the block pins, routing with no violation, the seal ring, the kit's
+metal fill and an own tiled Activ and GatPoly fill (57,936 shapes) follow as
+before.
+
+The first run on these views failed input hold at the block's front-end
+pins, by up to 0.90 ns at the slow corner on four of nine endpoints, because
+the views carry the block's clock insertion while the pins' locked budgets
+start at the pin. The top now repairs hold on those paths before routing (13
+delay cells), which left one endpoint:
+
+::
+
+   fail hold/func/fast_1p32V_m40C: -0.068677 ns (at least 0), fe_i[1] to u_core/fe_i[1];
+        1 of 9 endpoints miss
+
+A run that budgeted the shift-mode inputs against the tree's mean arrival
+failed ``lock``, since the locked budgets may not be moved, so those stay at
+the pin, and the shift-mode paths through the block are judged only by flat
+timing.
+
+Run ``signoff_chip_whole``:
+
+::
+
+   PASS  lvs          24 of 24 items passed, 726 s
+         note: black boxes, not checked inside: sgr_core (passed in .../sgr_core/report.json)
+   PASS  power        5 of 5 items passed, 519 s
+         note: each sgr_core counts with the 84.24 mW of its own run
+   FAIL  ir           1 of 2 items passed, 724 s
+         fail drop/VDD: 0.664 % (at most 0.6), 7.97 mV at u_core (1695.36, 1313.58)
+   OPEN  slack        (one front-end input hold miss, above)
+   PASS  electrical, clocks, routing, antenna, grid, gatesim, bench, mutants
+
+IR misses the top's share of 0.6% by 0.064 points on VDD. No VDD pad lies
+near the south-west quarter of the ring. A hand-built resistor model of the
+ring and straps (not kept in the repository) put the drop at 0.64%, and at
+0.42% with the west and south VDD pads moved to the middle of their sides,
+which is the next change to the pad ring. With both levels'
+drops added (0.098% + 0.664%) and scaled to 1.25 times peak power, the total
+is 0.95%, inside the 2% of the statement of work.
+
+The kit's extra rules run at the top, whose own cells are few, and find
+1,126 minimum-area markers (M2.d to M5.d) inside the core's layout. The
+core's own run leaves those rules out above 10,000 cells, so they were not
+seen there. The main deck finds one Metal2 spacing marker over the core and
+the bond pads' Pad.fR markers, which sign-off notes and does not count.
+
+Flat timing
+-----------
+
+``make flat-timing`` reads both levels' final netlists and parasitics from
+these runs. Its first pass failed on 1,259 drivers without parasitics, which
+were the 32 nets between a chip port and its pad (joined by abutment) and
+1,227 outputs that drive nothing (spare cells and the tree's dummy loads).
+The script now counts those apart and still fails on any other driver
+without parasitics. The timing itself fails:
+
+::
+
+   flat_timing: func slow FAIL: setup -2.103 ns, hold -0.081 ns
+   flat_timing: func fast FAIL: setup 4.702 ns, hold -0.084 ns
+   flat_timing: shift slow FAIL: setup 12.470 ns, hold -2.541 ns
+   flat_timing: shift fast FAIL: setup 19.597 ns, hold -1.201 ns
+
+In shift the misses are at the first flop of each chain
+(``u_sample_store.bist_dout[193]_reg/SCD`` and two more): the scan inputs'
+locked budgets start at the pin, the block's tree delays the capture by about
+3.3 ns, and the top's hold repair reads only the func constraints. The
+block's own shift budget counts from its tree's mean arrival and so cannot
+see this. Delay on the scan inputs at the top, repaired in a shift-mode pass,
+is the fix.

@@ -113,11 +113,48 @@ if {$estimate} {
             lappend problems "$spef not read: $message"
         }
     }
-    with_output_to_variable annotation { report_parasitic_annotation }
-    puts $annotation
-    # Fail on a driver without parasitics. A net that crosses into u_core is annotated from both files and may read
-    # as partial, so that count is only printed.
-    if {[regexp {Found (\d+) unannotated drivers} $annotation -> missing] && $missing > 0} {
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    # Fail on a driver without parasitics. Nets between a chip port and its pad, which meet by abutment, and outputs
+    # that drive nothing (spare cells, the tree's dummy loads) have no wire, so they are counted apart. A net that crosses into
+    # u_core is annotated from both files and may read as partial, so that count is only printed.
+    set missing 0
+    set unloaded 0
+    set ports 0
+    set section ""
+    foreach line [split $annotation \n] {
+        set name [string trim $line]
+        if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $name -> section]} {
+            continue
+        }
+        if {$name eq "" || $section ne "unannotated"} {
+            continue
+        }
+        if {[llength [get_ports -quiet $name]]} {
+            incr ports
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] && [llength [get_nets -quiet -of_objects $pin]]} {
+            set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"]
+            if {![llength $loads]} {
+                if {[llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]]} {
+                    incr ports
+                } else {
+                    incr unloaded
+                }
+                continue
+            }
+        } elseif {[llength $pin]} {
+            incr unloaded
+            continue
+        }
+        incr missing
+        if {$missing <= 5} {
+            puts "flat_timing: no parasitics on $name"
+        }
+    }
+    puts "flat_timing: without parasitics: $ports nets between a port and its pad, $unloaded outputs that drive nothing, $missing other drivers"
+    if {$missing > 0} {
         lappend problems "$missing drivers without parasitics"
     }
     if {[regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {

@@ -106,7 +106,7 @@ chip-early: $(CHIP)/4_place.odb
 	signoff run signoff/sgr_chip.toml $(CHIP_SIGNOFF_VARS) -j 4 --early $<
 
 chip-signoff: $(CHIP)/6_final.gds
-	signoff run signoff/sgr_chip.toml $(CHIP_SIGNOFF_VARS) -j 8 --out build/signoff/sgr_chip
+	signoff run signoff/sgr_chip.toml $(CHIP_SIGNOFF_VARS) -j 8 --record --out build/signoff/sgr_chip
 
 # Pictures of the routed top, under a virtual display
 chip-images: $(CHIP)/6_final.odb

@@ -24,23 +24,23 @@ not sign-off figures.
 
 | target | measured | run |
 |---|---|---|
-| at most 21,000 cycles per hypothesis | 19,683 | testbench `workload`, `signoff --only bench` |
-| about 31,000 cells (planned 33,000); two butterflies unless over 38,750 | 33,049 cells, two butterflies | `make synth`, `runs/synthesis_mapping.rst` |
-| core clock 115 MHz (8.695 ns) in func and bist | routed `sgr_core`, sign-off timing: -1.498 ns setup at slow (60 endpoints in the peak lanes), -0.240 ns worst hold (shift, `hl_irq`); placed with scan +0.64 ns | `runs/signoff_core_routed.rst`, run `core_scan` |
-| host link 50 MHz, input 9 ns, output 8 ns into 10 pF | constraints pass `signoff --early` at both levels; chip top on the placed core's views: +0.57 ns setup, +0.028 ns hold | CI; run `chip_route3` |
-| front end 2.048 MHz, input 200 ns | as above | CI |
-| scan shift 20 MHz on four chains | four chains of 1,310 flops; flush passes on the routed core; shift-mode sign-off timing not yet run | `scripts/scan_flush`, `runs/routed_core_checks.rst` |
-| memory BIST at 115 MHz, passes and catches a faulty macro | passes in RTL simulation and catches a stuck bit in a bank and in a spectrum buffer; bist-mode timing not yet signed off | testbench `bist` runs |
-| core utilisation 53% | 53.3% on the routed core (2,500 x 1,750 um) | `runs/routed_core_checks.rst` |
-| keep-out of W/6 at the north-west core corner | 416.7 um square: no rows, no cells, routing blockage on Metal1 to Metal5, on the routed core | `runs/routed_core_checks.rst` |
+| at most 21,000 cycles per hypothesis | 19,683 | testbench `workload`, sign-off `bench` |
+| about 31,000 cells (planned 33,000); two butterflies unless over 38,750 | 33,022 cells after synthesis, two butterflies | sign-off `size`, run `signoff_core_whole` |
+| core clock 115 MHz (8.695 ns) in func and bist | routed `sgr_core`: -1.929 ns setup at slow (35 endpoints in the second butterfly's multiplier), -0.065 ns worst hold (SRAM `A_DIN`); not met | `runs/signoff_whole.rst`, run `signoff_core_whole` |
+| host link 50 MHz, input 9 ns, output 8 ns into 10 pF | chip top on the routed core's views: setup met, output hold met, input hold -0.071 ns at one `fe_i` pin; flat timing across both levels: -2.103 ns setup, -0.084 ns hold in func, -2.541 ns hold at the scan inputs in shift | run `signoff_chip_whole`, `make flat-timing` |
+| front end 2.048 MHz, input 200 ns | as above | run `signoff_chip_whole` |
+| scan shift 20 MHz on four chains | four chains of 1,310 flops flushed with 0 mismatches on the routed core; shift-mode sign-off timing: hold -0.065 ns (SRAM `A_DIN`), output hold -0.009 ns (`hl_irq`) | `scripts/scan_flush`, run `signoff_core_whole` |
+| memory BIST at 115 MHz, passes and catches a faulty macro | BIST and both faulty-macro runs pass on the synthesis and routed netlists (gatesim); bist-mode setup misses as func does | sign-off `gatesim` and `slack`, run `signoff_core_whole` |
+| core utilisation 53% | 53.3% on the routed core (2,500.32 x 1,750.14 um, frozen outline) | `doc/plan.rst`, run `signoff_core_whole` |
+| keep-out of W/6 at the north-west core corner | 416.7 um square: no rows, no cells, routing blockage on Metal1 to Metal5 | `runs/routed_core_checks.rst` |
 | pins on their planned sides, macros R0 or MX | pass at placement | `scripts/check_floorplan.tcl` in CI |
-| routing on Metal1 to Metal5, antenna clean | `sgr_core`: sign-off routing (no marker, open or short), antenna, grid, macros and placement pass; the chip top: router 0 violations, not yet judged by sign-off | `runs/detailed_route.rst`, `runs/chip_floorplan.rst` |
-| decap at least 5% of cell area, one spare cluster per 200 um square | 146.7% decap, 117 clusters (at least 110) on the routed core | `scripts/check_spares.tcl`, `runs/routed_core_checks.rst` |
-| no control output unknown after reset | passes on the RTL and the routed core netlist | `scripts/reset_xcheck` |
-| static IR drop at most 2% at 1.25 times peak power | not yet measured | sign-off IR at both levels |
-| fill and density, DRC and LVS on the merged GDS | not yet measured; a trial DRC of the chip found faults now fixed in the scripts but not rechecked | `runs/chip_floorplan.rst` |
-| metal-only ECO inverting `hl_irq` | not yet made | ECO sign-off |
-| testbench quality: 90% of lines and branches, 26 of 30 mutants | 99.3% of lines, 99.1% of branches; 26 of 30 and 17 of 20 in control logic | `signoff --only coverage,mutants` in CI |
+| routing on Metal1 to Metal5, antenna clean, DRC and LVS | `sgr_core`: routing, antenna, DRC and LVS pass | run `signoff_core_whole` |
+| decap at least 5% of cell area, one spare cluster per 200 um square | 148.2% decap, 117 clusters (at least 110) | `scripts/check_spares.tcl` |
+| no control output unknown after reset | passes on the RTL and the routed netlist | `scripts/reset_xcheck` |
+| static IR drop at most 2% at 1.25 times peak power | 84.24 mW on the peak window; core 0.098% (share 1.0%), chip 0.664% on VDD (share 0.6%, missed); 0.95% in all at 1.25 times peak | runs `signoff_core_whole`, `signoff_chip_whole` |
+| fill and density, DRC and LVS on the merged GDS | LVS passes; DRC: 1,126 minimum-area markers of the kit's extra rules inside the core, one Metal2 spacing marker; the density deck had not finished at landing (Activ 38.0% and GatPoly 17.4% on a trial with the placed core) | run `signoff_chip_whole` |
+| metal-only ECO inverting `hl_irq` | not yet made | |
+| testbench quality: 90% of lines and branches, 26 of 30 mutants | coverage and mutants pass at both levels | sign-off `coverage`, `mutants` |
 
 ## Tools
 
@@ -60,11 +60,16 @@ mutants at the chip level, synthesis, the floorplan and global placement of `sgr
 floorplan-target script and `signoff run --early` at both levels, and ends
 with a line `N passed, N failed`.
 
-Past CI, `make route` takes `sgr_core` to a routed database, `make gds` and
-`make views` write its GDS and timing views, `make signoff-core` runs the
-whole sign-off of the core, and `make core-checks` runs the project's own
-scan flush, reset and spare checks on it. `make chip` builds the chip top
-(`flow/sgr_chip/chip.mk`). There is no `make signoff` for both levels yet.
+Past CI, `make signoff` builds both levels from the RTL to GDS, runs the
+whole sign-off of `sgr_core` and then of `sgr_chip` (each writes its figures
+to `runs/signoff.csv`), and runs the project's own checks: scan flush, reset
+to known outputs, spares and decap, flat timing across both levels, and the
+floorplan targets. It takes about four and a half hours on 8 threads. Single
+stages are `make route`, `make gds`, `make views`, `make chip`,
+`make signoff-core`, `make chip-signoff`, `make core-checks` and
+`make flat-timing`. `make eco` runs the repair stage on the routed core's
+extracted parasitics, which is not yet part of the path to the final
+database.
 
 The specification is in `doc/`: `interface.rst` for the pins, packets,
 registers and resets, `arithmetic.rst` for the search arithmetic, `plan.rst`
@@ -75,20 +80,21 @@ review of the plan. The reference model is `model/sgr_model.py`, and
 
 ## Status
 
-The design is not signed off. Neither level has had a whole `signoff run`
-yet. The routed `sgr_core` has passed the sign-off placement, routing, antenna,
-grid, macro, constraint and exception checks, and misses setup, hold, slew and
-clock slew (`runs/signoff_core_routed.rst`); `signoff/pending` lists each miss
-with its figure.
+The design is not signed off. The RTL is frozen (`doc/plan.rst`). Both
+levels have a routed database, a GDS and a whole `signoff run`
+(`runs/signoff_whole.rst`); every item that fails is listed with its figure
+in `signoff/pending`. The core misses setup by 1.93 ns in the second
+butterfly's multiplier, whose registers lie on both sides of the bank row,
+and has small hold, slew, capacitance and clock-slew misses. The repair
+stage on extracted parasitics (`make eco`) repaired the routed core to
++0.031 ns on its own extraction in a trial, but its incremental routing did
+not finish, so it is not yet part of the flow.
 
-Closed: the specification, the reference model, the RTL of every unit at full
-size, the chip testbench (12 runs, bit-exact against the model, coverage and
-mutants above their bars), the sign-off configuration of both levels, the flow
-through global placement in CI, and the project's scan flush, reset and
-spare checks.
+The chip top passes LVS, power, routing, electrical and the bench at its
+level, and misses its IR share (0.664% against 0.6%), input hold at one
+front-end pin (-0.071 ns), and DRC on 1,126 minimum-area markers of the
+kit's extra rules inside the core's layout and one Metal2 spacing marker.
 
-Open: the whole sign-off run of `sgr_core` (its first attempt stopped on
-netlist names of the spare tie cells, now renamed in the flow and being
-rebuilt), the chip top on the routed core's views with its GDS, seal ring and
-fill, IR drop, DRC and LVS, the outline at RTL freeze, and the ECO. The rows
-of `signoff/pending` list the known misses.
+Open: timing closure of the core, the minimum-area markers, the pad ring's
+VDD feed, the chip's input hold, flat timing across the levels, and the
+metal-only ECO.
