@@ -125,6 +125,8 @@ Run ``signoff_chip_whole``:
    FAIL  ir           1 of 2 items passed, 724 s
          fail drop/VDD: 0.664 % (at most 0.6), 7.97 mV at u_core (1695.36, 1313.58)
    OPEN  slack        (one front-end input hold miss, above)
+   OPEN  levels       0 of 1 items passed, 0 s
+         fail sgr_core: build/signoff/sgr_core/report.json says OPEN
    PASS  electrical, clocks, routing, antenna, grid, gatesim, bench, mutants
 
 IR misses the top's share of 0.6% by 0.064 points on VDD. No VDD pad lies
@@ -135,11 +137,35 @@ which is the next change to the pad ring. With both levels'
 drops added (0.098% + 0.664%) and scaled to 1.25 times peak power, the total
 is 0.95%, inside the 2% of the statement of work.
 
-The kit's extra rules run at the top, whose own cells are few, and find
-1,126 minimum-area markers (M2.d to M5.d) inside the core's layout. The
-core's own run leaves those rules out above 10,000 cells, so they were not
-seen there. The main deck finds one Metal2 spacing marker over the core and
-the bond pads' Pad.fR markers, which sign-off notes and does not count.
+DRC fails on metal density in windows of 800 x 800 um over the core:
+
+::
+
+   FAIL  drc          3 of 7 items passed, 3190 s
+         fail rule/M2Fil.h: 9 of 'M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any
+              800.0 x 800.0 um2 chip area [%]: 25.00' at (1600.00, 1200.00) in sgr_chip ...
+         fail rule/M3Fil.h: 6 of ...    fail rule/M4Fil.h: 4 of ...    fail rule/M5Fil.h: 2 of ...
+         note: black boxes, not checked inside: sgr_core (passed in .../sgr_core/report.json)
+         note: not counted: 699 markers inside black boxes, where a bond pad meets its I/O cell
+
+The kit's metal fill goes only where the top cell's own shapes leave room,
+so it stays off the block, and the block's Metal2 to Metal5 over its macros,
+keep-out and control band fall under 25% in those windows. The fill must
+reach into the block's free area, which needs the block's own fill (or a
+fill at the top that reads the block's shapes). The kit's extra rules ran
+at the top, which has only 130 cells of its own, and found 1,126
+minimum-area markers (M2.d to M5.d) and one M2.b marker inside the core's
+layout, which sign-off does not count there because the core passed its own
+run. The core's own run leaves the extra rules out above 10,000 cells, so
+those markers are not judged anywhere yet.
+
+::
+
+   SIGNOFF FAIL sgr_chip (not signed off): 26 passed; failed: ir, drc; open: slack, levels
+
+The run read ``signoff/pending`` when it started, before the IR and DRC rows
+were written, so its verdict is FAIL. Both now stand in ``signoff/pending``
+with their figures.
 
 Flat timing
 -----------

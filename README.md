@@ -38,7 +38,7 @@ not sign-off figures.
 | decap at least 5% of cell area, one spare cluster per 200 um square | 148.2% decap, 117 clusters (at least 110) | `scripts/check_spares.tcl` |
 | no control output unknown after reset | passes on the RTL and the routed netlist | `scripts/reset_xcheck` |
 | static IR drop at most 2% at 1.25 times peak power | 84.24 mW on the peak window; core 0.098% (share 1.0%), chip 0.664% on VDD (share 0.6%, missed); 0.95% in all at 1.25 times peak | runs `signoff_core_whole`, `signoff_chip_whole` |
-| fill and density, DRC and LVS on the merged GDS | LVS passes; DRC: 1,126 minimum-area markers of the kit's extra rules inside the core, one Metal2 spacing marker; the density deck had not finished at landing (Activ 38.0% and GatPoly 17.4% on a trial with the placed core) | run `signoff_chip_whole` |
+| fill and density, DRC and LVS on the merged GDS | LVS passes; DRC fails on Metal2 to Metal5 density under 25% in 2 to 9 windows of 800 um over the core, where the metal fill does not reach; 1,126 minimum-area markers of the kit's extra rules inside the core are not judged at either level yet | run `signoff_chip_whole` |
 | metal-only ECO inverting `hl_irq` | not yet made | |
 | testbench quality: 90% of lines and branches, 26 of 30 mutants | coverage and mutants pass at both levels | sign-off `coverage`, `mutants` |
 
@@ -91,10 +91,11 @@ stage on extracted parasitics (`make eco`) repaired the routed core to
 not finish, so it is not yet part of the flow.
 
 The chip top passes LVS, power, routing, electrical and the bench at its
-level, and misses its IR share (0.664% against 0.6%), input hold at one
-front-end pin (-0.071 ns), and DRC on 1,126 minimum-area markers of the
-kit's extra rules inside the core's layout and one Metal2 spacing marker.
+level (26 checks), and misses its IR share (0.664% against 0.6%), input hold
+at one front-end pin (-0.071 ns), and DRC on metal density over the core,
+where the metal fill does not reach.
 
-Open: timing closure of the core, the minimum-area markers, the pad ring's
-VDD feed, the chip's input hold, flat timing across the levels, and the
-metal-only ECO.
+Open: timing closure of the core, metal fill over the core, the
+minimum-area markers that the kit's extra rules find in the core, the pad
+ring's VDD feed, the chip's input hold, flat timing across the levels, and
+the metal-only ECO.
