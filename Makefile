@@ -22,10 +22,11 @@ CHIP_RTL := rtl/sgr_chip.v
 COMMON := flow/setup.tcl flow/lib.tcl
 CORE_SDC := flow/sgr_core/flow.sdc
 
-# Rewrite a stamp only when the hashes of its inputs change, so that a stage reruns on new content, not new dates
+# Rewrite a stamp only when the hashes of its inputs change, so that a stage reruns on new content, not new dates.
+# Paths in the build folder are written relative to it, so that a build folder can move.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^) | sed 's| $(BUILD)/| BUILD/|'; echo "$(1)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -58,8 +59,11 @@ $(CHIP)/1_synth.v: $(CHIP)/synth.stamp
 # Floorplan of sgr_core
 floorplan: $(CORE)/3_pdn.odb
 
+# The block's pins follow the signal pads' order by side, which is all the floorplan reads from the pad list
+SIGNAL_PADS = $(shell grep '^set pads_' flow/sgr_chip/pads.tcl | sed -E 's/u_pad_\w*(vdd|vss)\w* *//g')
+
 $(CORE)/floorplan.stamp: $(CORE)/1_synth.v $(COMMON) flow/sgr_core/floorplan.tcl $(CORE_SDC) flow/sgr_core/func.sdc FORCE
-	$(call stamp)
+	$(call stamp,$(SIGNAL_PADS))
 
 $(CORE)/2_floorplan.odb: $(CORE)/floorplan.stamp
 	mkdir -p $(CORE)/logs
@@ -99,7 +103,7 @@ $(CORE)/5_cts.odb: $(CORE)/cts.stamp
 # Global route, with repair on its parasitics and decap in the row gaps
 grt: $(CORE)/6_1_grt.odb
 
-$(CORE)/grt.stamp: $(CORE)/5_cts.odb $(COMMON) flow/sgr_core/grt.tcl $(CORE_SDC) flow/sgr_core/func.sdc FORCE
+$(CORE)/grt.stamp: $(CORE)/5_cts.odb $(COMMON) flow/sgr_core/grt.tcl flow/sgr_core/mend_hold.tcl $(CORE_SDC) flow/sgr_core/func.sdc FORCE
 	$(call stamp)
 
 $(CORE)/6_1_grt.odb: $(CORE)/grt.stamp
@@ -108,22 +112,23 @@ $(CORE)/6_1_grt.odb: $(CORE)/grt.stamp
 # Detailed route, antenna repair and fill cells
 route: $(CORE)/6_final.odb
 
-$(CORE)/route.stamp: $(CORE)/6_1_grt.odb $(COMMON) flow/sgr_core/route.tcl FORCE
+$(CORE)/route.stamp: $(CORE)/6_1_grt.odb $(COMMON) flow/sgr_core/route.tcl flow/sgr_core/antennas.tcl FORCE
 	$(call stamp)
 
-$(CORE)/6_final.odb: $(CORE)/route.stamp
+$(CORE)/6_2_route.odb: $(CORE)/route.stamp
 	IN=$(CORE)/6_1_grt.odb OUT=$@ SDC=$(CORE_SDC) openroad -no_init -exit flow/sgr_core/route.tcl 2>&1 | tee $(CORE)/logs/6_2_route.log
+	IN=$@ OUT=$@ openroad -no_init -exit flow/sgr_core/antennas.tcl 2>&1 | tee $(CORE)/logs/6_2_antennas.log
 
-# Repair on the routed wires' extracted parasitics, as a scripted stage on the routed database. It is not yet part
-# of the path to 6_final.odb.
-eco: $(CORE)/6_5_eco.odb
+# Repair on the routed wires' extracted parasitics, and routing of what the repair changed
+eco: $(CORE)/6_final.odb
 
-$(CORE)/eco.stamp: $(CORE)/6_final.odb $(COMMON) flow/sgr_core/extract.tcl flow/sgr_core/eco.tcl $(CORE_SDC) flow/sgr_core/func.sdc FORCE
+$(CORE)/eco.stamp: $(CORE)/6_2_route.odb $(COMMON) flow/sgr_core/extract.tcl flow/sgr_core/eco.tcl flow/sgr_core/mend_hold.tcl flow/sgr_core/antennas.tcl $(CORE_SDC) flow/sgr_core/func.sdc FORCE
 	$(call stamp)
 
-$(CORE)/6_5_eco.odb: $(CORE)/eco.stamp
-	IN=$(CORE)/6_final.odb OUT=$(CORE)/6_3_route.spef openroad -no_init -exit flow/sgr_core/extract.tcl 2>&1 | tee $(CORE)/logs/6_3_extract.log
-	IN=$(CORE)/6_final.odb SPEF=$(CORE)/6_3_route.spef OUT=$@ SDC=$(CORE_SDC) openroad -no_init -exit flow/sgr_core/eco.tcl 2>&1 | tee $(CORE)/logs/6_5_eco.log
+$(CORE)/6_final.odb: $(CORE)/eco.stamp
+	IN=$(CORE)/6_2_route.odb OUT=$(CORE)/6_3_route.spef openroad -no_init -exit flow/sgr_core/extract.tcl 2>&1 | tee $(CORE)/logs/6_3_extract.log
+	IN=$(CORE)/6_2_route.odb SPEF=$(CORE)/6_3_route.spef OUT=$@ SDC=$(CORE_SDC) openroad -no_init -exit flow/sgr_core/eco.tcl 2>&1 | tee $(CORE)/logs/6_4_eco.log
+	IN=$@ OUT=$@ openroad -no_init -exit flow/sgr_core/antennas.tcl 2>&1 | tee $(CORE)/logs/6_5_antennas.log
 
 # Stream the routed core with the kit's cells and macros; the technology file finds its LEFs relative to the DEF
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -142,13 +147,15 @@ $(CORE)/6_final.gds: $(CORE)/6_final.odb
 		-rd out_file=$@ -rd tech_file=$(CORE)/klayout.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(CORE)/logs/6_3_gds.log
 
-# Views for the chip level: the abstract and one timing model per corner, each in a session of its own
+# Views for the chip level: the abstract and one timing model per corner and mode, each in a session of its own
 VIEWS := $(CORE)/views
 VIEW_STAGE ?= routed
 VIEW_DB = $(if $(filter placed,$(VIEW_STAGE)),$(CORE)/4_place.odb,$(CORE)/6_final.odb)
 views: $(VIEW_DB) flow/sgr_core/views.tcl
-	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
-		IN=$(VIEW_DB) VIEWS=$(VIEWS) CORNER=$$corner STAGE=$(VIEW_STAGE) openroad -no_init -exit flow/sgr_core/views.tcl 2>&1 | tee $(CORE)/logs/views_$$corner.log; \
+	for mode in func shift; do \
+		for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+			IN=$(VIEW_DB) VIEWS=$(VIEWS) CORNER=$$corner MODE=$$mode STAGE=$(VIEW_STAGE) openroad -no_init -exit flow/sgr_core/views.tcl 2>&1 | tee $(CORE)/logs/views_$${mode}_$$corner.log; \
+		done; \
 	done
 
 # Sign-off run of the core on its final files

@@ -253,6 +253,17 @@ width less the sample-store column and one halo (2,300 - 784.5 - 40 =
 buffers, spares and decap, and keeps the crossbar off the SRAMs (see *Design
 review*, R7). Read data is registered at each bank's pin edge.
 
+The placer's wire model does not see the row of banks 2 and 3, so on the
+first routed core it put half of the second butterfly's multiplier above the
+row and half below, and each of its paths crossed the row twice through the
+gap between the banks. Global placement therefore keeps both butterflies,
+their registers with the gates of their input cones, inside a fence in the
+channel from x = 1,500 um to 2,340 um, below the gap. The fence is removed
+after global placement, so that clock, repair and hold buffers can go
+anywhere. The placer counts a fixed area of about 0.19 mm2 into any fence,
+so the fence must be at least 0.39 mm2 for the butterflies' 0.19 mm2 of
+padded cells.
+
 Control band and east edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -294,6 +305,18 @@ Liberty max_capacitance but inside their delay tables, so each output pad's
 keep-out, at the west end of the north side and the north end of the west
 side, are supply pads, so no signal needs to pass the keep-out.
 
+The chip's TopMetal2 straps reach the block only from the east and west sides
+of the ring, so those two sides carry the block's current. A pad at the middle
+of a side halves the length of ring that this current flows along, and the
+core supply pads of those two sides sit at mid-height.
+On the west side ``VSS`` and ``VDD`` lie between ``fe_clk`` and ``fe_q[1]``,
+with the I/O supply pair at the north end. On the east side the six supply
+pads lie together between ``hl_rx_data[3]`` and ``hl_tx_clk``, in the order
+``VDD``, ``VSS``, ``IOVDD``, ``IOVSS``, ``VSS``, ``VDD`` from the south. The
+north and south supply pads keep their places near the corners. With this
+order the static drop in ``sgr_chip`` is 0.39% on ``VDD`` and 0.31% on ``VSS``,
+within its share of 0.6%.
+
 The pins of ``sgr_core`` follow the pads. The front-end pins enter the west
 edge between the sample-store stack and the keep-out, the host-link pins the
 east edge between bank 3 and the code store, and the test pins the south edge
@@ -307,6 +330,12 @@ down a trunk to the transform channel, where most of the flops are. The link
 and front-end trees are small and sit beside their east and west pins. Every
 buffer in a tree drives at most 8 sinks, the kit's fanout limit, which also
 applies to clock nets.
+
+The tree builder hangs a few registers straight on an upper-level net, up to
+540 um from its buffer. Their clock pins then see up to 484 ps of slew at the
+typical corner, against a limit of 150 ps. After the tree is built, every
+register clock pin over 150 ps at the slow corner, on the placement's
+estimate, gets a buffer placed beside it.
 
 Each SRAM wrapper drives the macro's functional and BIST clock pins from one
 gated net, which is enabled in BIST too. The macro's Liberty times read data

@@ -26,3 +26,4 @@ grt_wire_split,global_route_clock_gates.rst,sgr_core RTL with the list gate on t
 route_list_gate,signoff_whole.rst,sgr_core frozen RTL (33022 cells),routed (34 antenna nets after the first pass and 0 after two diode rounds),,,,0,0,45177,,53
 signoff_core_whole,signoff_whole.rst,sgr_core frozen RTL (33022 cells),routed (sign-off whole run),-1.929,-24.85,-0.065,0,0,45177,828970,53.3
 signoff_chip_whole,signoff_whole.rst,sgr_chip on the routed sgr_core (frozen RTL),routed and filled (sign-off whole run),1.040,,-0.071,0,21,130,8845504,
+chip_closure,chip_closure.rst,sgr_chip on the routed sgr_core (frozen RTL),routed and filled (sign-off --only timing ir drc lvs),1.029,,1.120,0,0,226,8845504,

@@ -19,7 +19,8 @@ chip-route: $(CHIP)/6_final.odb
 $(VIEWS)/sgr_core.lef: $(VIEW_DB) flow/sgr_core/views.tcl
 	$(MAKE) views
 
-$(VIEWS)/sgr_core_slow_1p08V_125C.lib $(VIEWS)/sgr_core_fast_1p32V_m40C.lib: $(VIEWS)/sgr_core.lef
+CHIP_VIEWS := $(foreach view,sgr_core sgr_core_shift,$(VIEWS)/$(view)_slow_1p08V_125C.lib $(VIEWS)/$(view)_fast_1p32V_m40C.lib)
+$(CHIP_VIEWS): $(VIEWS)/sgr_core.lef
 
 $(CHIP_CORE_LEF): $(VIEWS)/sgr_core.lef $(VIEW_DB) flow/setup.tcl flow/sgr_chip/abstract.tcl
 	mkdir -p $(CHIP)/logs
@@ -40,16 +41,34 @@ $(CHIP)/pdn.stamp: $(CHIP)/2_floorplan.odb $(CHIP_COMMON) flow/sgr_chip/pdn.tcl 
 $(CHIP)/3_pdn.odb: $(CHIP)/pdn.stamp
 	IN=$(CHIP)/2_floorplan.odb OUT=$@ $(CHIP_RUN) openroad -no_init -exit flow/sgr_chip/pdn.tcl 2>&1 | tee $(CHIP)/logs/3_pdn.log
 
-# Antenna diodes, global and detailed routing
-$(CHIP)/route.stamp: $(CHIP)/3_pdn.odb $(CHIP_COMMON) flow/sgr_chip/route.tcl flow/sgr_chip/func.sdc $(VIEWS)/sgr_core_slow_1p08V_125C.lib $(VIEWS)/sgr_core_fast_1p32V_m40C.lib FORCE
+# Antenna diodes beside the block's pins
+$(CHIP)/place.stamp: $(CHIP)/3_pdn.odb $(CHIP_COMMON) flow/sgr_chip/diodes.tcl FORCE
+	$(call stamp)
+
+$(CHIP)/4_1_diodes.odb: $(CHIP)/place.stamp
+	IN=$(CHIP)/3_pdn.odb OUT=$@ $(CHIP_RUN) openroad -no_init -exit flow/sgr_chip/diodes.tcl 2>&1 | tee $(CHIP)/logs/4_1_diodes.log
+
+# Hold repair in func, then in shift, each session with its own views of the block. The bist mode times as func
+# at this level, so the func session covers it.
+$(CHIP)/hold.stamp: $(CHIP)/4_1_diodes.odb $(CHIP_COMMON) flow/sgr_chip/hold.tcl flow/sgr_chip/func.sdc flow/sgr_chip/shift.sdc $(CHIP_VIEWS) FORCE
+	$(call stamp)
+
+$(CHIP)/4_place.odb: $(CHIP)/hold.stamp
+	IN=$(CHIP)/4_1_diodes.odb MODE=func VIEWS=$(VIEWS) OUT=$(CHIP)/4_2_hold_func.odb \
+		$(CHIP_RUN) openroad -no_init -exit flow/sgr_chip/hold.tcl 2>&1 | tee $(CHIP)/logs/4_2_hold_func.log
+	IN=$(CHIP)/4_2_hold_func.odb MODE=shift VIEWS=$(VIEWS) OUT=$@ \
+		$(CHIP_RUN) openroad -no_init -exit flow/sgr_chip/hold.tcl 2>&1 | tee $(CHIP)/logs/4_3_hold_shift.log
+
+# Global and detailed routing
+$(CHIP)/route.stamp: $(CHIP)/4_place.odb $(CHIP_COMMON) flow/sgr_chip/route.tcl FORCE
 	$(call stamp)
 
 $(CHIP)/5_route.odb: $(CHIP)/route.stamp
 	mkdir -p $(CHIP)/reports
-	IN=$(CHIP)/3_pdn.odb VIEWS=$(VIEWS) PLACED=$(CHIP)/4_place.odb GLOBAL=$(CHIP)/5_1_grt.odb OUT=$@ REPORTS=$(CHIP)/reports \
+	IN=$(CHIP)/4_place.odb GLOBAL=$(CHIP)/5_1_grt.odb OUT=$@ REPORTS=$(CHIP)/reports \
 		$(CHIP_RUN) openroad -no_init -exit flow/sgr_chip/route.tcl 2>&1 | tee $(CHIP)/logs/5_route.log
 
-$(CHIP)/4_place.odb $(CHIP)/5_1_grt.odb: $(CHIP)/5_route.odb
+$(CHIP)/5_1_grt.odb: $(CHIP)/5_route.odb
 
 $(CHIP)/6_final.odb: $(CHIP)/5_route.odb flow/sgr_chip/final.tcl
 	IN=$< OUT=$@ $(CHIP_RUN) openroad -no_init -exit flow/sgr_chip/final.tcl 2>&1 | tee $(CHIP)/logs/6_final.log
@@ -95,9 +114,23 @@ $(CHIP)/6_3_metal_fill.gds: $(CHIP)/6_2_seal.gds
 $(CHIP)/6_4_device_fill.gds: $(CHIP)/6_2_seal.gds flow/sgr_chip/finish.py
 	$(KLAYOUT_RUN) -r flow/sgr_chip/finish.py -rd step=fill -rd input=$< -rd output=$@ 2>&1 | tee $(CHIP)/logs/6_4_device_fill.log
 
-$(CHIP)/6_final.gds: $(CHIP)/6_3_metal_fill.gds $(CHIP)/6_4_device_fill.gds flow/sgr_chip/finish.py
-	$(KLAYOUT_RUN) -r flow/sgr_chip/finish.py -rd step=merge -rd input=$< -rd filled=$(CHIP)/6_4_device_fill.gds -rd output=$@ \
-		2>&1 | tee $(CHIP)/logs/6_final_gds.log
+# Metal fill over the block, one layer a process, where the kit's fill leaves windows under the density limit
+CHIP_BLOCK_FILL := $(foreach layer,Metal2 Metal3 Metal4 Metal5,$(CHIP)/6_5_block_fill_$(layer).gds)
+
+$(CHIP)/6_5_block_fill.stamp: $(CHIP)/6_3_metal_fill.gds flow/sgr_chip/finish.py
+	for layer in Metal2 Metal3 Metal4 Metal5; do \
+		$(KLAYOUT_RUN) -r flow/sgr_chip/finish.py -rd step=metal -rd block=sgr_core -rd layer=$$layer -rd input=$< \
+			-rd output=$(CHIP)/6_5_block_fill_$$layer.gds > $(CHIP)/logs/6_5_block_fill_$$layer.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job; done
+	tail -n 2 $(CHIP)/logs/6_5_block_fill_Metal*.log
+	touch $@
+
+$(CHIP_BLOCK_FILL): $(CHIP)/6_5_block_fill.stamp
+
+$(CHIP)/6_final.gds: $(CHIP)/6_3_metal_fill.gds $(CHIP)/6_4_device_fill.gds $(CHIP_BLOCK_FILL) flow/sgr_chip/finish.py
+	$(KLAYOUT_RUN) -r flow/sgr_chip/finish.py -rd step=merge -rd input=$< \
+		-rd filled="$(CHIP)/6_4_device_fill.gds $(CHIP_BLOCK_FILL)" -rd output=$@ 2>&1 | tee $(CHIP)/logs/6_final_gds.log
 
 # Sign-off: constraints on the placed top, and the whole run on this build's views and block GDS
 CHIP_SIGNOFF_VARS = -D build=$(BUILD) -D block_gds=$(CHIP_BLOCK_GDS)

@@ -1,4 +1,4 @@
-# sgr_chip seal ring and device-layer fill
+# sgr_chip seal ring and fill
 import re
 import pya
 
@@ -19,6 +19,24 @@ TILES = [
 # spacing that the fill needs to a drawn shape (1.1 um)
 CELL_MARGIN_UM = 1.2
 SEAL_MARGIN_UM = 1.2
+
+# Metal fill over the block, where the kit's fill pattern finds little room between the block's wires. Each layer
+# is kept 0.42 um off its drawn, pin, slit, no-fill and kit fill shapes and 1.0 um off TRANS, the kit's fill
+# spacings. Boxes sit 0.21 um inside their tiles, so tiles that abut give the 0.42 um between fill boxes, and a
+# keep-out sized by 0.21 um gives the 0.42 um to metal. Boxes stay within the rule's 1 to 5 um. Bars come before
+# small squares, since the free room between routes runs in strips along the preferred direction.
+BLOCK_FILL_LAYERS = {"Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
+BLOCK_FILL_KEEPOUT = (0, 2, 22, 23, 24)
+TRANS = (26, 0)
+NO_METAL_FILL = (160, 0)
+BLOCK_TILES = [(5.0, 5.0), (2.0, 5.0), (5.0, 2.0), (1.0, 5.0), (5.0, 1.0), (2.0, 2.0), (1.0, 2.0), (2.0, 1.0), (1.0, 1.0)]
+FILL_INSET_UM = 0.21
+FILL_WINDOW_UM = 100.0
+
+# The SRAMs' bit-cell views are empty in the kit's GDS, so the fill stays off the macros on the layers that their
+# abstracts block (Metal1 to Metal4)
+MACRO_PREFIX = "RM_IHPSG13_"
+MACRO_LAYERS = ("Metal2", "Metal3", "Metal4")
 
 
 def read(path):
@@ -98,17 +116,91 @@ def device_fill(layout, output):
     print(f"wrote {output}")
 
 
-def merge_fill(layout, filled_path, output):
+# Fill a region with tiles, the largest first and smaller ones in what is left. Polygons that take no tile of a
+# size come back apart from the remains of those that do, and both go on to the next size.
+def fill_tiles(cell, region, tiles):
+    for tile, width, height in tiles:
+        remains = pya.Region()
+        unfilled = pya.Region()
+        tile_box = pya.DBox(0, 0, width + 2 * FILL_INSET_UM, height + 2 * FILL_INSET_UM)
+        cell.fill_region(region, tile.cell_index(), tile_box.to_itype(cell.layout().dbu), None, remains,
+                         pya.Vector(), unfilled)
+        region = remains + unfilled
+
+
+# Fill one metal layer over the block, around everything that the block and the kit's fill already hold there
+def block_fill(layout, block_name, name, output):
     top = layout.top_cell()
-    filled = read(filled_path)
+    blocks = [instance for instance in top.each_inst() if instance.cell.name == block_name]
+    if len(blocks) != 1:
+        raise RuntimeError(f"expected one instance of {block_name} in {top.name}, found {len(blocks)}")
+    block = blocks[0]
+    inset = microns(layout, FILL_INSET_UM)
+    trans = pya.Region(top.begin_shapes_rec(layout.layer(*TRANS)))
+    no_fill = pya.Region(top.begin_shapes_rec(layout.layer(*NO_METAL_FILL)))
+    macros = pya.Region()
+    for instance in block.cell.each_inst():
+        if instance.cell.name.startswith(MACRO_PREFIX):
+            macros.insert(instance.bbox().transformed(block.trans))
+    print(f"{macros.count()} macros in {block_name}")
+
+    fill = pya.Layout()
+    fill.dbu = layout.dbu
+    cell = fill.create_cell(top.name)
+    number = BLOCK_FILL_LAYERS[name]
+    tiles = []
+    for width, height in BLOCK_TILES:
+        tile = fill.create_cell(f"sgr_fill_{name}_{width:g}x{height:g}")
+        tile.shapes(fill.layer(number, 22)).insert(
+            pya.DBox(FILL_INSET_UM, FILL_INSET_UM, FILL_INSET_UM + width, FILL_INSET_UM + height))
+        tiles.append((tile, width, height))
+    keepout_layers = [layout.layer(number, datatype) for datatype in BLOCK_FILL_KEEPOUT]
+    blocked = trans.sized(microns(layout, 1.0) - inset) + no_fill
+    if name in MACRO_LAYERS:
+        blocked += macros
+
+    # Work in windows, so that each free region stays small. Fill keeps 0.21 um inside every window, which gives
+    # 0.42 um between the boxes of two windows.
+    step = microns(layout, FILL_WINDOW_UM)
+    bounds = block.bbox()
+    for x in range(bounds.left, bounds.right, step):
+        for y in range(bounds.bottom, bounds.top, step):
+            window = pya.Box(x, y, min(x + step, bounds.right), min(y + step, bounds.top))
+            keepout = pya.Region()
+            for index in keepout_layers:
+                keepout.insert(top.begin_shapes_rec_touching(index, window.enlarged(inset, inset)))
+            region = pya.Region(window) - keepout.sized(inset) - blocked
+            fill_tiles(cell, region, tiles)
+        print(f"{name}: filled up to x = {min(x + step, bounds.right) * layout.dbu:.0f} um")
+    shapes = pya.Region(cell.begin_shapes_rec(fill.layer(number, 22)))
+    print(f"{name}: {shapes.count()} fill boxes, {shapes.area() * fill.dbu ** 2 / 1e6:.3f} mm2, "
+          f"{100.0 * shapes.area() / bounds.area():.1f}% of the block")
+
+    # Drop the tiles that found no room and flatten the rest, so that the file has one top cell
+    for tile, width, height in tiles:
+        if tile.parent_cells() == 0:
+            fill.delete_cell(tile.cell_index())
+    cell.flatten(True)
+    fill.write(output)
+    print(f"wrote {output}")
+
+
+def merge_fill(layout, filled_paths, output):
+    top = layout.top_cell()
     count = 0
-    for layer in (ACTIV_FILL, GATPOLY_FILL):
-        shapes = pya.Region(filled.top_cell().begin_shapes_rec(filled.layer(*layer)))
-        top.shapes(layout.layer(*layer)).insert(shapes)
-        count += shapes.count()
-        print(f"{layer[0]}/{layer[1]}: {shapes.count()} fill shapes")
+    for filled_path in filled_paths.split():
+        filled = read(filled_path)
+        source = filled.cell(top.name)
+        for index in filled.layer_indexes():
+            info = filled.get_info(index)
+            shapes = pya.Region(source.begin_shapes_rec(index))
+            if shapes.is_empty():
+                continue
+            top.shapes(layout.layer(info.layer, info.datatype)).insert(shapes)
+            count += shapes.count()
+            print(f"{info.layer}/{info.datatype}: {shapes.count()} fill shapes from {filled_path}")
     layout.write(output)
-    print(f"wrote {output} with {count} device-layer fill shapes")
+    print(f"wrote {output} with {count} fill shapes")
 
 
 layout = read(input)  # noqa: F821 (set by -rd)
@@ -117,6 +209,8 @@ if step == "seal":  # noqa: F821
     layout.write(output)  # noqa: F821
 elif step == "fill":
     device_fill(layout, output)  # noqa: F821
+elif step == "metal":
+    block_fill(layout, block, layer, output)  # noqa: F821
 elif step == "merge":
     merge_fill(layout, filled, output)  # noqa: F821
 else:

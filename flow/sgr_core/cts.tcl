@@ -70,6 +70,33 @@ foreach cell [get_cells *.u_sram*.u_clock_gate.u_cell] {
     puts [format "early tap: %s %.2f ns earlier, %.2f ns wanted" $gate [expr {$moved * 1e9}] [expr {$advance * 1e9}]]
 }
 estimate_parasitics -placement
+
+# Give registers that hang on a long upper-level clock net a buffer of their own. The builder hung a spare flop
+# and the sample store's SRAM gates 540 um below their level-5 buffer, and the first routed sign-off read 484 ps of
+# slew there at typical, against 150 ps. Pins over 150 ps at slow on the placement's estimate are taken.
+set slow_pins [dict create]
+foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+    if {[get_property $pin slew_max] > 0.150} {
+        dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+}
+set far_count 0
+dict for {net pins} $slow_pins {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set location [list [ord::dbu_to_microns [expr {round($sum_x / [llength $pins])}]] \
+                       [ord::dbu_to_microns [expr {round($sum_y / [llength $pins])}]]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location -buffer_name clock_slew_$far_count
+    incr far_count
+}
+puts "clock slew: $far_count buffers for [llength [concat {*}[dict values $slow_pins]]] register clock pins"
+detailed_placement
+estimate_parasitics -placement
 report_checks -path_delay max -from [get_cells *.u_macro] -format full_clock_expanded
 report_checks -path_delay max -to [get_cells *.u_macro] -format full_clock_expanded
 

@@ -39,26 +39,50 @@ proc snapshot {} {
     return [list $places $joins]
 }
 
+proc eco_time {step} {
+    puts "eco: [clock format [clock seconds] -format %H:%M:%S] $step"
+}
+
 remove_fillers
+eco_time "incremental global route opened"
 global_route -start_incremental
 lassign [snapshot] places_before joins_before
+eco_time "repair"
 
-# Repair slew and capacitance first, then setup and hold. Nets that cross the bank row between the control band and
-# the transform channel run 300 to 500 um, and a placement buffer of drive 1 on one of them cost 2.4 ns at a slew
-# of 1.9 ns, inside the limit. Such nets are repaired to half the slew limit. Splitting every net over 250 um
-# instead added 2,400 buffers and stopped global routing on congestion.
-repair_design -slew_margin 50 -cap_margin 20
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
+# Repair slew and capacitance first, then setup and hold. The extraction here is typical; sign-off reads the slow
+# corner with its wires' resistance and capacitance about 11% higher, so slew, capacitance and setup keep a margin.
+repair_design -slew_margin 30 -cap_margin 20
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+repair_timing -hold -hold_margin 0.08
+source $::env(FLOW)/sgr_core/mend_hold.tcl
+mend_hold eco_hold 0.08
 
 # Delay the interrupt output by one delay cell. In shift the tester strobes hl_irq at the tree's mean arrival, and
 # its register is clocked early, so the first routed sign-off missed output hold by 0.24 ns at the slow corner. The
 # functional bound on hl_irq has over 5 ns to spare.
 set irq_net [[[ord::get_db_block] findBTerm hl_irq] getNet]
 insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets [$irq_net getName]] -buffer_name irq_hold
+report_corners "repaired (before legalisation)"
 
-# Legalise with a wide reach, since wire buffers can land over the keep-out or a macro, up to 400 um from a row
+# Legalise only the new and resized cells: the others are locked where they stand, so that their wires stay. The
+# first trial, with every cell free, moved 1,585 cells and rerouted 2,633 nets. Wire buffers can land over the
+# keep-out or a macro, up to 400 um from a row, hence the wide reach.
+lassign [snapshot] places_repaired joins_repaired
+set locked {}
+dict for {name place} $places_repaired {
+    if {[dict exists $places_before $name] && [dict get $places_before $name] eq $place} {
+        set inst [[ord::get_db_block] findInst $name]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+}
+eco_time "legalising with [llength $locked] cells locked"
 detailed_placement -max_displacement {2000 400}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement
 
 # Every net whose pins changed or whose cells moved loses its wires and is routed again
@@ -89,8 +113,9 @@ foreach name [dict keys $touched] {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco: [llength $moved] cells placed or moved, [dict size $touched] nets rerouted"
-global_route -end_incremental
+eco_time "[llength $moved] cells placed or moved, [dict size $touched] nets rerouted"
+global_route -end_incremental -congestion_iterations 10 -allow_congestion
+eco_time "incremental global route closed"
 
 # Read the repaired timing on the new global routes where the router keeps them
 if {[catch {estimate_parasitics -global_routing} message]} {
@@ -99,21 +124,15 @@ if {[catch {estimate_parasitics -global_routing} message]} {
     report_corners repaired
 }
 
-# Fill and route again, with antenna repair until none is left
+# Fill and route. Antenna repair follows in a session of its own: here the global router still holds the congested
+# incremental state, and repair_antennas stopped on it (GRT-0232).
 filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 set reports [file dirname $::env(OUT)]/reports
+eco_time "detailed route"
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-    remove_fillers
-    repair_antennas sg13g2_antennanp
-    filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-}
-check_antennas -report_file $reports/eco_antennas.rpt
+eco_time "routed"
 check_placement
 
 write_db $::env(OUT)
-write_def [file rootname $::env(OUT)].def

@@ -17,9 +17,12 @@ set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
+
+# Let the router leave small overflow. Repair reroutes each net that it changes with the same router, and without this
+# hold repair stopped on congestion (GRT-0232) at the mouth of the sample store's upper channel.
 set reports [file dirname $::env(OUT)]/reports
 file mkdir $reports
-global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 50 -verbose
+global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 50 -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_corners routed
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew}
@@ -29,9 +32,12 @@ report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -f
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
-global_route -start_incremental
+source $::env(FLOW)/sgr_core/mend_hold.tcl
+mend_hold grt_hold 0.05
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+
+# Route the whole block again, since the incremental router stopped on congestion there too
+global_route -congestion_report_file $reports/congestion_repaired.rpt -congestion_iterations 50 -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_corners repaired
 

@@ -7,8 +7,11 @@ set_dont_use $dont_use
 read_sdc $::env(SDC)
 set_routing_layers -signal Metal2-Metal5
 
-# Global placement, timing and routing driven
+# Global placement, timing and routing driven, with the butterflies fenced below the gap in the bank row
+source $::env(FLOW)/sgr_core/guide.tcl
+set fence [guide_fence butterflies {1500.0 270.0 2340.0 760.0} {u_fft.u_butterfly0.* u_fft.u_butterfly1.*}]
 global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+guide_remove $fence
 
 # Stitch the scan chains in placement order
 source $::env(FLOW)/sgr_core/scan.tcl

@@ -15,21 +15,11 @@ filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 
-# Route, then repair antennas with diodes and route again until none is left
+# Route; antenna repair follows in a session of its own
 set reports [file dirname $::env(OUT)]/reports
 file mkdir $reports
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 
-# The diodes need free sites, so the fillers make room for each round and fill the rows again after it
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-    remove_fillers
-    repair_antennas sg13g2_antennanp
-    filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-    detailed_route -output_drc $reports/route_drc.rpt -verbose 1
-}
-check_antennas -report_file $reports/antennas.rpt
 check_placement
 
 write_db $::env(OUT)
-write_def [file rootname $::env(OUT)].def

@@ -6,9 +6,10 @@ set folder $::env(VIEWS)
 file mkdir $folder
 read_db $::env(IN)
 
-# Write the abstract once, with the slow corner's session
+# Write the abstract once, with the functional slow corner's session
 set corner $::env(CORNER)
-if {$corner eq "slow_1p08V_125C"} {
+set mode $::env(MODE)
+if {$corner eq "slow_1p08V_125C" && $mode eq "func"} {
     write_abstract_lef -bloat_occupied_layers $folder/sgr_core.lef
 }
 
@@ -20,12 +21,13 @@ foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} 
 }
 source $platform/setRC.tcl
 
-# Read the functional constraints without their input drivers, since the model would count the driving cell into
-# every arc; the chip's pads drive these pins
+# Read the mode's constraints without their input drivers, since the model would count the driving cell into
+# every arc; the chip's pads drive these pins. The shift view serves only the chip's hold repair in that mode, where
+# the scan ports and the inputs sampled on clk have arcs that the functional view lacks.
 rename set_driving_cell ignored_set_driving_cell
 proc set_driving_cell {args} {}
 set ::clock_tree_built [expr {$::env(STAGE) ne "placed"}]
-read_sdc flow/sgr_core/func.sdc
+read_sdc flow/sgr_core/$mode.sdc
 if {$::env(STAGE) eq "placed"} {
     estimate_parasitics -placement
 } else {
@@ -37,8 +39,9 @@ if {$::env(STAGE) eq "placed"} {
 # writer gives arcs from that clock's own pin, and the top then takes hl_tx_clk for a register clock pin with no clock.
 unset_output_delay [get_ports {hl_tx_valid hl_tx_data*}]
 delete_generated_clock [get_clocks clk_hl_tx]
-set model $folder/sgr_core_$corner.lib
-write_timing_model -library_name sgr_core_$corner -cell_name sgr_core $model
+set view [expr {$mode eq "func" ? "sgr_core_$corner" : "sgr_core_${mode}_$corner"}]
+set model $folder/$view.lib
+write_timing_model -library_name $view -cell_name sgr_core $model
 
 # Write the paths through the clock muxes to hl_tx_clk with no clock defined, so that they come out as combinational
 # arcs, once for each value of test_mode

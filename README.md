@@ -67,9 +67,9 @@ to known outputs, spares and decap, flat timing across both levels, and the
 floorplan targets. It takes about four and a half hours on 8 threads. Single
 stages are `make route`, `make gds`, `make views`, `make chip`,
 `make signoff-core`, `make chip-signoff`, `make core-checks` and
-`make flat-timing`. `make eco` runs the repair stage on the routed core's
-extracted parasitics, which is not yet part of the path to the final
-database.
+`make flat-timing`. The routed core goes through a repair stage on its
+extracted parasitics (`make eco`), whose changes are routed again, before it
+becomes `6_final.odb`.
 
 The specification is in `doc/`: `interface.rst` for the pins, packets,
 registers and resets, `arithmetic.rst` for the search arithmetic, `plan.rst`
