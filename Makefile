@@ -60,7 +60,7 @@ $(CHIP)/1_synth.v: $(CHIP)/synth.stamp
 floorplan: $(CORE)/3_pdn.odb
 
 # The block's pins follow the signal pads' order by side, which is all the floorplan reads from the pad list
-SIGNAL_PADS = $(shell grep '^set pads_' flow/sgr_chip/pads.tcl | sed -E 's/u_pad_\w*(vdd|vss)\w* *//g')
+SIGNAL_PADS = $(shell awk '/^set pads_/ { printf "%s:", $$2; for (i = 3; i <= NF; i++) { gsub(/[{}]/, "", $$i); if ($$i != "" && $$i !~ /vdd|vss/) printf " %s", $$i }; printf "; " }' flow/sgr_chip/pads.tcl)
 
 $(CORE)/floorplan.stamp: $(CORE)/1_synth.v $(COMMON) flow/sgr_core/floorplan.tcl $(CORE_SDC) flow/sgr_core/func.sdc FORCE
 	$(call stamp,$(SIGNAL_PADS))
@@ -115,19 +115,20 @@ route: $(CORE)/6_final.odb
 $(CORE)/route.stamp: $(CORE)/6_1_grt.odb $(COMMON) flow/sgr_core/route.tcl flow/sgr_core/antennas.tcl FORCE
 	$(call stamp)
 
-$(CORE)/6_2_route.odb: $(CORE)/route.stamp
+$(CORE)/6_final.odb: $(CORE)/route.stamp
 	IN=$(CORE)/6_1_grt.odb OUT=$@ SDC=$(CORE_SDC) openroad -no_init -exit flow/sgr_core/route.tcl 2>&1 | tee $(CORE)/logs/6_2_route.log
 	IN=$@ OUT=$@ openroad -no_init -exit flow/sgr_core/antennas.tcl 2>&1 | tee $(CORE)/logs/6_2_antennas.log
 
-# Repair on the routed wires' extracted parasitics, and routing of what the repair changed
-eco: $(CORE)/6_final.odb
+# Repair on the routed wires' extracted parasitics, and routing of what the repair changed. Its trial fixed every hold
+# miss but legalised two new wire buffers 290 um from their nets, so it is not yet on the path to 6_final.odb.
+eco: $(CORE)/6_5_eco.odb
 
-$(CORE)/eco.stamp: $(CORE)/6_2_route.odb $(COMMON) flow/sgr_core/extract.tcl flow/sgr_core/eco.tcl flow/sgr_core/mend_hold.tcl flow/sgr_core/antennas.tcl $(CORE_SDC) flow/sgr_core/func.sdc FORCE
+$(CORE)/eco.stamp: $(CORE)/6_final.odb $(COMMON) flow/sgr_core/extract.tcl flow/sgr_core/eco.tcl flow/sgr_core/mend_hold.tcl flow/sgr_core/antennas.tcl $(CORE_SDC) flow/sgr_core/func.sdc FORCE
 	$(call stamp)
 
-$(CORE)/6_final.odb: $(CORE)/eco.stamp
-	IN=$(CORE)/6_2_route.odb OUT=$(CORE)/6_3_route.spef openroad -no_init -exit flow/sgr_core/extract.tcl 2>&1 | tee $(CORE)/logs/6_3_extract.log
-	IN=$(CORE)/6_2_route.odb SPEF=$(CORE)/6_3_route.spef OUT=$@ SDC=$(CORE_SDC) openroad -no_init -exit flow/sgr_core/eco.tcl 2>&1 | tee $(CORE)/logs/6_4_eco.log
+$(CORE)/6_5_eco.odb: $(CORE)/eco.stamp
+	IN=$(CORE)/6_final.odb OUT=$(CORE)/6_3_route.spef openroad -no_init -exit flow/sgr_core/extract.tcl 2>&1 | tee $(CORE)/logs/6_3_extract.log
+	IN=$(CORE)/6_final.odb SPEF=$(CORE)/6_3_route.spef OUT=$@ SDC=$(CORE_SDC) openroad -no_init -exit flow/sgr_core/eco.tcl 2>&1 | tee $(CORE)/logs/6_4_eco.log
 	IN=$@ OUT=$@ openroad -no_init -exit flow/sgr_core/antennas.tcl 2>&1 | tee $(CORE)/logs/6_5_antennas.log
 
 # Stream the routed core with the kit's cells and macros; the technology file finds its LEFs relative to the DEF
@@ -170,6 +171,7 @@ signoff:
 	$(MAKE) chip
 	failed=""; \
 	$(MAKE) signoff-core || failed="$$failed signoff-core"; \
+	$(MAKE) irq-eco-signoff || failed="$$failed irq-eco-signoff"; \
 	$(MAKE) chip-signoff || failed="$$failed chip-signoff"; \
 	$(MAKE) core-checks || failed="$$failed core-checks"; \
 	$(MAKE) flat-timing || failed="$$failed flat-timing"; \
@@ -206,6 +208,9 @@ ci:
 
 # Chip level
 -include flow/sgr_chip/chip.mk
+
+# Metal-only ECO
+-include eco/eco.mk
 
 clean:
 	rm -rf $(BUILD)

@@ -29,7 +29,7 @@ port                   dir  side   function
 ``hl_tx_clk``          out  east   ``hl_rx_clk`` forwarded with the response
 ``hl_tx_valid``        out  east   response frame
 ``hl_tx_data[3:0]``    out  east   response nibble
-``hl_irq``             out  east   interrupt, active high, from the core clock
+``hl_irq``             out  east   interrupt, active high (active low after the ECO), from the core clock
 ``test_mode``          in   south  0 in use; 1 puts every clock on ``clk``
 ``scan_en``            in   south  scan shift enable
 ``scan_in[3:0]``       in   south  scan chain inputs

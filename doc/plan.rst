@@ -420,5 +420,17 @@ rows outside it.
 Decap fills every row gap that spares do not take, and must total at least
 5% of the standard-cell area (about 0.04 mm2).
 
-The metal-only ECO inverts ``hl_irq`` with the spare inverter nearest its
-output flop, and leaves the base layers unchanged.
+The metal-only ECO makes ``hl_irq`` active low, and is kept apart from the
+frozen design. ``make irq-eco`` copies the RTL and the testbench to
+``build/eco``, applies the two patches in ``eco/`` there, synthesises the
+patched RTL for comparison, and runs ``eco/irq_polarity.tcl`` on the routed
+core. The script follows ``hl_irq`` back through the repair buffers to
+``u_packet.hl_irq_reg`` and finds the last net where the port's branch leaves
+the register's other loads. It then takes the free spare inverter nearest the
+register. The inverter's input moves from its cluster's tie net to that net,
+and its output drives the branch, so the register and the scan chain keep the
+true level. No cell is added, moved or resized, and only the changed nets lose
+their wires before routing. The result is written to
+``build/flow/sgr_core_eco`` and signed off with ``signoff/sgr_core_eco.toml``
+(``make irq-eco-signoff``), whose ``[frozen]`` table holds the ports, clock
+tree, placement, base layers, pins and outline to the routed core.

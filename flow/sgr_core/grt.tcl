@@ -34,10 +34,23 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 source $::env(FLOW)/sgr_core/mend_hold.tcl
 mend_hold grt_hold 0.05
-detailed_placement
 
-# Route the whole block again, since the incremental router stopped on congestion there too
-global_route -congestion_report_file $reports/congestion_repaired.rpt -congestion_iterations 50 -allow_congestion -verbose
+# Reroute only what legalisation moves. A full second route of the repaired block took an hour and ended with 783
+# edges over, and each later incremental route ran all its extra iterations, so those are capped at five.
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_iterations 5 -allow_congestion -congestion_report_file $reports/congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_corners legalised
+
+# Repair once more where legalisation moved buffers off the macros they were inserted over, up to 321 um from their
+# nets, which took the slow corner from +0.05 ns to -4.2 ns
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_iterations 5 -allow_congestion
 estimate_parasitics -global_routing
 report_corners repaired
 
