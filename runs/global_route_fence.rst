@@ -31,15 +31,17 @@ At the tree, every register clock pin that reads over 150 ps at slow on the
 placement's estimate gets a buffer beside it: 6 buffers for 9 pins, the same
 kind of pin that sign-off read at 484 ps at typical.
 
-====================================  ===================  ===================
-figure (slow corner)                  ``signoff_core_whole``  butterfly fence
-                                      flow
-====================================  ===================  ===================
-placement wire length (legalised)     2.51 m               2.84 m
-clock tree, after repair              +0.142 ns            +0.003 ns
-global route, before repair           -3.686 ns            -0.696 ns
-global route, after setup repair      -0.921 ns            +0.051 ns
-====================================  ===================  ===================
+====================================  ==============  ===============
+figure (slow corner)                  before fence    butterfly fence
+====================================  ==============  ===============
+placement wire length (legalised)     2.51 m          2.84 m
+clock tree, after repair              +0.142 ns       +0.003 ns
+global route, before repair           -3.686 ns       -0.696 ns
+global route, after setup repair      -0.921 ns       +0.051 ns
+====================================  ==============  ===============
+
+The "before fence" column is the flow of ``signoff_core_whole``; its -0.921 ns
+was read after repair and legalisation.
 
 Repair at global route
 ----------------------
@@ -58,6 +60,34 @@ with no overflow, and every later reroute stopped there:
 The router now leaves small overflow (``-allow_congestion``), and later
 reroutes are capped at five extra iterations. Endpoints that hold repair
 leaves under its margin get a delay cell (``flow/sgr_core/mend_hold.tcl``): 4
-at global route. Legalising the repaired block then moved buffers that repair
-had inserted over the macros up to 321 um, and the slow corner fell from
-+0.05 ns to -4.2 ns, so repair runs a second time after legalisation.
+at global route.
+
+The remaining fault is legalisation. Repair inserts buffers along the routes,
+many over the SRAMs, and legalisation moves them to the nearest free rows, up
+to 321 um away. The slow corner then fell from +0.051 ns to -4.201 ns. A second
+repair after legalisation brought it back to +0.051 ns, and a second
+legalisation moved its 83 new buffers up to 351 um and left -6.217 ns:
+
+::
+
+   [INFO RSZ-0038] Inserted 212 buffers in 213 nets.
+   max displacement          321.3 u
+   legalised slow: setup -4.201 ns, tns -68.024 ns, hold 0.120 ns
+   [INFO RSZ-0038] Inserted 83 buffers in 91 nets.
+   max displacement          351.5 u
+   repaired slow: setup -6.217 ns, tns -115.384 ns, hold 0.173 ns
+
+The second pass was dropped. The fenced flow was not routed, since
+detailed routing cannot recover such moves. The routed core of record is
+still that of ``signoff_core_whole``, built before the fence. The next step
+is to keep repair buffers off the macros, or to repair again only with
+resizing once the buffers are legal.
+
+=============================================  ============  =============
+global route, slow corner                      setup         hold
+=============================================  ============  =============
+before repair                                  -0.696 ns     -0.210 ns
+after setup and hold repair                    +0.051 ns     not read
+after legalisation                             -4.201 ns     +0.120 ns
+after a second repair and legalisation         -6.217 ns     +0.173 ns
+=============================================  ============  =============

@@ -41,17 +41,6 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_iterations 5 -allow_congestion -congestion_report_file $reports/congestion_repaired.rpt
 estimate_parasitics -global_routing
-report_corners legalised
-
-# Repair once more where legalisation moved buffers off the macros they were inserted over, up to 321 um from their
-# nets, which took the slow corner from +0.05 ns to -4.2 ns
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_iterations 5 -allow_congestion
-estimate_parasitics -global_routing
 report_corners repaired
 
 # Antenna diodes and jumpers now, on the global routes: each round after detailed routing reroutes most of the block

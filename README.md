@@ -39,7 +39,7 @@ not sign-off figures.
 | no control output unknown after reset | passes on the RTL and the routed netlist | `scripts/reset_xcheck` |
 | static IR drop at most 2% at 1.25 times peak power | 84.24 mW on the peak window; core 0.098% (share 1.0%), chip 0.387% on VDD and 0.311% on VSS (share 0.6%) with the core supply pads at mid-side; 0.61% in all at 1.25 times peak (sum of the two levels' VDD drops) | runs `signoff_core_whole`, `chip_closure` (`--only ir`) |
 | fill and density, DRC and LVS on the merged GDS | DRC passes with an own metal fill over the block (no 800 um window under 25%; Metal5 59.06% of 60% at most), LVS passes; the kit's extra rules, run at the chip, mark 1,126 minimum-area places inside the core whose merged metal is 0.1459 um2 or more, against 0.144 | run `chip_closure` (`--only drc`, `--only lvs`), `scripts/min_area_markers.py` |
-| metal-only ECO inverting `hl_irq` | not yet made | |
+| metal-only ECO inverting `hl_irq` | spare inverter 68 um from the register; 0 cells added, removed, moved or resized, 178 nets rerouted; frozen, equiv, rtl, gatesim (24 runs), DRC, LVS and antenna pass on the routed core; its timing misses are the core's | run `irq_eco` (`runs/irq_eco.rst`), `signoff/sgr_core_eco.toml` |
 | testbench quality: 90% of lines and branches, 26 of 30 mutants | coverage and mutants pass at both levels | sign-off `coverage`, `mutants` |
 
 ## Tools
@@ -67,7 +67,8 @@ to known outputs, spares and decap, flat timing across both levels, and the
 floorplan targets. It takes about four and a half hours on 8 threads. Single
 stages are `make route`, `make gds`, `make views`, `make chip`,
 `make signoff-core`, `make chip-signoff`, `make core-checks` and
-`make flat-timing`. `make eco` runs a repair stage on the routed core's
+`make flat-timing`. `make irq-eco` applies the metal-only ECO to the routed
+core and `make irq-eco-signoff` signs it off. `make eco` runs a repair stage on the routed core's
 extracted parasitics and routes what it changed (`6_5_eco.odb`); it is not
 yet on the path to the final database.
 
@@ -83,19 +84,24 @@ review of the plan. The reference model is `model/sgr_model.py`, and
 The design is not signed off. The RTL is frozen (`doc/plan.rst`). Both
 levels have a routed database, a GDS and a whole `signoff run`
 (`runs/signoff_whole.rst`); every item that fails is listed with its figure
-in `signoff/pending`. The core misses setup by 1.93 ns in the second
-butterfly's multiplier, whose registers lie on both sides of the bank row,
-and has small hold, slew, capacitance and clock-slew misses. The repair
-stage on extracted parasitics (`make eco`) repaired the routed core to
-+0.031 ns on its own extraction in a trial, but its incremental routing did
-not finish, so it is not yet part of the flow.
+in `signoff/pending`. The routed core of record misses setup by 1.93 ns in
+the second butterfly's multiplier, whose registers lie on both sides of the
+bank row, and has small hold, slew, capacitance and clock-slew misses.
 
-The chip top passes LVS, power, routing, electrical and the bench at its
-level (26 checks), and misses its IR share (0.664% against 0.6%), input hold
-at one front-end pin (-0.071 ns), and DRC on metal density over the core,
-where the metal fill does not reach.
+The flow now fences both butterflies in the transform channel for global
+placement and buffers register clock pins that hang on long tree nets. At
+global route this took the slow corner from -3.69 ns to -0.70 ns before
+repair and to +0.05 ns after it, but legalisation then moved repair buffers
+that had been inserted over the SRAMs up to 321 um, to -4.2 ns, so this flow
+has not been routed (`runs/global_route_fence.rst`). The repair stage on
+extracted parasitics (`make eco`) met hold in every mode on the routed core
+but broke setup in the same way (`runs/eco_trial.rst`).
 
-Open: timing closure of the core, metal fill over the core, the
-minimum-area markers that the kit's extra rules find in the core, the pad
-ring's VDD feed, the chip's input hold, flat timing across the levels, and
-the metal-only ECO.
+The chip top, on the routed core, now meets its IR share (0.387% on VDD),
+hold in every mode at its pins, and metal density over the block, and passes
+DRC and LVS (`runs/chip_closure.rst`, runs with `--only`; no whole run since).
+The metal-only ECO that makes `hl_irq` active low passes its frozen, logic,
+simulation and layout checks (`runs/irq_eco.rst`).
+
+Open: timing closure of the core (buffer placement after repair), a whole
+sign-off run of both levels on one routed core, and the ECO's rerun on it.
