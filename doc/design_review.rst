@@ -78,7 +78,7 @@ are named by their ``+test`` argument, and sign-off runs by their record in
      - The ``pad`` pin of each output pad is listed as a macro pin with the
        board load as reason. 10 pF lies inside the pads' delay tables.
      - sign-off electrical and slack of ``sgr_chip`` at every corner (run
-       ``signoff_chip_whole``)
+       ``signoff_chip_closure``)
    * - R7
      - The transform channel had 270 um of rows (0.40 mm2) for about 16,000
        cells (0.30 to 0.39 mm2). At 75 to 97% density before buffers, spares

@@ -141,7 +141,23 @@ Runs and what was not run
 all pass) and ``so_gatesim`` (pass) each ran with ``--only`` on the same
 database and GDS. ``make flat-timing`` ran on the ``so_timing`` netlist and
 parasitics of the chip and on those of ``signoff_core_whole`` for the block.
-No whole run with ``--record`` was made, so ``runs/signoff.csv`` still holds
-the figures of ``signoff_chip_whole``. Power was not simulated again, since the
-block is unchanged and the top added only delay cells. The ``levels`` item
-stays open on the block's own run.
+Power was not simulated for these runs, since the block is unchanged and the
+top added only delay cells; the whole run below simulated it again.
+
+Whole run
+---------
+
+A whole run with ``--record`` (``signoff_chip_closure``) followed, on the
+same chip build and the routed core of ``signoff_core_whole``:
+
+::
+
+   PASS  ir           2 of 2 items passed, 854 s
+   PASS  lvs          24 of 24 items passed, 1123 s
+   PASS  drc          3 of 3 items passed, 3834 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   SIGNOFF OPEN sgr_chip (not signed off): 29 passed; open: levels
+
+Setup is +1.029 ns (``hl_irq`` at slow), hold +1.120 ns (fast), power
+90.48 mW, and the drop 0.387% on ``VDD`` and 0.311% on ``VSS``. The only open
+item is ``levels``, because the core's own run is open.

@@ -27,7 +27,7 @@ not sign-off figures.
 | at most 21,000 cycles per hypothesis | 19,683 | testbench `workload`, sign-off `bench` |
 | about 31,000 cells (planned 33,000); two butterflies unless over 38,750 | 33,022 cells after synthesis, two butterflies | sign-off `size`, run `signoff_core_whole` |
 | core clock 115 MHz (8.695 ns) in func and bist | routed `sgr_core`: -1.929 ns setup at slow (35 endpoints in the second butterfly's multiplier), -0.065 ns worst hold (SRAM `A_DIN`); not met | `runs/signoff_whole.rst`, run `signoff_core_whole` |
-| host link 50 MHz, input 9 ns, output 8 ns into 10 pF | chip top on the routed core's views: setup +1.029 ns, hold +1.120 ns (fast) in func and bist, output hold met; flat timing across both levels in shift: -0.081 ns (slow) and -0.084 ns (fast) hold, all inside `sgr_core`, from +0.45 ns at the scan inputs | run `chip_closure` (`--only timing`), `make flat-timing`; `runs/chip_closure.rst` |
+| host link 50 MHz, input 9 ns, output 8 ns into 10 pF | chip top on the routed core's views: setup +1.029 ns, hold +1.120 ns (fast) in func and bist, output hold met; flat timing across both levels in shift: -0.081 ns (slow) and -0.084 ns (fast) hold, all inside `sgr_core`, from +0.45 ns at the scan inputs | run `signoff_chip_closure`, `make flat-timing`; `runs/chip_closure.rst` |
 | front end 2.048 MHz, input 200 ns | as above | run `signoff_chip_whole` |
 | scan shift 20 MHz on four chains | four chains of 1,310 flops flushed with 0 mismatches on the routed core; shift-mode sign-off timing: hold -0.065 ns (SRAM `A_DIN`), output hold -0.009 ns (`hl_irq`) | `scripts/scan_flush`, run `signoff_core_whole` |
 | memory BIST at 115 MHz, passes and catches a faulty macro | BIST and both faulty-macro runs pass on the synthesis and routed netlists (gatesim); bist-mode setup misses as func does | sign-off `gatesim` and `slack`, run `signoff_core_whole` |
@@ -37,8 +37,8 @@ not sign-off figures.
 | routing on Metal1 to Metal5, antenna clean, DRC and LVS | `sgr_core`: routing, antenna, DRC and LVS pass | run `signoff_core_whole` |
 | decap at least 5% of cell area, one spare cluster per 200 um square | 148.2% decap, 117 clusters (at least 110) | `scripts/check_spares.tcl` |
 | no control output unknown after reset | passes on the RTL and the routed netlist | `scripts/reset_xcheck` |
-| static IR drop at most 2% at 1.25 times peak power | 84.24 mW on the peak window; core 0.098% (share 1.0%), chip 0.387% on VDD and 0.311% on VSS (share 0.6%) with the core supply pads at mid-side; 0.61% in all at 1.25 times peak (sum of the two levels' VDD drops) | runs `signoff_core_whole`, `chip_closure` (`--only ir`) |
-| fill and density, DRC and LVS on the merged GDS | DRC passes with an own metal fill over the block (no 800 um window under 25%; Metal5 59.06% of 60% at most), LVS passes; the kit's extra rules, run at the chip, mark 1,126 minimum-area places inside the core whose merged metal is 0.1459 um2 or more, against 0.144 | run `chip_closure` (`--only drc`, `--only lvs`), `scripts/min_area_markers.py` |
+| static IR drop at most 2% at 1.25 times peak power | 84.24 mW on the peak window; core 0.098% (share 1.0%), chip 0.387% on VDD and 0.311% on VSS (share 0.6%) with the core supply pads at mid-side; 0.61% in all at 1.25 times peak (sum of the two levels' VDD drops) | runs `signoff_core_whole`, `signoff_chip_closure` |
+| fill and density, DRC and LVS on the merged GDS | DRC passes with an own metal fill over the block (no 800 um window under 25%; Metal5 59.06% of 60% at most), LVS passes; the kit's extra rules, run at the chip, mark 1,126 minimum-area places inside the core whose merged metal is 0.1459 um2 or more, against 0.144 | run `signoff_chip_closure`, `scripts/min_area_markers.py` |
 | metal-only ECO inverting `hl_irq` | spare inverter 68 um from the register; 0 cells added, removed, moved or resized, 178 nets rerouted; frozen, equiv, rtl, gatesim (24 runs), DRC, LVS and antenna pass on the routed core; its timing misses are the core's | run `irq_eco` (`runs/irq_eco.rst`), `signoff/sgr_core_eco.toml` |
 | testbench quality: 90% of lines and branches, 26 of 30 mutants | coverage and mutants pass at both levels | sign-off `coverage`, `mutants` |
 
@@ -99,7 +99,8 @@ but broke setup in the same way (`runs/eco_trial.rst`).
 
 The chip top, on the routed core, now meets its IR share (0.387% on VDD),
 hold in every mode at its pins, and metal density over the block, and passes
-DRC and LVS (`runs/chip_closure.rst`, runs with `--only`; no whole run since).
+DRC and LVS. Its whole run is open only on `levels`, because the core's run
+is open (`runs/chip_closure.rst`, run `signoff_chip_closure`).
 The metal-only ECO that makes `hl_irq` active low passes its frozen, logic,
 simulation and layout checks (`runs/irq_eco.rst`).
 
