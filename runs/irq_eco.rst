@@ -119,3 +119,17 @@ The verdict is SIGNOFF FAIL on slack, clocks and electrical, which the
 routed core misses too. Lock, rebuilt, levels, faults and record were left
 out of this run, since the working copy has no locked files beside it and the
 run was not recorded. No whole run with ``--record`` has been made.
+
+Whole run
+---------
+
+A whole run with ``--record`` on the same ECO database followed:
+
+::
+
+   PASS  frozen       7 of 7 items passed, 536 s
+   PASS  gatesim      24 of 24 items passed, 3926 s
+   PASS  mutants      2 of 2 items passed, 4635 s
+   SIGNOFF OPEN sgr_core_eco (not signed off): 27 passed; open: slack, clocks, electrical
+
+The open items are the routed core's own rows in ``signoff/pending``.

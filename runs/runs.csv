@@ -29,5 +29,5 @@ signoff_chip_whole,signoff_whole.rst,sgr_chip on the routed sgr_core (frozen RTL
 chip_closure,chip_closure.rst,sgr_chip on the routed sgr_core (frozen RTL),routed and filled (sign-off --only timing ir drc lvs),1.029,,1.120,0,0,226,8845504,
 grt_fence,global_route_fence.rst,sgr_core frozen RTL (33022 cells) with the butterfly fence,global route (after repair and legalisation; not routed),-4.201,-68.02,0.120,,,,,53
 eco_trial,eco_trial.rst,sgr_core frozen RTL (33022 cells) routed in signoff_core_whole,repair on extracted parasitics and rerouted (sign-off --only timing),-5.169,,0.054,0,0,,,53
-irq_eco,irq_eco.rst,sgr_core hl_irq ECO on the routed core,routed ECO (sign-off without record),-1.929,-24.85,-0.065,0,0,45177,828970,53.3
+irq_eco,irq_eco.rst,sgr_core hl_irq ECO on the routed core,routed ECO (sign-off whole run),-1.929,-24.85,-0.065,0,0,45177,828970,53.3
 signoff_chip_closure,chip_closure.rst,sgr_chip on the routed sgr_core of signoff_core_whole,routed and filled (sign-off whole run),1.029,,1.120,0,0,32,8845504,

@@ -33,3 +33,20 @@ sgr_core,setup_slack_ns,-1.92924
 sgr_core,synth_cells,33022
 sgr_core,timed_endpoints,51802
 sgr_core,wire_length_um,3.44246e+06
+sgr_core_eco,bench_cycles,19683
+sgr_core_eco,bench_cycles_per_hypothesis,19683
+sgr_core_eco,bench_peak_begin_ns,2.21422e+06
+sgr_core_eco,bench_peak_end_ns,2.31247e+06
+sgr_core_eco,cell_area_um2,828970
+sgr_core_eco,core_area_um2,4.37591e+06
+sgr_core_eco,die_area_um2,4.43066e+06
+sgr_core_eco,excepted_endpoints,652
+sgr_core_eco,exceptions,19
+sgr_core_eco,hold_slack_ns,-0.064572
+sgr_core_eco,max_delays_ns,8.695
+sgr_core_eco,period_ns,8.695
+sgr_core_eco,power_mw,84.2345
+sgr_core_eco,setup_slack_ns,-1.92923
+sgr_core_eco,synth_cells,33014
+sgr_core_eco,timed_endpoints,51802
+sgr_core_eco,wire_length_um,3.44249e+06
