@@ -78,7 +78,7 @@ $(CORE)/3_pdn.odb: $(CORE)/pdn.stamp
 # Placement of sgr_core, and its timing in the functional mode
 place: $(CORE)/reports/worst_paths.csv
 
-$(CORE)/place.stamp: $(CORE)/3_pdn.odb $(COMMON) flow/sgr_core/place.tcl flow/sgr_core/scan.tcl flow/sgr_core/spares.tcl $(CORE_SDC) flow/sgr_core/func.sdc FORCE
+$(CORE)/place.stamp: $(CORE)/3_pdn.odb $(COMMON) flow/sgr_core/place.tcl flow/sgr_core/guide.tcl flow/sgr_core/pull_off.tcl flow/sgr_core/scan.tcl flow/sgr_core/spares.tcl $(CORE_SDC) flow/sgr_core/func.sdc FORCE
 	$(call stamp)
 
 $(CORE)/4_place.odb: $(CORE)/place.stamp
@@ -93,7 +93,7 @@ $(CORE)/reports/worst_paths.csv: $(CORE)/report.stamp
 # Clock trees, with setup and hold repaired in the functional mode and hold again in scan shift
 cts: $(CORE)/5_cts.odb
 
-$(CORE)/cts.stamp: $(CORE)/4_place.odb $(COMMON) flow/sgr_core/cts.tcl flow/sgr_core/shift_hold.tcl $(CORE_SDC) flow/sgr_core/func.sdc flow/sgr_core/shift.sdc FORCE
+$(CORE)/cts.stamp: $(CORE)/4_place.odb $(COMMON) flow/sgr_core/cts.tcl flow/sgr_core/pull_off.tcl flow/sgr_core/shift_hold.tcl $(CORE_SDC) flow/sgr_core/func.sdc flow/sgr_core/shift.sdc FORCE
 	$(call stamp)
 
 $(CORE)/5_cts.odb: $(CORE)/cts.stamp
@@ -103,7 +103,7 @@ $(CORE)/5_cts.odb: $(CORE)/cts.stamp
 # Global route, with repair on its parasitics and decap in the row gaps
 grt: $(CORE)/6_1_grt.odb
 
-$(CORE)/grt.stamp: $(CORE)/5_cts.odb $(COMMON) flow/sgr_core/grt.tcl flow/sgr_core/mend_hold.tcl $(CORE_SDC) flow/sgr_core/func.sdc FORCE
+$(CORE)/grt.stamp: $(CORE)/5_cts.odb $(COMMON) flow/sgr_core/grt.tcl flow/sgr_core/pull_off.tcl flow/sgr_core/mend_hold.tcl $(CORE_SDC) flow/sgr_core/func.sdc FORCE
 	$(call stamp)
 
 $(CORE)/6_1_grt.odb: $(CORE)/grt.stamp
@@ -123,7 +123,7 @@ $(CORE)/6_final.odb: $(CORE)/route.stamp
 # miss but legalised two new wire buffers 290 um from their nets, so it is not yet on the path to 6_final.odb.
 eco: $(CORE)/6_5_eco.odb
 
-$(CORE)/eco.stamp: $(CORE)/6_final.odb $(COMMON) flow/sgr_core/extract.tcl flow/sgr_core/eco.tcl flow/sgr_core/mend_hold.tcl flow/sgr_core/antennas.tcl $(CORE_SDC) flow/sgr_core/func.sdc FORCE
+$(CORE)/eco.stamp: $(CORE)/6_final.odb $(COMMON) flow/sgr_core/extract.tcl flow/sgr_core/eco.tcl flow/sgr_core/pull_off.tcl flow/sgr_core/mend_hold.tcl flow/sgr_core/antennas.tcl $(CORE_SDC) flow/sgr_core/func.sdc FORCE
 	$(call stamp)
 
 $(CORE)/6_5_eco.odb: $(CORE)/eco.stamp

@@ -15,6 +15,8 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 100 -repair_clock_nets -no_insertion_delay
 set_propagated_clock [all_clocks]
+source $::env(FLOW)/sgr_core/pull_off.tcl
+pull_off
 detailed_placement
 estimate_parasitics -placement
 report_corners tree
@@ -100,9 +102,12 @@ estimate_parasitics -placement
 report_checks -path_delay max -from [get_cells *.u_macro] -format full_clock_expanded
 report_checks -path_delay max -to [get_cells *.u_macro] -format full_clock_expanded
 
-# Repair setup and hold at both corners
-repair_timing -setup -setup_margin 0.1 -repair_tns 100
+# Repair setup and hold at both corners. Global route reads the slow corner about 0.7 ns worse than the placement's
+# estimate (run grt_fence: +0.053 ns here, -0.696 ns there), so setup keeps a margin here, where repair is cheap and
+# its buffers are legalised before the routes are known.
+repair_timing -setup -setup_margin 0.3 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
+pull_off
 detailed_placement
 check_placement
 global_connect

@@ -64,9 +64,13 @@ set irq_net [[[ord::get_db_block] findBTerm hl_irq] getNet]
 insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets [$irq_net getName]] -buffer_name irq_hold
 report_corners "repaired (before legalisation)"
 
+# New buffers over a macro or the keep-out go first to the edge where their nets are shortest (pull_off.tcl): the
+# first trial without this legalised two wire buffers 290 um from their nets and read -5.169 ns at sign-off
+source $::env(FLOW)/sgr_core/pull_off.tcl
+pull_off
+
 # Legalise only the new and resized cells: the others are locked where they stand, so that their wires stay. The
-# first trial, with every cell free, moved 1,585 cells and rerouted 2,633 nets. Wire buffers can land over the
-# keep-out or a macro, up to 400 um from a row, hence the wide reach.
+# first trial, with every cell free, moved 1,585 cells and rerouted 2,633 nets.
 lassign [snapshot] places_repaired joins_repaired
 set locked {}
 dict for {name place} $places_repaired {

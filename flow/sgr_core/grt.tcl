@@ -27,24 +27,76 @@ estimate_parasitics -global_routing
 report_corners routed
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew}
 
-# Repair slew and timing on the routed parasitics, then reroute what moved. The first routed sign-off found 232 slew
-# misses where global route saw 10: long nets grow on the detailed routes, so slew and capacitance keep a margin.
+# Repair slew and timing on the routed parasitics. The first routed sign-off found 232 slew misses where global route
+# saw 10: long nets grow on the detailed routes, so slew and capacitance keep a margin. New cells over the SRAMs are
+# moved to the nearby room where their nets are shortest before legalisation (pull_off.tcl).
+source $::env(FLOW)/sgr_core/pull_off.tcl
+set before [pull_off_snapshot]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
+pull_off
+
+# Legalise the new and changed cells with the others locked, and reroute only what moved. A full second route of the
+# repaired block took an hour and ended with 783 edges over, and each later incremental route ran all its extra
+# iterations, so those are capped at five.
+proc legalise_and_reroute {stage before} {
+    global reports
+    set places [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set places [$inst getName] [$inst getLocation]
+    }
+    global_route -start_incremental
+    pull_off_legalise $before
+    set moves {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        lassign [dict get $places [$inst getName]] x0 y0
+        lassign [$inst getLocation] x1 y1
+        set distance [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+        if {$distance > 20.0} {
+            lappend moves [list $distance [$inst getName] [[$inst getMaster] getName] \
+                               [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0]]
+        }
+    }
+    puts "$stage: [llength $moves] cells moved over 20 um in legalisation"
+    foreach move [lrange [lsort -real -decreasing -index 0 $moves] 0 9] {
+        puts [format "  %7.1f um  %s (%s) from (%.1f, %.1f)" {*}$move]
+    }
+    global_route -end_incremental -congestion_iterations 5 -allow_congestion \
+        -congestion_report_file $reports/congestion_$stage.rpt
+    estimate_parasitics -global_routing
+    report_corners $stage
+}
+legalise_and_reroute legalised $before
+
+# On the legal placement, slew and capacitance again: a buffer taken off a macro to the end of a wire that crosses
+# it drives the whole wire (the sample store's A_DIN nets read 1.53 ns against 0.38 ns in run grt_pull_off). Then
+# setup with sizing and pin swaps only, and hold, whose delay cells stand at their endpoints.
+set before [pull_off_snapshot]
+repair_design -slew_margin 20 -cap_margin 20
+pull_off
+legalise_and_reroute designed $before
+set before [pull_off_snapshot]
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin 0.05
 source $::env(FLOW)/sgr_core/mend_hold.tcl
 mend_hold grt_hold 0.05
+pull_off
+legalise_and_reroute repaired $before
 
-# Reroute only what legalisation moves. A full second route of the repaired block took an hour and ended with 783
-# edges over, and each later incremental route ran all its extra iterations, so those are capped at five.
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_iterations 5 -allow_congestion -congestion_report_file $reports/congestion_repaired.rpt
-estimate_parasitics -global_routing
-report_corners repaired
-
-# Antenna diodes and jumpers now, on the global routes: each round after detailed routing reroutes most of the block
+# Antenna diodes and jumpers now, on the global routes: each round after detailed routing reroutes most of the block.
+# The other cells are locked, so that legalising the diodes moves only them: with every cell free, antenna repair
+# took fast hold from +0.021 to -0.308 ns (run grt_pull_off).
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement
 estimate_parasitics -global_routing
 report_corners antennas

@@ -29,7 +29,10 @@ source $::env(FLOW)/sgr_core/spares.tcl
 estimate_parasitics -placement
 repair_design
 
-# Legalise, and tie the new buffers to the supplies
+# Legalise, with the buffers that repair put over the macros first moved to the edge where their nets are shortest,
+# and tie the new buffers to the supplies
+source $::env(FLOW)/sgr_core/pull_off.tcl
+pull_off
 detailed_placement
 check_placement
 global_connect
