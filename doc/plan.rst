@@ -264,6 +264,16 @@ anywhere. The placer counts a fixed area of about 0.19 mm2 into any fence,
 so the fence must be at least 0.39 mm2 for the butterflies' 0.19 mm2 of
 padded cells.
 
+Repair after the clock tree and at global route puts its buffers on the
+nets' routes, and many routes cross the SRAMs. Before each legalisation, a
+cell that stands over a macro's halo or the keep-out moves to the nearby
+point with room where its nets are shortest. At global route, new and
+changed cells are then legalised with every other cell locked, so that
+legalisation never pushes placed logic out of a full channel. The sample
+store's upper channel, which holds the BIST read registers beside the SRAMs'
+pins, is the most crowded place in the block (see *Repair buffers off the
+macros* in the run records).
+
 Control band and east edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

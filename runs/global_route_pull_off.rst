@@ -51,8 +51,10 @@ Runs, in order
    the same channel, and their legalisation pushed 179 cells out of it, up to
    329 um: **-7.825 ns**.
 
-3. The room check above, and legalisation with every unchanged cell locked
-   (``pull_off_legalise``), so that only new, resized and pulled cells move:
+3. The room check above; new cells that stood in a full bin spread to the
+   nearest bins with room along their nets; and legalisation with every
+   unchanged cell locked (``pull_off_legalise``), so that only new, resized
+   and pulled cells move:
    after repair and legalisation -0.748 ns, after the second pass
    **+0.058 ns** at slow and hold +0.021 ns at fast. Antenna repair, whose
    own legalisation had every cell free, then took fast hold to -0.308 ns.
@@ -85,7 +87,41 @@ Runs, in order
    keep-out, locked legalisation after each of three repair passes
    (``designed``, ``repaired``), and locked antenna repair.
 
-RESULT_5
+   ::
+
+      routed slow: setup -0.403 ns, tns -9.138 ns, hold -0.113 ns
+      [INFO RSZ-0038] Inserted 200 buffers in 200 nets.
+      pull_off: 131 cells off macros and blockages, farthest 1004.7 um
+      pull_off: legalising 240 new or changed cells with 44906 locked
+      legalised slow: setup -1.029 ns, tns -3.874 ns, hold -0.173 ns
+      [INFO RSZ-0038] Inserted 92 buffers in 66 nets.
+      designed slow: setup -0.186 ns, tns -0.419 ns, hold -0.173 ns
+      [INFO RSZ-0032] Inserted 73 hold buffers.
+      repaired slow: setup 0.008 ns, tns 0.000 ns, hold 0.161 ns
+      repaired fast: setup 4.914 ns, tns 0.000 ns, hold 0.051 ns
+      antennas slow: setup 0.008 ns, tns 0.000 ns, hold 0.161 ns
+      antennas fast: setup 4.914 ns, tns 0.000 ns, hold 0.051 ns
+
+   The global router ended the first route with no overflow and gave no
+   congestion warning in any later reroute. Detailed routing
+   (``make route``, 11 threads) ended with 0 violations in 46 minutes, and
+   two antenna rounds took 40 antenna nets to 3 and then to 0 (58 and 4
+   diodes); the whole stage took 1 hour 40 minutes. This is the routed core
+   of run ``signoff_core_pull_off``.
+
+=========================================  ============  ============  ==========
+global route, slow corner (hold: fast)     ``grt_fence``  run 2         run 5
+=========================================  ============  ============  ==========
+clock tree, after repair and legalisation  +0.003 ns     +0.267 ns     +0.273 ns
+global route, before repair                -0.696 ns     -0.391 ns     -0.403 ns
+after repair and legalisation              -4.201 ns     -1.477 ns     -1.029 ns
+after the last pass                        not run       -7.825 ns     +0.008 ns
+hold after the last pass                   not read      +0.023 ns     +0.051 ns
+=========================================  ============  ============  ==========
+
+In run 5 the global route of the placed and repaired tree was the same as in
+run 3 to the last digit (-0.403 ns), with the same placement (legalised
+wire length 2,839,771.4 um at both 8 and 10 threads).
 
 The sample store's upper channel is full. In run 3 two resized
 ``bist_dout`` registers could not stay there and were legalised 310 um away,

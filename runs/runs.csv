@@ -31,3 +31,6 @@ grt_fence,global_route_fence.rst,sgr_core frozen RTL (33022 cells) with the butt
 eco_trial,eco_trial.rst,sgr_core frozen RTL (33022 cells) routed in signoff_core_whole,repair on extracted parasitics and rerouted (sign-off --only timing),-5.169,,0.054,0,0,,,53
 irq_eco,irq_eco.rst,sgr_core hl_irq ECO on the routed core,routed ECO (sign-off whole run),-1.929,-24.85,-0.065,0,0,45177,828970,53.3
 signoff_chip_closure,chip_closure.rst,sgr_chip on the routed sgr_core of signoff_core_whole,routed and filled (sign-off whole run),1.029,,1.120,0,0,32,8845504,
+grt_pull_off,global_route_pull_off.rst,sgr_core frozen RTL (33022 cells) with the butterfly fence and pull-off,global route (run 5: after repair and locked legalisation and antenna repair),0.008,0.00,0.051,0,,,,53
+grt_pull_off_weight,signoff_core_pull_off.rst,as grt_pull_off with a pulled cell's input wires weighted twice,global route (after repair and antenna repair; not kept),-0.049,-0.05,0.051,,,,,53
+signoff_core_pull_off,signoff_core_pull_off.rst,sgr_core frozen RTL (33022 cells) with the butterfly fence and pull-off,routed (sign-off whole run),-1.651,-5.35,-0.089,0,0,45620,832661,53.4

@@ -20,19 +20,19 @@ sgr_core,bench_cycles,19683
 sgr_core,bench_cycles_per_hypothesis,19683
 sgr_core,bench_peak_begin_ns,2.21422e+06
 sgr_core,bench_peak_end_ns,2.31247e+06
-sgr_core,cell_area_um2,828970
+sgr_core,cell_area_um2,832661
 sgr_core,core_area_um2,4.37591e+06
 sgr_core,die_area_um2,4.43066e+06
-sgr_core,excepted_endpoints,652
+sgr_core,excepted_endpoints,668
 sgr_core,exceptions,19
-sgr_core,hold_slack_ns,-0.064769
+sgr_core,hold_slack_ns,-0.089297
 sgr_core,max_delays_ns,8.695
 sgr_core,period_ns,8.695
-sgr_core,power_mw,84.2351
-sgr_core,setup_slack_ns,-1.92924
+sgr_core,power_mw,86.2118
+sgr_core,setup_slack_ns,-1.65135
 sgr_core,synth_cells,33022
-sgr_core,timed_endpoints,51802
-sgr_core,wire_length_um,3.44246e+06
+sgr_core,timed_endpoints,51810
+sgr_core,wire_length_um,3.77427e+06
 sgr_core_eco,bench_cycles,19683
 sgr_core_eco,bench_cycles_per_hypothesis,19683
 sgr_core_eco,bench_peak_begin_ns,2.21422e+06

@@ -25,21 +25,21 @@ not sign-off figures.
 | target | measured | run |
 |---|---|---|
 | at most 21,000 cycles per hypothesis | 19,683 | testbench `workload`, sign-off `bench` |
-| about 31,000 cells (planned 33,000); two butterflies unless over 38,750 | 33,022 cells after synthesis, two butterflies | sign-off `size`, run `signoff_core_whole` |
-| core clock 115 MHz (8.695 ns) in func and bist | routed `sgr_core`: -1.929 ns setup at slow (35 endpoints in the second butterfly's multiplier), -0.065 ns worst hold (SRAM `A_DIN`); not met | `runs/signoff_whole.rst`, run `signoff_core_whole` |
-| host link 50 MHz, input 9 ns, output 8 ns into 10 pF | chip top on the routed core's views: setup +1.029 ns, hold +1.120 ns (fast) in func and bist, output hold met; flat timing across both levels in shift: -0.081 ns (slow) and -0.084 ns (fast) hold, all inside `sgr_core`, from +0.45 ns at the scan inputs | run `signoff_chip_closure`, `make flat-timing`; `runs/chip_closure.rst` |
+| about 31,000 cells (planned 33,000); two butterflies unless over 38,750 | 33,022 cells after synthesis, two butterflies | sign-off `size`, run `signoff_core_pull_off` |
+| core clock 115 MHz (8.695 ns) in func and bist | routed `sgr_core`: -1.651 ns setup and -0.622 ns recovery at slow (7 endpoints each, all at the sample store's BIST read registers), -0.089 ns hold at fast (10 endpoints); not met. The butterflies, which held every miss of the first route (-1.929 ns), now meet it | `runs/signoff_core_pull_off.rst`, run `signoff_core_pull_off` |
+| host link 50 MHz, input 9 ns, output 8 ns into 10 pF | chip top on the views of the first routed core (run `signoff_core_whole`): setup +1.029 ns, hold +1.120 ns (fast) in func and bist, output hold met; flat timing across both levels in shift: -0.081 ns (slow) and -0.084 ns (fast) hold, all inside `sgr_core`, from +0.45 ns at the scan inputs | run `signoff_chip_closure`, `make flat-timing`; `runs/chip_closure.rst` |
 | front end 2.048 MHz, input 200 ns | as above | run `signoff_chip_whole` |
-| scan shift 20 MHz on four chains | four chains of 1,310 flops flushed with 0 mismatches on the routed core; shift-mode sign-off timing: hold -0.065 ns (SRAM `A_DIN`), output hold -0.009 ns (`hl_irq`) | `scripts/scan_flush`, run `signoff_core_whole` |
-| memory BIST at 115 MHz, passes and catches a faulty macro | BIST and both faulty-macro runs pass on the synthesis and routed netlists (gatesim); bist-mode setup misses as func does | sign-off `gatesim` and `slack`, run `signoff_core_whole` |
-| core utilisation 53% | 53.3% on the routed core (2,500.32 x 1,750.14 um, frozen outline) | `doc/plan.rst`, run `signoff_core_whole` |
+| scan shift 20 MHz on four chains | four chains of 1,310 flops flushed with 0 mismatches on the routed core; shift-mode sign-off timing: hold -0.089 ns at fast (a sample-store scan input), output hold met | `scripts/scan_flush`, run `signoff_core_pull_off` |
+| memory BIST at 115 MHz, passes and catches a faulty macro | BIST and both faulty-macro runs pass on the synthesis and routed netlists (gatesim); bist-mode setup misses as func does | sign-off `gatesim` and `slack`, run `signoff_core_pull_off` |
+| core utilisation 53% | 53.4% on the routed core (2,500.32 x 1,750.14 um, frozen outline) | `doc/plan.rst`, run `signoff_core_pull_off` |
 | keep-out of W/6 at the north-west core corner | 416.7 um square: no rows, no cells, routing blockage on Metal1 to Metal5 | `runs/routed_core_checks.rst` |
 | pins on their planned sides, macros R0 or MX | pass at placement | `scripts/check_floorplan.tcl` in CI |
-| routing on Metal1 to Metal5, antenna clean, DRC and LVS | `sgr_core`: routing, antenna, DRC and LVS pass | run `signoff_core_whole` |
-| decap at least 5% of cell area, one spare cluster per 200 um square | 148.2% decap, 117 clusters (at least 110) | `scripts/check_spares.tcl` |
+| routing on Metal1 to Metal5, antenna clean, DRC and LVS | `sgr_core`: routing, antenna, DRC and LVS pass; `parasitics` fails on one spare cluster's tie net | run `signoff_core_pull_off` |
+| decap at least 5% of cell area, one spare cluster per 200 um square | 146.9% decap, 117 clusters (at least 110) on the routed core of `signoff_core_pull_off` | `scripts/check_spares.tcl` |
 | no control output unknown after reset | passes on the RTL and the routed netlist | `scripts/reset_xcheck` |
-| static IR drop at most 2% at 1.25 times peak power | 84.24 mW on the peak window; core 0.098% (share 1.0%), chip 0.387% on VDD and 0.311% on VSS (share 0.6%) with the core supply pads at mid-side; 0.61% in all at 1.25 times peak (sum of the two levels' VDD drops) | runs `signoff_core_whole`, `signoff_chip_closure` |
+| static IR drop at most 2% at 1.25 times peak power | core: 86.21 mW on the peak window, 0.101% (share 1.0%; run `signoff_core_pull_off`); chip on the first routed core: 0.387% on VDD and 0.311% on VSS (share 0.6%) with the core supply pads at mid-side; 0.61% in all at 1.25 times peak on the first routed core (sum of the two levels' VDD drops, 84.24 mW) | runs `signoff_core_pull_off`, `signoff_core_whole`, `signoff_chip_closure` |
 | fill and density, DRC and LVS on the merged GDS | DRC passes with an own metal fill over the block (no 800 um window under 25%; Metal5 59.06% of 60% at most), LVS passes; the kit's extra rules, run at the chip, mark 1,126 minimum-area places inside the core whose merged metal is 0.1459 um2 or more, against 0.144 | run `signoff_chip_closure`, `scripts/min_area_markers.py` |
-| metal-only ECO inverting `hl_irq` | spare inverter 68 um from the register; 0 cells added, removed, moved or resized, 178 nets rerouted; frozen, equiv, rtl, gatesim (24 runs), DRC, LVS and antenna pass on the routed core; its timing misses are the core's | run `irq_eco` (`runs/irq_eco.rst`), `signoff/sgr_core_eco.toml` |
+| metal-only ECO inverting `hl_irq` | spare inverter 68 um from the register; 0 cells added, removed, moved or resized, 178 nets rerouted; frozen, equiv, rtl, gatesim (24 runs), DRC, LVS and antenna pass on the routed core; made on the first routed core (run `signoff_core_whole`), whose timing misses it keeps; not yet rerun on the current core | run `irq_eco` (`runs/irq_eco.rst`), `signoff/sgr_core_eco.toml` |
 | testbench quality: 90% of lines and branches, 26 of 30 mutants | coverage and mutants pass at both levels | sign-off `coverage`, `mutants` |
 
 ## Tools
@@ -64,7 +64,11 @@ Past CI, `make signoff` builds both levels from the RTL to GDS, runs the
 whole sign-off of `sgr_core` and then of `sgr_chip` (each writes its figures
 to `runs/signoff.csv`), and runs the project's own checks: scan flush, reset
 to known outputs, spares and decap, flat timing across both levels, and the
-floorplan targets. It takes about four and a half hours on 8 threads. Single
+floorplan targets. It has not been run in one piece; its stages, run one by
+one, took about six hours on 8 to 11 threads (placement to global route 50
+minutes, routing 1 hour 40 minutes, core sign-off 45 minutes, chip build and
+sign-off about 1 hour 30 minutes, the ECO and its sign-off about 1 hour 40
+minutes). Single
 stages are `make route`, `make gds`, `make views`, `make chip`,
 `make signoff-core`, `make chip-signoff`, `make core-checks` and
 `make flat-timing`. `make irq-eco` applies the metal-only ECO to the routed
@@ -82,27 +86,28 @@ review of the plan. The reference model is `model/sgr_model.py`, and
 ## Status
 
 The design is not signed off. The RTL is frozen (`doc/plan.rst`). Both
-levels have a routed database, a GDS and a whole `signoff run`
-(`runs/signoff_whole.rst`); every item that fails is listed with its figure
-in `signoff/pending`. The routed core of record misses setup by 1.93 ns in
-the second butterfly's multiplier, whose registers lie on both sides of the
-bank row, and has small hold, slew, capacitance and clock-slew misses.
+levels have a routed database, a GDS and a whole `signoff run`; every item
+that fails is listed with its figure in `signoff/pending`.
 
-The flow now fences both butterflies in the transform channel for global
-placement and buffers register clock pins that hang on long tree nets. At
-global route this took the slow corner from -3.69 ns to -0.70 ns before
-repair and to +0.05 ns after it, but legalisation then moved repair buffers
-that had been inserted over the SRAMs up to 321 um, to -4.2 ns, so this flow
-has not been routed (`runs/global_route_fence.rst`). The repair stage on
-extracted parasitics (`make eco`) met hold in every mode on the routed core
-but broke setup in the same way (`runs/eco_trial.rst`).
+The routed core of record now comes from the flow that fences both
+butterflies for global placement, moves new cells off the macros before each
+legalisation and legalises them with the other cells locked
+(`runs/global_route_pull_off.rst`). Global route met setup (+0.008 ns) and
+hold (+0.051 ns) after repair, and detailed routing ended clean. Its whole
+run, `signoff_core_pull_off`, passes DRC, LVS, routing, antenna, gate
+simulation, power and IR, and misses setup by 1.651 ns, recovery by 0.622 ns
+and hold by 0.089 ns, with slew, capacitance and clock-slew misses
+(`runs/signoff_core_pull_off.rst`). The butterflies now meet timing; the
+setup and recovery misses lie at the sample store's BIST read registers,
+whose channel between the facing SRAMs has only 40 um of rows and is 91.8%
+full. `parasitics` fails on one spare cluster's tie net.
 
-The chip top, on the routed core, now meets its IR share (0.387% on VDD),
-hold in every mode at its pins, and metal density over the block, and passes
-DRC and LVS. Its whole run is open only on `levels`, because the core's run
-is open (`runs/chip_closure.rst`, run `signoff_chip_closure`).
-The metal-only ECO that makes `hl_irq` active low passes its frozen, logic,
-simulation and layout checks (`runs/irq_eco.rst`).
+The chip top's whole run of record, `signoff_chip_closure`, was made on the
+first routed core (run `signoff_core_whole`): it is open only on `levels`,
+with IR, DRC, LVS and timing passing (`runs/chip_closure.rst`). The
+metal-only ECO that makes `hl_irq` active low was signed off on that first
+core as well (`runs/irq_eco.rst`).
 
-Open: timing closure of the core (buffer placement after repair), a whole
-sign-off run of both levels on one routed core, and the ECO's rerun on it.
+Open: more rows in the sample store's channels and timing closure of the
+core, the chip's whole run and the ECO on the current core, and the one net
+that `parasitics` reads as partial.
