@@ -34,3 +34,4 @@ signoff_chip_closure,chip_closure.rst,sgr_chip on the routed sgr_core of signoff
 grt_pull_off,global_route_pull_off.rst,sgr_core frozen RTL (33022 cells) with the butterfly fence and pull-off,global route (run 5: after repair and locked legalisation and antenna repair),0.008,0.00,0.051,0,,,,53
 grt_pull_off_weight,signoff_core_pull_off.rst,as grt_pull_off with a pulled cell's input wires weighted twice,global route (after repair and antenna repair; not kept),-0.049,-0.05,0.051,,,,,53
 signoff_core_pull_off,signoff_core_pull_off.rst,sgr_core frozen RTL (33022 cells) with the butterfly fence and pull-off,routed (sign-off whole run),-1.651,-5.35,-0.089,0,0,45620,832661,53.4
+signoff_chip_pull_off,chip_pull_off.rst,sgr_chip on the routed sgr_core of signoff_core_pull_off,routed and filled (sign-off whole run),1.592,,1.123,0,0,32,8845504,

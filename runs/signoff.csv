@@ -3,19 +3,19 @@ sgr_chip,bench_cycles,19683
 sgr_chip,bench_cycles_per_hypothesis,19683
 sgr_chip,bench_peak_begin_ns,2.21422e+06
 sgr_chip,bench_peak_end_ns,2.31247e+06
-sgr_chip,cell_area_um2,1954.11
+sgr_chip,cell_area_um2,1916.01
 sgr_chip,core_area_um2,4.59824e+06
 sgr_chip,die_area_um2,8.8455e+06
 sgr_chip,excepted_endpoints,56
 sgr_chip,exceptions,12
-sgr_chip,hold_slack_ns,1.11953
+sgr_chip,hold_slack_ns,1.12322
 sgr_chip,max_delays_ns,33.695
 sgr_chip,period_ns,8.695
-sgr_chip,power_mw,90.4794
-sgr_chip,setup_slack_ns,1.02861
+sgr_chip,power_mw,92.4599
+sgr_chip,setup_slack_ns,1.59229
 sgr_chip,synth_cells,32
 sgr_chip,timed_endpoints,60
-sgr_chip,wire_length_um,23285.4
+sgr_chip,wire_length_um,23329.4
 sgr_core,bench_cycles,19683
 sgr_core,bench_cycles_per_hypothesis,19683
 sgr_core,bench_peak_begin_ns,2.21422e+06

@@ -27,8 +27,8 @@ not sign-off figures.
 | at most 21,000 cycles per hypothesis | 19,683 | testbench `workload`, sign-off `bench` |
 | about 31,000 cells (planned 33,000); two butterflies unless over 38,750 | 33,022 cells after synthesis, two butterflies | sign-off `size`, run `signoff_core_pull_off` |
 | core clock 115 MHz (8.695 ns) in func and bist | routed `sgr_core`: -1.651 ns setup and -0.622 ns recovery at slow (7 endpoints each, all at the sample store's BIST read registers), -0.089 ns hold at fast (10 endpoints); not met. The butterflies, which held every miss of the first route (-1.929 ns), now meet it | `runs/signoff_core_pull_off.rst`, run `signoff_core_pull_off` |
-| host link 50 MHz, input 9 ns, output 8 ns into 10 pF | chip top on the views of the first routed core (run `signoff_core_whole`): setup +1.029 ns, hold +1.120 ns (fast) in func and bist, output hold met; flat timing across both levels in shift: -0.081 ns (slow) and -0.084 ns (fast) hold, all inside `sgr_core`, from +0.45 ns at the scan inputs | run `signoff_chip_closure`, `make flat-timing`; `runs/chip_closure.rst` |
-| front end 2.048 MHz, input 200 ns | as above | run `signoff_chip_whole` |
+| host link 50 MHz, input 9 ns, output 8 ns into 10 pF | chip top on the current routed core's views: setup +1.592 ns, hold +1.123 ns (fast) in func and bist, output hold met; flat timing across both levels: -1.736 ns setup (slow, func and bist) and -0.137 ns hold (fast, every mode), all inside `sgr_core`; the chip's ports meet | run `signoff_chip_pull_off`, `make flat-timing`; `runs/chip_pull_off.rst` |
+| front end 2.048 MHz, input 200 ns | as above | run `signoff_chip_pull_off` |
 | scan shift 20 MHz on four chains | four chains of 1,310 flops flushed with 0 mismatches on the routed core; shift-mode sign-off timing: hold -0.089 ns at fast (a sample-store scan input), output hold met | `scripts/scan_flush`, run `signoff_core_pull_off` |
 | memory BIST at 115 MHz, passes and catches a faulty macro | BIST and both faulty-macro runs pass on the synthesis and routed netlists (gatesim); bist-mode setup misses as func does | sign-off `gatesim` and `slack`, run `signoff_core_pull_off` |
 | core utilisation 53% | 53.4% on the routed core (2,500.32 x 1,750.14 um, frozen outline) | `doc/plan.rst`, run `signoff_core_pull_off` |
@@ -37,8 +37,8 @@ not sign-off figures.
 | routing on Metal1 to Metal5, antenna clean, DRC and LVS | `sgr_core`: routing, antenna, DRC and LVS pass; `parasitics` fails on one spare cluster's tie net | run `signoff_core_pull_off` |
 | decap at least 5% of cell area, one spare cluster per 200 um square | 146.9% decap, 117 clusters (at least 110) on the routed core of `signoff_core_pull_off` | `scripts/check_spares.tcl` |
 | no control output unknown after reset | passes on the RTL and the routed netlist | `scripts/reset_xcheck` |
-| static IR drop at most 2% at 1.25 times peak power | core: 86.21 mW on the peak window, 0.101% (share 1.0%; run `signoff_core_pull_off`); chip on the first routed core: 0.387% on VDD and 0.311% on VSS (share 0.6%) with the core supply pads at mid-side; 0.61% in all at 1.25 times peak on the first routed core (sum of the two levels' VDD drops, 84.24 mW) | runs `signoff_core_pull_off`, `signoff_core_whole`, `signoff_chip_closure` |
-| fill and density, DRC and LVS on the merged GDS | DRC passes with an own metal fill over the block (no 800 um window under 25%; Metal5 59.06% of 60% at most), LVS passes; the kit's extra rules, run at the chip, mark 1,126 minimum-area places inside the core whose merged metal is 0.1459 um2 or more, against 0.144 | run `signoff_chip_closure`, `scripts/min_area_markers.py` |
+| static IR drop at most 2% at 1.25 times peak power | core: 86.21 mW on the peak window, 0.101% (share 1.0%); chip: 0.396% on its worse net (share 0.6%) with the core supply pads at mid-side, 92.46 mW; 0.50% in all (sum of the two levels' worst drops), and 0.62% at 1.25 times peak power, taking the drop as proportional to the current | runs `signoff_core_pull_off`, `signoff_chip_pull_off` |
+| fill and density, DRC and LVS on the merged GDS | DRC passes with an own metal fill over the block (no 800 um window under 25%; Metal5 59.06% of 60% at most), LVS passes; the kit's extra rules, run at the chip, mark 1,126 minimum-area places inside the core whose merged metal is 0.1459 um2 or more, against 0.144 | runs `signoff_chip_pull_off` (DRC) and `signoff_chip_closure` (density and markers), `scripts/min_area_markers.py` |
 | metal-only ECO inverting `hl_irq` | spare inverter 68 um from the register; 0 cells added, removed, moved or resized, 178 nets rerouted; frozen, equiv, rtl, gatesim (24 runs), DRC, LVS and antenna pass on the routed core; made on the first routed core (run `signoff_core_whole`), whose timing misses it keeps; not yet rerun on the current core | run `irq_eco` (`runs/irq_eco.rst`), `signoff/sgr_core_eco.toml` |
 | testbench quality: 90% of lines and branches, 26 of 30 mutants | coverage and mutants pass at both levels | sign-off `coverage`, `mutants` |
 
@@ -102,12 +102,15 @@ setup and recovery misses lie at the sample store's BIST read registers,
 whose channel between the facing SRAMs has only 40 um of rows and is 91.8%
 full. `parasitics` fails on one spare cluster's tie net.
 
-The chip top's whole run of record, `signoff_chip_closure`, was made on the
-first routed core (run `signoff_core_whole`): it is open only on `levels`,
-with IR, DRC, LVS and timing passing (`runs/chip_closure.rst`). The
-metal-only ECO that makes `hl_irq` active low was signed off on that first
-core as well (`runs/irq_eco.rst`).
+The chip top was built again on this core. Its whole run,
+`signoff_chip_pull_off`, passes DRC, LVS, IR (0.396%), timing at its pins and
+gate simulation; it fails `antenna` on one top-level hold cell's input net
+and is open on `levels`, because the core's run fails
+(`runs/chip_pull_off.rst`). Flat timing across both levels misses only
+inside `sgr_core`. The metal-only ECO that makes `hl_irq` active low was
+signed off on the first routed core (`runs/irq_eco.rst`) and has not been
+run again on this one.
 
 Open: more rows in the sample store's channels and timing closure of the
-core, the chip's whole run and the ECO on the current core, and the one net
-that `parasitics` reads as partial.
+core, the chip's antenna on `hold51`'s net, the ECO on the current core, and
+the one net that `parasitics` reads as partial.
