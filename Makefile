@@ -160,31 +160,40 @@ views: $(VIEW_DB) flow/sgr_core/views.tcl
 	done
 
 # Sign-off run of the core on its final files
+SIGNOFF_CORE = signoff run signoff/sgr_core.toml -j $(1) --record --out build/signoff/sgr_core 2>&1 | tee $(CORE)/logs/signoff.log
 signoff-core: $(CORE)/1_synth.v $(CORE)/6_final.odb $(CORE)/6_final.gds
-	signoff run signoff/sgr_core.toml -j $(THREADS) --record --out build/signoff/sgr_core 2>&1 | tee $(CORE)/logs/signoff.log
+	$(call SIGNOFF_CORE,$(THREADS))
 
 # Whole sign-off: both levels to GDS, the sign-off runs at sgr_core then sgr_chip, and the project's own checks.
-# Every step runs even when an earlier one fails, and the target fails if any did.
+# Every step runs even when an earlier one fails, and the target fails if any did. Once the core is routed and its
+# views written, the chip's build, the core's sign-off and the ECO run side by side, then the chip's sign-off beside
+# the core checks. Only the chip's build goes through the core's stamps then: two makes that read them at once race
+# on their .new files, so the other steps call their commands directly.
 signoff:
 	$(MAKE) gds
 	$(MAKE) views
-	$(MAKE) chip
 	failed=""; \
-	$(MAKE) signoff-core || failed="$$failed signoff-core"; \
-	$(MAKE) irq-eco-signoff || failed="$$failed irq-eco-signoff"; \
-	$(MAKE) chip-signoff || failed="$$failed chip-signoff"; \
-	$(MAKE) core-checks || failed="$$failed core-checks"; \
+	$(MAKE) irq-eco-signoff THREADS=4 > $(CORE)/logs/irq_eco_signoff.log 2>&1 & eco=$$!; \
+	$(MAKE) chip > $(CORE)/logs/chip_build.log 2>&1 & chip=$$!; \
+	$(call SIGNOFF_CORE,6) || failed="$$failed signoff-core"; \
+	wait $$chip || failed="$$failed chip"; \
+	$(CORE_CHECKS) > $(CORE)/logs/core_checks.log 2>&1 & checks=$$!; \
+	$(CHIP_SIGNOFF) || failed="$$failed chip-signoff"; \
+	wait $$checks || failed="$$failed core-checks"; \
+	cat $(CORE)/logs/core_checks.log; \
+	wait $$eco || failed="$$failed irq-eco-signoff"; \
+	tail -n 20 $(CORE)/logs/irq_eco_signoff.log; \
 	$(MAKE) flat-timing || failed="$$failed flat-timing"; \
 	FLOW=flow IN=$(CORE)/4_place.odb openroad -no_init -exit scripts/check_floorplan.tcl || failed="$$failed check_floorplan"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
 # Project checks on the routed core: scan flush, reset to known outputs, spares and decap
+CORE_CHECKS = { scripts/scan_flush $(CORE)/6_final.odb && scripts/reset_xcheck rtl && \
+	scripts/reset_xcheck -top sgr_core $(CORE)/6_final.odb && \
+	FLOW=flow IN=$(CORE)/6_final.odb openroad -no_init -exit scripts/check_spares.tcl; }
 core-checks: $(CORE)/6_final.odb
-	scripts/scan_flush $<
-	scripts/reset_xcheck rtl
-	scripts/reset_xcheck -top sgr_core $<
-	FLOW=flow IN=$< openroad -no_init -exit scripts/check_spares.tcl
+	$(CORE_CHECKS)
 
 # Flat timing of sgr_chip with sgr_core, from both levels' sign-off runs
 flat-timing:

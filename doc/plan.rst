@@ -230,9 +230,13 @@ logic out of the mouths of the channels between macros.
 
 * The sample store forms the west column. Its four macros are two facing
   pairs stacked from the south edge, the lower macro of each pair MX and the
-  upper R0, with a 120 um channel for the store logic between them and 40 um
-  between the pairs. The stack is 1,045 um high. The capture logic sits above
-  it, below the keep-out and next to the west pins.
+  upper R0, with a 180 um channel for the store logic between them and 40 um
+  between the pairs. The stack is 1,165 um high. The capture logic sits above
+  it, below the keep-out and next to the west pins. The channels were 120 um
+  on the first routed cores; their 40 um of rows inside the halos were 91.8%
+  full in the upper channel (run ``signoff_core_pull_off``), and the BIST read
+  registers there drove their compare gates across the column. At 180 um
+  each channel has 100 um of rows.
 * Period-buffer banks 0 and 1 are flush with the south edge, MX, pins up.
   Banks 2 and 3 sit at y 795 to 1,015, R0, pins down. Banks 1 and 3 are
   flush with the east edge.

@@ -134,12 +134,13 @@ $(CHIP)/6_final.gds: $(CHIP)/6_3_metal_fill.gds $(CHIP)/6_4_device_fill.gds $(CH
 
 # Sign-off: constraints on the placed top, and the whole run on this build's views and block GDS
 CHIP_SIGNOFF_VARS = -D build=$(BUILD) -D block_gds=$(CHIP_BLOCK_GDS)
+CHIP_SIGNOFF = signoff run signoff/sgr_chip.toml $(CHIP_SIGNOFF_VARS) -j 8 --record --out build/signoff/sgr_chip
 
 chip-early: $(CHIP)/4_place.odb
 	signoff run signoff/sgr_chip.toml $(CHIP_SIGNOFF_VARS) -j 4 --early $<
 
 chip-signoff: $(CHIP)/6_final.gds
-	signoff run signoff/sgr_chip.toml $(CHIP_SIGNOFF_VARS) -j 8 --record --out build/signoff/sgr_chip
+	$(CHIP_SIGNOFF)
 
 # Pictures of the routed top, under a virtual display
 chip-images: $(CHIP)/6_final.odb

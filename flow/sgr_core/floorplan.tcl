@@ -44,8 +44,12 @@ set single_height [ord::dbu_to_microns [$single getHeight]]
 set double_width [ord::dbu_to_microns [$double getWidth]]
 set double_height [ord::dbu_to_microns [$double getHeight]]
 
-# Sample store in the west column: two facing pairs stacked from the south, pins toward each pair's channel
-set store_channel 120.0
+# Sample store in the west column: two facing pairs stacked from the south, pins toward each pair's channel. Each
+# channel holds its pair's read, write and BIST registers. At 120 um the 40 um halos left 40 um of rows, and the upper
+# channel's rows were 91.8% full in the routed core (run signoff_core_pull_off), so its BIST read registers drove their
+# compare gates across the column. At 180 um each channel has 100 um of rows; the stack rises by 120 um, into rows
+# that only the capture logic used.
+set store_channel 180.0
 set store_gap 40.0
 set store [sorted_macros u_sample_store]
 set pair_height [expr {2 * $single_height + $store_channel}]

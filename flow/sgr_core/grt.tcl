@@ -80,6 +80,7 @@ repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering -skip_gat
 repair_timing -hold -hold_margin 0.05
 source $::env(FLOW)/sgr_core/mend_hold.tcl
 mend_hold grt_hold 0.05
+mend_macro_hold grt_macro_hold 0.15
 pull_off
 legalise_and_reroute repaired $before
 

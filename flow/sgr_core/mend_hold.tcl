@@ -34,3 +34,37 @@ proc mend_hold {prefix margin} {
     puts "mend_hold: $mended delay cells"
     return $mended
 }
+
+# The flow times slow and fast only. The SRAMs' hold times at the typical corner exceed the fast corner's by up to
+# 0.11 ns (A_ADDR: 0.45 against 0.34 ns at the middle of the table), more than the cells' delays gain, and the first
+# routed core missed hold at typical by 0.041 ns on a code-store address pin that met slow by 0.058 ns (run
+# signoff_core_pull_off). Give each SRAM input a larger margin, and a delay cell where its setup slack can take one.
+proc mend_macro_hold {prefix margin} {
+    set mended 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ne "SIGNAL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+            if {$pin eq "" || [get_property $pin is_clock]} {
+                continue
+            }
+            set hold [get_property $pin slack_min]
+            set setup [get_property $pin slack_max]
+            if {$hold eq "INF" || $hold >= $margin || $setup < 1.0} {
+                continue
+            }
+            set box [$iterm getBBox]
+            set location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+            insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -location $location \
+                -buffer_name ${prefix}_$mended
+            incr mended
+        }
+    }
+    puts "mend_macro_hold: $mended delay cells at SRAM inputs under [format %.3f $margin] ns of hold slack"
+    return $mended
+}

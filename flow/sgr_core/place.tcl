@@ -10,7 +10,13 @@ set_routing_layers -signal Metal2-Metal5
 # Global placement, timing and routing driven, with the butterflies fenced below the gap in the bank row
 source $::env(FLOW)/sgr_core/guide.tcl
 set fence [guide_fence butterflies {1500.0 270.0 2340.0 760.0} {u_fft.u_butterfly0.* u_fft.u_butterfly1.*}]
+# With the sample store's 180 um channels, the timing-driven pass's buffering stopped on the transform's spectrum
+# select (RSZ-2008, wire step options empty, at its inverter's output). That net stays untouched in global placement;
+# repair_design below buffers it like the others.
+set spectrum [get_nets u_fft.butterfly_spectrum]
+set_dont_touch $spectrum
 global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+unset_dont_touch $spectrum
 guide_remove $fence
 
 # Stitch the scan chains in placement order
