@@ -70,13 +70,14 @@ legalise_and_reroute legalised $before
 
 # On the legal placement, slew and capacitance again: a buffer taken off a macro to the end of a wire that crosses
 # it drives the whole wire (the sample store's A_DIN nets read 1.53 ns against 0.38 ns in run grt_pull_off). Then
-# setup with sizing and pin swaps only, and hold, whose delay cells stand at their endpoints.
+# setup with sizing and pin swaps only, and hold, whose delay cells stand at their endpoints. That setup pass removes
+# no buffers, since no repair_design follows it: with removal, 11 to 17 drivers ended over the fanout limit of 8.
 set before [pull_off_snapshot]
 repair_design -slew_margin 20 -cap_margin 20
 pull_off
 legalise_and_reroute designed $before
 set before [pull_off_snapshot]
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering -skip_gate_cloning
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
 source $::env(FLOW)/sgr_core/mend_hold.tcl
 mend_hold grt_hold 0.05

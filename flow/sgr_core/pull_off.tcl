@@ -37,7 +37,11 @@ proc pull_off_distance {x y box} {
     expr {$dx + $dy}
 }
 
-# Bounding boxes of the other pins of each signal net on a cell
+# Bounding boxes of the other pins of each signal net on a cell, each with a weight: 2 for a net that joins an SRAM
+# pin, 1 for the others. An SRAM input allows 0.38 ns of slew and an output 0.06 pF, against 2.5 ns and 0.3 pF for a
+# cell, and a buffer whose route crosses a macro otherwise stands at either end of the crossing, since both ends add
+# the same wire: in a trial with 180 um channels the buffers of the lower pair's write data stood in the upper channel,
+# and 20 A_DIN pins read up to 1.13 ns of slew at global route.
 proc pull_off_net_boxes {inst} {
     set boxes {}
     foreach iterm [$inst getITerms] {
@@ -47,11 +51,15 @@ proc pull_off_net_boxes {inst} {
         }
         set xs {}
         set ys {}
+        set weight 1
         foreach other [$net getITerms] {
             if {[$other getInst] ne $inst} {
                 set box [$other getBBox]
                 lappend xs [$box xCenter]
                 lappend ys [$box yCenter]
+                if {[[[$other getInst] getMaster] isBlock]} {
+                    set weight 2
+                }
             }
         }
         foreach bterm [$net getBTerms] {
@@ -62,7 +70,7 @@ proc pull_off_net_boxes {inst} {
         if {[llength $xs]} {
             set xs [lsort -integer $xs]
             set ys [lsort -integer $ys]
-            lappend boxes [list [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]]
+            lappend boxes [list $weight [list [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]]]
         }
     }
     return $boxes
@@ -160,7 +168,8 @@ proc pull_off_best {inst candidates areas} {
         }
         set wire 0
         foreach net $nets {
-            incr wire [pull_off_distance $x $y $net]
+            lassign $net weight box
+            incr wire [expr {$weight * [pull_off_distance $x $y $box]}]
         }
         set distance [expr {abs($x - $cx) + abs($y - $cy)}]
         if {![llength $best] || $wire < [lindex $best 0] ||

@@ -64,11 +64,9 @@ Past CI, `make signoff` builds both levels from the RTL to GDS, runs the
 whole sign-off of `sgr_core` and then of `sgr_chip` (each writes its figures
 to `runs/signoff.csv`), and runs the project's own checks: scan flush, reset
 to known outputs, spares and decap, flat timing across both levels, and the
-floorplan targets. It has not been run in one piece; its stages, run one by
-one, took about six hours on 8 to 11 threads (placement to global route 50
-minutes, routing 1 hour 40 minutes, core sign-off 45 minutes, chip build and
-sign-off about 1 hour 30 minutes, the ECO and its sign-off about 1 hour 40
-minutes). Single
+floorplan targets. Once the core is routed, the chip's build, the core's
+sign-off and the ECO with its sign-off run side by side, then the chip's
+sign-off beside the core checks. Single
 stages are `make route`, `make gds`, `make views`, `make chip`,
 `make signoff-core`, `make chip-signoff`, `make core-checks` and
 `make flat-timing`. `make irq-eco` applies the metal-only ECO to the routed
