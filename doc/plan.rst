@@ -271,12 +271,21 @@ padded cells.
 Repair after the clock tree and at global route puts its buffers on the
 nets' routes, and many routes cross the SRAMs. Before each legalisation, a
 cell that stands over a macro's halo or the keep-out moves to the nearby
-point with room where its nets are shortest. At global route, new and
-changed cells are then legalised with every other cell locked, so that
-legalisation never pushes placed logic out of a full channel. The sample
-store's upper channel, which holds the BIST read registers beside the SRAMs'
-pins, is the most crowded place in the block (see *Repair buffers off the
-macros* in the run records).
+point with room where its nets are shortest. A net that joins an SRAM pin
+counts twice there, since an SRAM input allows 0.38 ns of slew and an output
+0.06 pF: a buffer whose route crosses the column would otherwise stand at
+either end of the crossing, and the lower pair's write-data buffers stood in
+the upper channel. At global route, new and changed cells are then legalised
+with every other cell locked, so that legalisation never pushes placed logic
+out of a full channel. The sample store's channels, which hold the BIST read
+registers beside the SRAMs' pins, were the most crowded place in the block at
+120 um (see *Repair buffers off the macros* in the run records).
+
+The flow times the slow and fast corners only. An SRAM's hold time at the
+typical corner exceeds the fast corner's by up to 0.11 ns, more than the
+cells' delays gain, so global route gives every SRAM input 0.15 ns of hold
+margin, against 0.05 ns elsewhere, with a delay cell where the setup slack
+can take one.
 
 Control band and east edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
