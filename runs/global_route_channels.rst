@@ -52,8 +52,9 @@ SRAM's end.
   (``-skip_buffer_removal``). It found no setup miss in this run, so that
   change did not act.
 
-The clean-checkout run of ``make signoff`` (below the sign-off record)
-rebuilt this flow from the RTL and gave the same lines to the last digit.
+The clean-checkout run of ``make signoff`` (``signoff_channels.rst``)
+rebuilt this flow from the RTL at the same thread count and gave the same
+``report_corners`` lines to the last digit.
 
 Channel fill at global route, read from ``6_1_grt.odb`` with a short query
 (not a project script; decap and fill not yet placed): lower channel 963

@@ -35,3 +35,8 @@ grt_pull_off,global_route_pull_off.rst,sgr_core frozen RTL (33022 cells) with th
 grt_pull_off_weight,signoff_core_pull_off.rst,as grt_pull_off with a pulled cell's input wires weighted twice,global route (after repair and antenna repair; not kept),-0.049,-0.05,0.051,,,,,53
 signoff_core_pull_off,signoff_core_pull_off.rst,sgr_core frozen RTL (33022 cells) with the butterfly fence and pull-off,routed (sign-off whole run),-1.651,-5.35,-0.089,0,0,45620,832661,53.4
 signoff_chip_pull_off,chip_pull_off.rst,sgr_chip on the routed sgr_core of signoff_core_pull_off,routed and filled (sign-off whole run),1.592,,1.123,0,0,32,8845504,
+grt_channels,global_route_channels.rst,sgr_core frozen RTL (33022 cells) with 180 um sample-store channels,global route (after repair and antenna repair),0.015,0.00,0.051,0,,,,53
+grt_channels_weight,global_route_channels.rst,as grt_channels with SRAM pin nets weighted twice in pull-off,global route (after repair and antenna repair),0.057,0.00,0.051,0,,,,53
+signoff_core_channels,signoff_channels.rst,sgr_core frozen RTL (33022 cells) with 180 um channels and weighted pull-off (make signoff from a clean checkout),routed (sign-off whole run),-0.346,-2.34,-0.005,0,0,46294,840661,53.6
+signoff_chip_channels,signoff_channels.rst,sgr_chip on the routed sgr_core of signoff_core_channels,routed and filled (sign-off whole run),1.506,,1.123,0,0,32,8845504,
+irq_eco_channels,signoff_channels.rst,sgr_core hl_irq ECO on the routed core of signoff_core_channels,routed ECO (sign-off whole run; 1 short),-0.346,-2.34,0.006,0,1,46294,840661,53.6

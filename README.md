@@ -25,21 +25,21 @@ not sign-off figures.
 | target | measured | run |
 |---|---|---|
 | at most 21,000 cycles per hypothesis | 19,683 | testbench `workload`, sign-off `bench` |
-| about 31,000 cells (planned 33,000); two butterflies unless over 38,750 | 33,022 cells after synthesis, two butterflies | sign-off `size`, run `signoff_core_pull_off` |
-| core clock 115 MHz (8.695 ns) in func and bist | routed `sgr_core`: -1.651 ns setup and -0.622 ns recovery at slow (7 endpoints each, all at the sample store's BIST read registers), -0.089 ns hold at fast (10 endpoints); not met. The butterflies, which held every miss of the first route (-1.929 ns), now meet it | `runs/signoff_core_pull_off.rst`, run `signoff_core_pull_off` |
-| host link 50 MHz, input 9 ns, output 8 ns into 10 pF | chip top on the current routed core's views: setup +1.592 ns, hold +1.123 ns (fast) in func and bist, output hold met; flat timing across both levels: -1.736 ns setup (slow, func and bist) and -0.137 ns hold (fast, every mode), all inside `sgr_core`; the chip's ports meet | run `signoff_chip_pull_off`, `make flat-timing`; `runs/chip_pull_off.rst` |
-| front end 2.048 MHz, input 200 ns | as above | run `signoff_chip_pull_off` |
-| scan shift 20 MHz on four chains | four chains of 1,310 flops flushed with 0 mismatches on the routed core; shift-mode sign-off timing: hold -0.089 ns at fast (a sample-store scan input), output hold met | `scripts/scan_flush`, run `signoff_core_pull_off` |
-| memory BIST at 115 MHz, passes and catches a faulty macro | BIST and both faulty-macro runs pass on the synthesis and routed netlists (gatesim); bist-mode setup misses as func does | sign-off `gatesim` and `slack`, run `signoff_core_pull_off` |
-| core utilisation 53% | 53.4% on the routed core (2,500.32 x 1,750.14 um, frozen outline) | `doc/plan.rst`, run `signoff_core_pull_off` |
+| about 31,000 cells (planned 33,000); two butterflies unless over 38,750 | 33,022 cells after synthesis, two butterflies | sign-off `size`, run `signoff_core_channels` |
+| core clock 115 MHz (8.695 ns) in func and bist | routed `sgr_core`: -0.346 ns setup at slow (17 endpoints, TNS -2.34 ns, in the second butterfly's multiplier behind a chain of placement buffers); not met. Recovery and hold met at every corner (hold +0.016 ns at fast). It was -1.651 ns with 120 um sample-store channels | `runs/signoff_channels.rst`, run `signoff_core_channels` |
+| host link 50 MHz, input 9 ns, output 8 ns into 10 pF | chip top on the current routed core's views: setup +1.506 ns, hold +1.123 ns (fast) in func and bist, output hold met; flat timing across both levels: -0.593 ns setup (slow, func and bist) inside `sgr_core`, -0.37 ns on the `hl_irq` bound, and -0.016 ns hold (fast, every mode) at one scan input in `sgr_core` | run `signoff_chip_channels`, `make flat-timing` in run `make_signoff_clean`; `runs/signoff_channels.rst` |
+| front end 2.048 MHz, input 200 ns | as above | run `signoff_chip_channels` |
+| scan shift 20 MHz on four chains | four chains of 1,310 flops flushed with 0 mismatches on the routed core; shift-mode sign-off timing: hold met (+0.006 ns at fast), output hold -0.005 ns at fast on `hl_irq` | `scripts/scan_flush` in `make signoff`, run `signoff_core_channels` |
+| memory BIST at 115 MHz, passes and catches a faulty macro | BIST and both faulty-macro runs pass on the synthesis and routed netlists (gatesim); bist-mode setup misses as func does | sign-off `gatesim` and `slack`, run `signoff_core_channels` |
+| core utilisation 53% | 53.6% on the routed core (2,500.32 x 1,750.14 um, frozen outline) | `doc/plan.rst`, run `signoff_core_channels` |
 | keep-out of W/6 at the north-west core corner | 416.7 um square: no rows, no cells, routing blockage on Metal1 to Metal5 | `runs/routed_core_checks.rst` |
 | pins on their planned sides, macros R0 or MX | pass at placement | `scripts/check_floorplan.tcl` in CI |
-| routing on Metal1 to Metal5, antenna clean, DRC and LVS | `sgr_core`: routing, antenna, DRC and LVS pass; `parasitics` fails on one spare cluster's tie net | run `signoff_core_pull_off` |
-| decap at least 5% of cell area, one spare cluster per 200 um square | 146.9% decap, 117 clusters (at least 110) on the routed core of `signoff_core_pull_off` | `scripts/check_spares.tcl` |
+| routing on Metal1 to Metal5, antenna clean, DRC and LVS | `sgr_core`: routing, antenna, DRC and LVS pass; `parasitics` passes its three corner items and failed only on a pending row left from the run before, now removed | run `signoff_core_channels` |
+| decap at least 5% of cell area, one spare cluster per 200 um square | 144.8% decap, 117 clusters (at least 110) on the routed core of `signoff_core_channels` | `scripts/check_spares.tcl` in `make signoff` (run `make_signoff_clean`) |
 | no control output unknown after reset | passes on the RTL and the routed netlist | `scripts/reset_xcheck` |
-| static IR drop at most 2% at 1.25 times peak power | core: 86.21 mW on the peak window, 0.101% (share 1.0%); chip: 0.396% on its worse net (share 0.6%) with the core supply pads at mid-side, 92.46 mW; 0.50% in all (sum of the two levels' worst drops), and 0.62% at 1.25 times peak power, taking the drop as proportional to the current | runs `signoff_core_pull_off`, `signoff_chip_pull_off` |
-| fill and density, DRC and LVS on the merged GDS | DRC passes with an own metal fill over the block (no 800 um window under 25%; Metal5 59.06% of 60% at most), LVS passes; the kit's extra rules, run at the chip, mark 1,126 minimum-area places inside the core whose merged metal is 0.1459 um2 or more, against 0.144 | runs `signoff_chip_pull_off` (DRC) and `signoff_chip_closure` (density and markers), `scripts/min_area_markers.py` |
-| metal-only ECO inverting `hl_irq` | spare inverter 68 um from the register; 0 cells added, removed, moved or resized, 178 nets rerouted; frozen, equiv, rtl, gatesim (24 runs), DRC, LVS and antenna pass on the routed core; made on the first routed core (run `signoff_core_whole`), whose timing misses it keeps; not yet rerun on the current core | run `irq_eco` (`runs/irq_eco.rst`), `signoff/sgr_core_eco.toml` |
+| static IR drop at most 2% at 1.25 times peak power | core: 88.42 mW on the peak window, 0.089% (share 1.0%); chip: 0.415% on its worse net (share 0.6%) with the core supply pads at mid-side, 94.66 mW; 0.50% in all (sum of the two levels' worst drops), and 0.63% at 1.25 times peak power, taking the drop as proportional to the current | runs `signoff_core_channels`, `signoff_chip_channels` |
+| fill and density, DRC and LVS on the merged GDS | DRC passes with an own metal fill over the block (no 800 um window under 25%; Metal5 59.06% of 60% at most), LVS passes; the kit's extra rules, run at the chip, mark 1,126 minimum-area places inside the core whose merged metal is 0.1459 um2 or more, against 0.144 | runs `signoff_chip_channels` (DRC) and `signoff_chip_closure` (density and markers), `scripts/min_area_markers.py` |
+| metal-only ECO inverting `hl_irq` | made again on the current core: frozen, equiv, rtl, gatesim (24 runs), DRC, antenna, IR and power pass; routing and LVS fail on one Metal3 short between the new net and `result_index[14]`, left by the router's single repair pass; the core's own timing misses stay | run `irq_eco_channels` (`runs/signoff_channels.rst`), `signoff/sgr_core_eco.toml`; first core: run `irq_eco` (`runs/irq_eco.rst`) |
 | testbench quality: 90% of lines and branches, 26 of 30 mutants | coverage and mutants pass at both levels | sign-off `coverage`, `mutants` |
 
 ## Tools
@@ -87,28 +87,34 @@ The design is not signed off. The RTL is frozen (`doc/plan.rst`). Both
 levels have a routed database, a GDS and a whole `signoff run`; every item
 that fails is listed with its figure in `signoff/pending`.
 
-The routed core of record now comes from the flow that fences both
-butterflies for global placement, moves new cells off the macros before each
-legalisation and legalises them with the other cells locked
-(`runs/global_route_pull_off.rst`). Global route met setup (+0.008 ns) and
-hold (+0.051 ns) after repair, and detailed routing ended clean. Its whole
-run, `signoff_core_pull_off`, passes DRC, LVS, routing, antenna, gate
-simulation, power and IR, and misses setup by 1.651 ns, recovery by 0.622 ns
-and hold by 0.089 ns, with slew, capacitance and clock-slew misses
-(`runs/signoff_core_pull_off.rst`). The butterflies now meet timing; the
-setup and recovery misses lie at the sample store's BIST read registers,
-whose channel between the facing SRAMs has only 40 um of rows and is 91.8%
-full. `parasitics` fails on one spare cluster's tie net.
+`make signoff` has run in one piece from a clean checkout (run
+`make_signoff_clean`, `runs/signoff_channels.rst`): 4 hours 51 minutes
+from the RTL to both levels' sign-off at 8 threads, two hours of it in
+the core's detailed routing and antenna repair. It ends failed, on the
+core's, the chip's and the ECO's sign-off and on flat timing, whose misses
+are listed in `signoff/pending` and in that record.
 
-The chip top was built again on this core. Its whole run,
-`signoff_chip_pull_off`, passes DRC, LVS, IR (0.396%), timing at its pins and
-gate simulation; it fails `antenna` on one top-level hold cell's input net
-and is open on `levels`, because the core's run fails
-(`runs/chip_pull_off.rst`). Flat timing across both levels misses only
-inside `sgr_core`. The metal-only ECO that makes `hl_irq` active low was
-signed off on the first routed core (`runs/irq_eco.rst`) and has not been
-run again on this one.
+The routed core of record comes from the flow that fences both butterflies
+for global placement, moves new cells off the macros before each
+legalisation and legalises them with the other cells locked, now with the
+sample store's channels widened from 120 to 180 um
+(`runs/global_route_channels.rst`). Its whole run, `signoff_core_channels`,
+passes DRC, LVS, routing, antenna, gate simulation, power (88.42 mW) and IR
+(0.089%). It misses setup by 0.346 ns at 17 endpoints in the second
+butterfly's multiplier and output hold on `hl_irq` in shift by 0.005 ns,
+with 57 slew, 52 capacitance and 3 clock-slew pins over. Recovery and hold
+at every corner are met. The sample store no longer holds the worst paths,
+though its BIST read registers hold 24 of the capacitance pins.
 
-Open: more rows in the sample store's channels and timing closure of the
-core, the chip's antenna on `hold51`'s net, the ECO on the current core, and
-the one net that `parasitics` reads as partial.
+The chip top was built on this core. Its whole run, `signoff_chip_channels`,
+passes DRC, LVS, antenna, IR (0.415%), timing at its pins and gate
+simulation, and is open on `levels`, because the core's run fails. The
+metal-only ECO that makes `hl_irq` active low was made again on this core
+(run `irq_eco_channels`); its router, stopped after one repair pass, left
+one short between the new net and a neighbour, so its routing and LVS fail.
+Flat timing across both levels misses setup by 0.593 ns inside the core and
+on the `hl_irq` bound, and hold by 0.016 ns at one scan input.
+
+Open: timing and electrical closure of the core, which needs repair on the
+routed database's extraction (`make eco`, not yet on the path to the final
+database), and the ECO's short.
