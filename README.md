@@ -20,7 +20,9 @@ and the empty keep-out in the north-west corner.
 Timing targets hold at the slow corner (1.08 V, 125 C) with 5% OCV and 250 ps
 of setup uncertainty; hold is also checked at the fast corner. Figures marked
 "placed" are read before the clock tree, with placement parasitics, and are
-not sign-off figures.
+not sign-off figures. Runs `signoff_core_channels`, `signoff_chip_channels`,
+`irq_eco_channels` and `make_signoff_clean` were made from commit `84b9fce`
+(`runs/signoff_channels.rst`); older runs name theirs in their records.
 
 | target | measured | run |
 |---|---|---|
