@@ -115,3 +115,8 @@ to_ns = "peak_end_ns"
 [[goal]]
 figure = "bench_cycles_per_hypothesis"
 max = 21000
+
+# Die at RTL freeze: the 53% core with its rows, core ring, pads and bond pads, 3,371 x 2,624 um
+[[goal]]
+figure = "die_area_um2"
+max = 8850000

@@ -50,3 +50,8 @@ to_ns = "peak_end_ns"
 [[goal]]
 figure = "bench_cycles_per_hypothesis"
 max = 21000
+
+# Outline at RTL freeze: 53% core utilisation, 2,500.32 x 1,750.14 um of rows inside the block's margins
+[[goal]]
+figure = "die_area_um2"
+max = 4440000
