@@ -75,10 +75,11 @@ estimate_parasitics -placement
 
 # Give registers that hang on a long upper-level clock net a buffer of their own. The builder hung a spare flop
 # and the sample store's SRAM gates 540 um below their level-5 buffer, and the first routed sign-off read 484 ps of
-# slew there at typical, against 150 ps. Pins over 150 ps at slow on the placement's estimate are taken.
+# slew there at typical, against 150 ps. Pins over 75 ps at slow on the placement's estimate are taken, since on
+# these long nets global route read up to 2.4 times that estimate (spare_11_2_flop1, 119 to 289 ps at slow).
 set slow_pins [dict create]
 foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
-    if {[get_property $pin slew_max] > 0.150} {
+    if {[get_property $pin slew_max] > 0.075} {
         dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
     }
 }

@@ -15,7 +15,9 @@ set fence [guide_fence butterflies {1500.0 270.0 2340.0 760.0} {u_fft.u_butterfl
 # repair_design below buffers it like the others.
 set spectrum [get_nets u_fft.butterfly_spectrum]
 set_dont_touch $spectrum
-global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+# Its timing-driven passes keep no buffers: those kept while the cells still spread were dragged apart into chains of
+# sg13g2_buf_1, one of which took 2.9 ns from the butterfly's negate register at sign-off (signoff_core_channels)
+global_placement -timing_driven -keep_resize_below_overflow 0.0 -routability_driven -density 0.60 -pad_left 1 -pad_right 1
 unset_dont_touch $spectrum
 guide_remove $fence
 
