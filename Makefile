@@ -30,7 +30,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place cts grt route eco gds views signoff signoff-core core-checks flat-timing images route-image ci clean FORCE
+.PHONY: all synth floorplan place cts grt route gds views signoff signoff-core core-checks flat-timing images route-image ci clean FORCE
 FORCE:
 
 all: place
@@ -115,20 +115,33 @@ route: $(CORE)/6_final.odb
 $(CORE)/route.stamp: $(CORE)/6_1_grt.odb $(COMMON) flow/sgr_core/route.tcl flow/sgr_core/antennas.tcl FORCE
 	$(call stamp)
 
-$(CORE)/6_final.odb: $(CORE)/route.stamp
+$(CORE)/6_2_route.odb: $(CORE)/route.stamp
 	IN=$(CORE)/6_1_grt.odb OUT=$@ SDC=$(CORE_SDC) openroad -no_init -exit flow/sgr_core/route.tcl 2>&1 | tee $(CORE)/logs/6_2_route.log
 	IN=$@ OUT=$@ openroad -no_init -exit flow/sgr_core/antennas.tcl 2>&1 | tee $(CORE)/logs/6_2_antennas.log
 
-# Repair on the routed wires' extracted parasitics, and routing of what the repair changed. Its trial fixed every hold
-# miss but legalised two new wire buffers 290 um from their nets, so it is not yet on the path to 6_final.odb.
-eco: $(CORE)/6_5_eco.odb
+# Parasitics of the routed core as sign-off extracts them, one SPEF for each corner (max RC at slow, min RC at fast).
+# Only the SPEFs are used here: the verdict of this partial run is not read, since the whole sign-off judges the
+# final database.
+ROUTE_RC := $(CORE)/route_rc
+ROUTE_SPEF := $(ROUTE_RC)/parasitics/slow_1p08V_125C.spef $(ROUTE_RC)/parasitics/fast_1p32V_m40C.spef
 
-$(CORE)/eco.stamp: $(CORE)/6_final.odb $(COMMON) flow/sgr_core/extract.tcl flow/sgr_core/eco.tcl flow/sgr_core/pull_off.tcl flow/sgr_core/mend_hold.tcl flow/sgr_core/antennas.tcl $(CORE_SDC) flow/sgr_core/func.sdc FORCE
+$(CORE)/route_rc.stamp: $(CORE)/6_2_route.odb $(CORE)/1_synth.v signoff/sgr_core.toml signoff/sgr_core.limits.toml FORCE
 	$(call stamp)
 
-$(CORE)/6_5_eco.odb: $(CORE)/eco.stamp
-	IN=$(CORE)/6_final.odb OUT=$(CORE)/6_3_route.spef openroad -no_init -exit flow/sgr_core/extract.tcl 2>&1 | tee $(CORE)/logs/6_3_extract.log
-	IN=$(CORE)/6_final.odb SPEF=$(CORE)/6_3_route.spef OUT=$@ SDC=$(CORE_SDC) openroad -no_init -exit flow/sgr_core/eco.tcl 2>&1 | tee $(CORE)/logs/6_4_eco.log
+$(ROUTE_RC)/spef.sha256: $(CORE)/route_rc.stamp
+	signoff run signoff/sgr_core.toml --only parasitics -D build=$(BUILD) -D stage=6_2_route --out $(ROUTE_RC) \
+		> $(CORE)/logs/6_3_route_rc.log 2>&1 || tail -n 5 $(CORE)/logs/6_3_route_rc.log
+	sha256sum $(ROUTE_SPEF) > $@
+
+# Repair on those parasitics, and routing of what the repair changed: slew, capacitance, setup and hold, the
+# hl_irq output's hold delay, then legalisation with the other cells locked, routing of the changed nets and
+# antenna repair
+$(CORE)/eco.stamp: $(CORE)/6_2_route.odb $(ROUTE_RC)/spef.sha256 $(COMMON) flow/sgr_core/eco.tcl flow/sgr_core/pull_off.tcl flow/sgr_core/mend_hold.tcl flow/sgr_core/antennas.tcl $(CORE_SDC) flow/sgr_core/func.sdc FORCE
+	$(call stamp)
+
+$(CORE)/6_final.odb: $(CORE)/eco.stamp
+	IN=$(CORE)/6_2_route.odb SPEF_SLOW=$(word 1,$(ROUTE_SPEF)) SPEF_FAST=$(word 2,$(ROUTE_SPEF)) OUT=$@ SDC=$(CORE_SDC) \
+		openroad -no_init -exit flow/sgr_core/eco.tcl 2>&1 | tee $(CORE)/logs/6_4_eco.log
 	IN=$@ OUT=$@ openroad -no_init -exit flow/sgr_core/antennas.tcl 2>&1 | tee $(CORE)/logs/6_5_antennas.log
 
 # Stream the routed core with the kit's cells and macros; the technology file finds its LEFs relative to the DEF
@@ -218,8 +231,12 @@ ci:
 # Chip level
 -include flow/sgr_chip/chip.mk
 
-# Metal-only ECO
+# Metal-only ECO, and the chip built on the ECO's block
 -include eco/eco.mk
+-include eco/chip_eco.mk
+
+# Hand-off views and the pinout
+-include flow/handoff.mk
 
 clean:
 	rm -rf $(BUILD)

@@ -2,14 +2,16 @@
 include = "signoff/sgr_core.limits.toml"
 design = "designs/sgr_core.json"
 
-# The flow's build folder, which a trial run may move with -D build=PATH
+# The flow's build folder, which a trial run may move with -D build=PATH, and the stage whose database is read. The
+# flow reads sign-off's parasitics of the routed stage (-D stage=6_2_route --only parasitics) for its last repair.
 [vars]
 build = "build/flow"
+stage = "6_final"
 
 [files]
 synth = "$build/sgr_core/1_synth.v"
-odb = "$build/sgr_core/6_final.odb"
-gds = "$build/sgr_core/6_final.gds"
+odb = "$build/sgr_core/$stage.odb"
+gds = "$build/sgr_core/$stage.gds"
 
 # The kit's corners, with the pads' Liberty beside the cells'
 [[corner]]

@@ -1,4 +1,4 @@
-# sgr_core: repair on the extracted parasitics of the routed core, then route what the repair changed
+# sgr_core: repair on sign-off's extracted parasitics of the routed core, then route what the repair changed
 source $::env(FLOW)/setup.tcl
 source $::env(FLOW)/lib.tcl
 read_db $::env(IN)
@@ -8,9 +8,10 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(SPEF)
-}
+# Sign-off's parasitics at each corner: max RC at slow, min RC at fast. A trial on one typical extraction of the
+# flow's own read -0.086 ns at slow where sign-off read -0.346 ns on the same database.
+read_spef -corner slow $::env(SPEF_SLOW)
+read_spef -corner fast $::env(SPEF_FAST)
 
 # Time scan_en against the core tree's mean arrival, as the shift mode does, so that its hold to the scan flops'
 # enables is repaired here too. The first routed sign-off missed it by 0.15 ns at the fast corner.
@@ -49,8 +50,8 @@ global_route -start_incremental
 lassign [snapshot] places_before joins_before
 eco_time "repair"
 
-# Repair slew and capacitance first, then setup and hold. The extraction here is typical; sign-off reads the slow
-# corner with its wires' resistance and capacitance about 11% higher, so slew, capacitance and setup keep a margin.
+# Repair slew and capacitance first, then setup and hold. The nets that repair changes are estimated, not extracted,
+# and are routed again after legalisation, so slew, capacitance, setup and hold keep a margin.
 repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.08
