@@ -157,11 +157,23 @@ global_route -end_incremental
 set reports [file dirname $::env(OUT)]/reports
 file mkdir $reports
 eco_note "detailed route of [lmap net $touched {$net getName}]"
-# Stop the router after its first repair pass. Read back from the routed core, it marks 264 spacing errors on
-# Metal1 and Metal2, mostly between clock nets with their non-default rule and the rails, which the routing check
-# of sign-off passed. Its later passes rip up neighbouring nets to clear them, and in the first trial that left
-# an antenna violation on one of those nets.
-detailed_route -output_drc $reports/irq_eco_drc.rpt -droute_end_iter 1 -verbose 1
+# Route to zero violations. Read back from the routed core, the router marks spacing errors on Metal1 and Metal2,
+# mostly between clock nets with their non-default rule and the rails, and its repair passes rip up neighbouring
+# nets to clear them. With one pass only (-droute_end_iter 1) the second core kept 184 violations, a Metal3 short
+# between irq_inverted and result_index[14] among them, so every pass runs and any violation left stops the ECO.
+set drc_report $reports/irq_eco_drc.rpt
+file delete -force $drc_report
+detailed_route -output_drc $drc_report -verbose 1
+if {![file exists $drc_report]} {
+    error "the router wrote no violation report ($drc_report)"
+}
+set handle [open $drc_report]
+set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
+eco_note "$violations routing violations left"
+if {$violations} {
+    error "the ECO's route ends with $violations violations ($drc_report)"
+}
 eco_note "detailed route done"
 
 write_db $::env(OUT)
