@@ -457,3 +457,16 @@ their wires before routing. The result is written to
 ``build/flow/sgr_core_eco`` and signed off with ``signoff/sgr_core_eco.toml``
 (``make irq-eco-signoff``), whose ``[frozen]`` table holds the ports, clock
 tree, placement, base layers, pins and outline to the routed core.
+
+The ECO's router runs every repair pass and stops the ECO with an error if
+any violation is left, since a single pass left a Metal3 short on the second
+core.
+
+The chip's metal fill over the block is drawn after the ECO, from the
+ECO'd block's GDS, and keeps 0.42 um off every drawn shape. An ECO wire on
+Metal5 therefore takes the place of fill where it runs and does not add to it.
+Metal5 stands at 59.06% of the die against the kit's 60% maximum (run
+``signoff_chip_closure``). The hl_irq ECO changes a few hundred micrometres
+of wire, which moves that figure by less than 0.01%. A larger ECO must check
+the figure again in the chip's DRC run, and can drop the small Metal5 fill
+tiles in ``flow/sgr_chip/finish.py`` to make room.

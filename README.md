@@ -40,7 +40,7 @@ not sign-off figures. Runs `signoff_core_channels`, `signoff_chip_channels`,
 | decap at least 5% of cell area, one spare cluster per 200 um square | 144.8% decap, 117 clusters (at least 110) on the routed core of `signoff_core_channels` | `scripts/check_spares.tcl` in `make signoff` (run `make_signoff_clean`) |
 | no control output unknown after reset | passes on the RTL and the routed netlist | `scripts/reset_xcheck` |
 | static IR drop at most 2% at 1.25 times peak power | core: 88.42 mW on the peak window, 0.089% (share 1.0%); chip: 0.415% on its worse net (share 0.6%) with the core supply pads at mid-side, 94.66 mW; 0.50% in all (sum of the two levels' worst drops), and 0.63% at 1.25 times peak power, taking the drop as proportional to the current | runs `signoff_core_channels`, `signoff_chip_channels` |
-| fill and density, DRC and LVS on the merged GDS | DRC passes with an own metal fill over the block (no 800 um window under 25%; Metal5 59.06% of 60% at most), LVS passes; the kit's extra rules, run at the chip, mark 1,126 minimum-area places inside the core whose merged metal is 0.1459 um2 or more, against 0.144 | runs `signoff_chip_channels` (DRC) and `signoff_chip_closure` (density and markers), `scripts/min_area_markers.py` |
+| fill and density, DRC and LVS on the merged GDS | DRC passes with an own metal fill over the block (no 800 um window under 25%, Metal5 at 59.06% of 60% at most), and LVS passes. The sign-off runs leave out the kit's extra DRC rules above 10,000 cells, as a release run of the command does. A trial of those rules at the chip marked 1,126 minimum-area places (M2.d to M5.d) inside the core, which are an observation that has not been cleared | runs `signoff_chip_channels` (DRC) and `signoff_chip_closure` (density and the trial's markers) |
 | metal-only ECO inverting `hl_irq` | made again on the current core: frozen, equiv, rtl, gatesim (24 runs), DRC, antenna, IR and power pass; routing and LVS fail on one Metal3 short between the new net and `result_index[14]`, left by the router's single repair pass; the core's own timing misses stay | run `irq_eco_channels` (`runs/signoff_channels.rst`), `signoff/sgr_core_eco.toml`; first core: run `irq_eco` (`runs/irq_eco.rst`) |
 | testbench quality: 90% of lines and branches, 26 of 30 mutants | coverage and mutants pass at both levels | sign-off `coverage`, `mutants` |
 
