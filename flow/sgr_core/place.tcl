@@ -33,9 +33,12 @@ foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
 # Add the spare clusters, which bring their own ties
 source $::env(FLOW)/sgr_core/spares.tcl
 
-# Repair slew, capacitance and fanout on the placed nets
+# Repair slew, capacitance and fanout on the placed nets. Fanout repair strung sg13g2_buf_1 in chains of up to ten
+# (the core reset took 1.52 ns at one of them once routed), so its buffers start at sg13g2_buf_2.
 estimate_parasitics -placement
+set_dont_use [get_lib_cells sg13g2_buf_1]
 repair_design
+unset_dont_use [get_lib_cells sg13g2_buf_1]
 
 # Legalise, with the buffers that repair put over the macros first moved to the edge where their nets are shortest,
 # and tie the new buffers to the supplies
