@@ -1,0 +1,309 @@
+Integration notes
+=================
+
+``sgr_core`` is the hardened partition of asolo-sgr. It holds all of the
+logic, the ten SRAM macros and the keep-out, and ``sgr_chip`` places it once,
+as ``u_core``, inside the pad ring. It has the chip's signal ports, one for
+each signal pad, and each port connects to the pad of its name
+(``u_pad_PORT``). The block is 2,509.92 x 1,765.26 um, and its rows of
+2,500.32 x 1,750.14 um start at (4.80, 7.56) um. Coordinates below are in the
+block's frame, with the origin at its south-west corner. The block is not
+signed off (see *Open items*), and each figure names the run that measured it.
+
+Ports
+-----
+
+``sgr_core`` has no parameters. The budgets at the pins are those of
+*asolo-sgr interface*, section *Pin timing*.
+
+=========  ========================================================  =====  =============
+interface  ports                                                     side   clock
+=========  ========================================================  =====  =============
+core       in: ``clk``, ``rst_n``                                    north  ``clk_core``
+front end  in: ``fe_clk``, ``fe_rst_n``, ``fe_i[1:0]``,               west   ``clk_fe``
+           ``fe_q[1:0]``
+host link  in: ``hl_rx_clk``, ``hl_rst_n``, ``hl_rx_valid``,         east   ``clk_hl``
+           ``hl_rx_data[3:0]``
+host link  out: ``hl_tx_clk``, ``hl_tx_valid``, ``hl_tx_data[3:0]``   east   ``clk_hl_tx``
+host link  out: ``hl_irq``                                           east   none (level)
+test       in: ``test_mode``, ``scan_en``, ``scan_in[3:0]``,         south  ``clk_core``
+           out: ``scan_out[3:0]``
+=========  ========================================================  =====  =============
+
+Signal pins are on Metal3 on the east and west edges and on Metal4 on the
+north and south edges, in the pads' order (``flow/sgr_chip/pads.tcl``), and
+*Design plan*, section *Pad ring*, gives where each group lies. ``hl_irq`` is
+active high on the frozen block and active low after the metal-only ECO,
+which the hand-off carries.
+
+Power
+-----
+
+The block has one supply domain. Its supply pins are vertical TopMetal1
+straps over the full height of the rows (y = 7.34 to 1,757.92 um), which feed
+the Metal1 rails and, through Metal5 straps, the SRAMs' Metal4 supply pins.
+
+=====  =========  =====  =============  ========================  =====
+pin    layer      width  pitch per net  strap centres, x (um)     count
+=====  =========  =====  =============  ========================  =====
+VSS    TopMetal1  4 um   50 um          14.8 + 50 n, n = 0 to 49  50
+VDD    TopMetal1  4 um   50 um          39.8 + 50 n, n = 0 to 49  50
+=====  =========  =====  =============  ========================  =====
+
+``sgr_chip`` feeds these pins from horizontal TopMetal2 straps, 10 um wide,
+with VDD and VSS alternating at 25 um from one side of the core ring to the
+other, and TopVia2 wherever they cross a block pin (``flow/sgr_chip/pdn.tcl``).
+The ring has 28 um lines, 5 um apart, on TopMetal2 across and TopMetal1 up.
+
+The specification's limit is a static drop of 2% per rail at 1.25 times
+peak-workload power, or 1.6% at the measured peak power. The drops of the two
+levels add, and the specification's limit files share the 1.6% out.
+
+=========  ================================  =====  =================================  =========================
+level      limit file                        share  drop at peak power                 run
+=========  ================================  =====  =================================  =========================
+sgr_core   ``signoff/sgr_core.limits.toml``  1.0%   0.089% (VDD), 88.42 mW             ``signoff_core_channels``
+sgr_chip   ``signoff/sgr_chip.limits.toml``  0.6%   0.415% (VDD), 0.327% (VSS),        ``signoff_chip_channels``
+                                                    94.66 mW
+sum                                          1.6%   0.50%, or 0.63% at 1.25 times      both
+=========  ================================  =====  =================================  =========================
+
+Keep-out
+--------
+
+The keep-out is a square of one sixth of the row width, 416.72 um on a side,
+at the north-west corner of the rows (x = 4.80 to 421.52 um, y = 1,340.98 to
+1,757.70 um). It is reserved for the process monitor and the fuse bank that
+the product group adds. The block leaves no row, cell, macro or signal wire
+in it, and holds it with a placement blockage and a routing obstruction on
+Metal1 to Metal5. Nine VSS and eight VDD TopMetal1 straps of the block cross
+it, with the chip's TopMetal2 straps above them.
+
+The monitor and the fuse bank may use the whole square for their cells and
+macros, and Metal1 to Metal5 for their signals, since the specification puts
+signals on no other layer. They take their supply from the TopMetal1 straps
+through via stacks to their own rails, and the straps stay in place. Their
+current is in neither IR figure above, so check both levels' drop again.
+``sgr_core`` has no port for them and all 52 pads are in use, so their
+connections are made at ``sgr_chip`` across the square's north or west edge.
+``scripts/check_floorplan.tcl`` fails on any instance, row or signal wire in
+the square of the block's database, so keep the additions out of ``sgr_core``.
+
+The abstract is written with ``write_abstract_lef -bloat_occupied_layers``,
+which covers each layer that the block uses with one obstruction over the
+whole outline, the square included, so cut the square out of your copy. The
+chip's own Metal2 to Metal5 fill over the block (``flow/sgr_chip/finish.py``,
+step ``metal``) also covers the square. Remove it there and check the density
+again.
+
+Clocks
+------
+
+=============  ==========================  ========================  =================
+clock          source                      period                    modes
+=============  ==========================  ========================  =================
+``clk_core``   port ``clk``                8.695 ns, 50 ns in shift  func, bist, shift
+``clk_hl``     port ``hl_rx_clk``          20 ns                     func, bist
+``clk_hl_tx``  generated on ``hl_tx_clk``  20 ns, 50 ns in shift     func, bist, shift
+``clk_fe``     port ``fe_clk``             488.28 ns                 func, bist
+=============  ==========================  ========================  =================
+
+The three primary clocks are asynchronous, and every crossing inside the
+block is bounded to 8.695 ns with no hold check. The timing views carry
+``hl_tx_clk`` as combinational arcs from ``hl_rx_clk`` when ``test_mode`` is
+0 and from ``clk`` when it is 1. They leave out ``clk_hl_tx`` and the budgets
+of ``hl_tx_valid`` and ``hl_tx_data``, so you define that clock and those
+budgets on the chip's ports, as ``flow/sgr_chip/func.sdc`` does.
+
+Each timing view gives the latency from ``clk``, ``hl_rx_clk`` and
+``fe_clk`` to the block's registers as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs, in ns. ``flow/sgr_core/views.tcl`` writes the
+views, and you can list the latencies of a hand-off view with::
+
+   awk -F'"' '/pin\("/ {pin = $2}
+     /clock_tree_path/ {kind = $0; sub(/.*: /, "", kind); getline; getline; rise = $2;
+       getline; getline; getline; print pin, kind, "rise", rise, "fall", $2}' \
+     build/handoff/sgr_core/lib/sgr_core_slow_1p08V_125C.lib
+
+The latencies of the current block follow from the release run's views and
+are not yet recorded. The last record that gives one is of an earlier routed
+block (``runs/signoff_whole.rst``, run ``signoff_chip_whole``), whose ``clk``
+tree was about 3.3 ns deep at the slow corner in shift.
+
+The block's port budgets count from its registers' mean clock arrival and
+the chip's from the pin, so the tree's latency needs hold delay at the block's
+inputs. ``flow/sgr_chip/hold.tcl`` adds it with the func and shift views.
+
+Resets
+------
+
+============  ===========================================  ==================================================
+pin           resets                                       synchronisers
+============  ===========================================  ==================================================
+``rst_n``     every domain                                 ``u_core_reset_sync``, and the two below
+``hl_rst_n``  the link domain, and as a synchronous clear  ``u_hl_reset_sync`` on ``clk_hl``,
+              the core logic that faces it                 ``u_link_clear_sync`` on ``clk``
+``fe_rst_n``  the front-end domain, and as a synchronous   ``u_fe_reset_sync`` on ``clk_fe``,
+              clear the core's capture side                ``u_fe_clear_sync`` on ``clk``
+============  ===========================================  ==================================================
+
+Each reset is asserted asynchronously and released after two edges of its
+domain's clock, so that clock must run while you release it. The link and
+front-end synchronisers take ``rst_n`` together with their own pin, so you
+may release the three pins in any order. What each reset alone clears, and
+the first transfer that the chip takes after it, are in *asolo-sgr
+interface*, section *Resets*. The front end must hold ``fe_rst_n`` high for
+at least 1 us after the last sample of a capture.
+
+Test
+----
+
+=====  =============  ===========  =========  ===========================  ===========================
+mode   ``test_mode``  ``scan_en``  resets     block constraints            chip constraints
+=====  =============  ===========  =========  ===========================  ===========================
+func   0              0            in use     ``flow/sgr_core/func.sdc``   ``flow/sgr_chip/func.sdc``
+bist   0              0            in use     ``flow/sgr_core/bist.sdc``   ``flow/sgr_chip/bist.sdc``
+shift  1              free         held high  ``flow/sgr_core/shift.sdc``  ``flow/sgr_chip/shift.sdc``
+=====  =============  ===========  =========  ===========================  ===========================
+
+``bist`` is ``func`` with the BIST select (``u_mbist.bist_en_reg/Q``) held
+at 1, which times the macros' BIST pins at 115 MHz. The chip times it as func.
+
+For scan, set ``test_mode`` to 1, hold the reset pins high and ``hl_rx_clk``
+and ``fe_clk`` low, and clock ``clk`` at up to 20 MHz. The clock muxes then
+put every tree on ``clk``, and each reset synchroniser passes its pin
+straight through, so a shifted 0 cannot reset the chains. ``scan_en`` high
+shifts and low captures. The four chains run from ``scan_in[i]`` to
+``scan_out[i]`` in placement order, 1,310 flops each, and
+``scripts/scan_flush`` shifted them with 0 mismatches on the routed block
+(run ``make_signoff_clean``). The chip's sign-off times every mode with the
+func views, which have no scan arcs, so at the top only ``make flat-timing``
+judges the scan ports.
+
+Memory BIST has no pin. The ``BIST`` command over the host link starts it,
+and registers return the results. It takes about 10,300 ``clk`` cycles,
+destroys every macro's contents, and passes and catches a faulty macro on the
+synthesis and routed netlists (sign-off ``gatesim``, run
+``signoff_core_channels``).
+
+==================  =========================================  ============================================
+``sgr_mbist`` port  connected to                               seen at the pins as
+==================  =========================================  ============================================
+``start``           ``u_sequencer``, on an accepted ``BIST``    ``STATUS`` bit 5 (BIST running)
+``done``            ``u_sequencer``                            ``EVENTS`` bit 2 (``BIST_DONE``), ``hl_irq``
+``fail[9:0]``       ``u_packet``                               ``BIST_FAIL`` bits 9 to 0, one per macro
+``ended``           ``u_packet``                               ``BIST_FAIL`` bit 31
+==================  =========================================  ============================================
+
+Spare cells and metal-only ECOs
+-------------------------------
+
+``flow/sgr_core/spares.tcl`` places one spare cluster in each 200 um square
+of the rows, at the nearest row where the square lies on a macro or the
+keep-out. The cells are named ``spare_C_R_ROLE``, with ``C`` counting squares
+from the west and ``R`` from the south. The current block has 117 clusters on
+13 x 9 squares (``scripts/check_spares.tcl``, run ``make_signoff_clean``).
+
+=====================  =====================================  =========================================
+role                   cell                                   inputs
+=====================  =====================================  =========================================
+``flop0``, ``flop1``   ``sg13g2_sdfrbpq_1``                   ``CLK`` on ``clk``, ``RESET_B`` high, the
+                                                              rest low, on no scan chain
+``nand``, ``nor``      ``sg13g2_nand2_1``, ``sg13g2_nor2_1``  low
+``inverter``, ``mux``  ``sg13g2_inv_1``, ``sg13g2_mux2_1``    low
+``low``, ``high``      ``sg13g2_tielo``, ``sg13g2_tiehi``     drive ``spare_C_R_tie_low`` and ``_high``
+=====================  =====================================  =========================================
+
+A spare is free while its output is open and its inputs hang on its
+cluster's tie nets. The gates carry ``dont_touch``, so that repair neither
+uses nor moves them, and the flops are timed on ``clk`` with the rest.
+
+A metal-only ECO leaves the frozen RTL and scripts as they are. Its RTL and
+testbench changes are patches in ``eco/``, which ``make irq-eco`` applies to
+a copy in ``build/eco`` and synthesises for the equivalence check. The ECO is
+a script on the routed database, and ``eco/irq_polarity.tcl`` is the model.
+
+#. Trace the logic to change. The script follows ``hl_irq`` back through
+   buffers to ``u_packet.hl_irq_reg`` and takes the last net where the port's
+   branch leaves the register's other loads.
+#. Take the free spare of the needed type nearest to that logic.
+#. Lift its ``dont_touch`` for the edit, move its inputs from the tie net to
+   the logic, and drive a new net from its output.
+#. Remove the wires of the changed nets only, and route them again.
+#. Stop on any routing or antenna violation left (a diode would add a cell),
+   and on any cell added, removed, moved or resized.
+
+In run ``irq_eco`` (``runs/irq_eco.rst``) the script found ``hl_irq`` behind
+``hold17118`` and ``wire4681``, took ``spare_7_6_inverter`` at 68.46 um from
+the register, moved its input from ``spare_7_6_tie_low`` to ``net4681``, and
+drove ``hold17118`` from the new net ``irq_inverted``, so the scan chain
+keeps the register's true level. ``make irq-eco-signoff`` signs the ECO off
+with ``signoff/sgr_core_eco.toml``, whose ``[frozen]`` table holds the ports,
+clock tree, placement, base layers, pins and outline to the routed block.
+
+Hand-off
+--------
+
+``make handoff`` reads the block after the metal-only ECO
+(``build/flow/sgr_core_eco``) and the sign-off runs, builds none of them, and
+writes the views below under ``build/handoff/sgr_core/``. ``MANIFEST.tsv`` in
+``build/handoff/`` gives the size, hash and source of every file.
+
+=============================  =====================================================================
+file                           content
+=============================  =====================================================================
+``sgr_core.gds``               the block with the kit's cells and SRAMs, without fill or seal ring
+``sgr_core.lef``               the abstract, with each pin's antenna gate or diffusion area
+                               (``flow/sgr_chip/abstract.tcl``)
+``sgr_core.v``                 the netlist, without fill and decap cells
+``lib/sgr_core_CORNER.lib``    func views at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C
+``lib/sgr_core_shift_*.lib``   shift views at the same corners
+``spef/sgr_core_CORNER.spef``  the ECO sign-off run's extraction at the same corners
+``sdc/sgr_core_MODE.sdc``      func, bist and shift, as plain SDC
+``sdc/source/MODE.sdc``        the committed files of ``flow/sgr_core``
+=============================  =====================================================================
+
+There is no bist view, since that mode differs from func only inside the
+block. The views leave out the inputs' driving cell, since the pads drive
+those pins, and the fast view reads the SRAMs' Liberty at -55 C, the kit's
+fast SRAM corner. The committed SDC files source the sign-off command's
+clock-arrival procedures, so the plain files are those constraints read on
+the final database and written out. Their port budgets count from a register
+that the procedures pick at the slow corner.
+
+The tolerance within which the block's Liberty agrees with flat timing at its
+pins is stated from the flat-timing comparison (``scripts/flat_timing.tcl``,
+``make flat-timing``), which times both levels' netlists with their sign-off
+parasitics. It follows from the release run and is not yet recorded. The
+latest comparison shows an untraced gap. Flat timing takes 9.07 ns from
+``u_packet.hl_irq_reg`` to ``hl_irq`` against the 8.695 ns bound, 1.88 ns
+more than the chip's run on the views, which passes with +1.506 ns
+(``make_signoff_clean`` against ``signoff_chip_channels``). The views do not
+model the clock pad's slow edge at the first tree buffer (0.8 ns on an earlier
+block, ``runs/chip_closure.rst``). Until the tolerance is stated, time your
+top flat as well.
+
+Open items
+----------
+
+No level has given SIGNOFF PASS, and each miss stands in ``signoff/pending``.
+The block's misses are from run ``signoff_core_channels``.
+
+* Setup at the slow corner misses by 0.346 ns at 17 endpoints in the second
+  butterfly's multiplier, in func and bist, and output hold at ``hl_irq`` in
+  shift at the fast corner by 0.005 ns.
+* At the slow corner 57 pins are over the slew limit and 52 over the
+  capacitance limit, and at the fast corner 10 over the slew limit. Three
+  clock pins reach 197 ps of slew at the typical corner, against 150 ps.
+* The chip's ``levels`` check is open until the block passes.
+* The ECO on the current block left one Metal3 short between
+  ``irq_inverted`` and ``result_index[14]``, so its routing and LVS fail (run
+  ``irq_eco_channels``). The script now routes until no violation is left
+  and stops otherwise, and no recorded run has used it yet.
+* Flat timing misses setup by 0.593 ns inside the block and by 0.37 ns on the
+  ``hl_irq`` bound, and hold by 0.016 ns at one scan input in the block (run
+  ``make_signoff_clean``).
+* The sign-off runs leave out the kit's extra DRC rules above 10,000 cells,
+  as a release run of the command does. A trial of those rules at the chip
+  marked 1,126 minimum-area places (M2.d to M5.d) inside the block (run
+  ``signoff_chip_closure``). They have not been cleared.
