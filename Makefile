@@ -177,7 +177,8 @@ SIGNOFF_CORE = signoff run signoff/sgr_core.toml -j $(1) --record --out build/si
 signoff-core: $(CORE)/1_synth.v $(CORE)/6_final.odb $(CORE)/6_final.gds
 	$(call SIGNOFF_CORE,$(THREADS))
 
-# Whole sign-off: both levels to GDS, the sign-off runs at sgr_core then sgr_chip, and the project's own checks.
+# Whole sign-off: both levels to GDS, the sign-off runs at sgr_core then sgr_chip, the ECO and the chip on the ECO's
+# block, and the project's own checks.
 # Every step runs even when an earlier one fails, and the target fails if any did. Once the core is routed and its
 # views written, the chip's build, the core's sign-off and the ECO run side by side, then the chip's sign-off beside
 # the core checks. Only the chip's build goes through the core's stamps then: two makes that read them at once race
@@ -196,6 +197,8 @@ signoff:
 	cat $(CORE)/logs/core_checks.log; \
 	wait $$eco || failed="$$failed irq-eco-signoff"; \
 	tail -n 20 $(CORE)/logs/irq_eco_signoff.log; \
+	$(MAKE) chip-eco-signoff > $(CORE)/logs/chip_eco_signoff.log 2>&1 || failed="$$failed chip-eco-signoff"; \
+	tail -n 20 $(CORE)/logs/chip_eco_signoff.log; \
 	$(MAKE) flat-timing || failed="$$failed flat-timing"; \
 	FLOW=flow IN=$(CORE)/4_place.odb openroad -no_init -exit scripts/check_floorplan.tcl || failed="$$failed check_floorplan"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
