@@ -40,3 +40,7 @@ grt_channels_weight,global_route_channels.rst,as grt_channels with SRAM pin nets
 signoff_core_channels,signoff_channels.rst,sgr_core frozen RTL (33022 cells) with 180 um channels and weighted pull-off (make signoff from a clean checkout),routed (sign-off whole run),-0.346,-2.34,-0.005,0,0,46294,840661,53.6
 signoff_chip_channels,signoff_channels.rst,sgr_chip on the routed sgr_core of signoff_core_channels,routed and filled (sign-off whole run),1.506,,1.123,0,0,32,8845504,
 irq_eco_channels,signoff_channels.rst,sgr_core hl_irq ECO on the routed core of signoff_core_channels,routed ECO (sign-off whole run; 1 short),-0.346,-2.34,0.006,0,1,46294,840661,53.6
+grt_keep_none,route_repair.rst,sgr_core frozen RTL (33022 cells) with no buffers kept from timing-driven placement,global route (after repair and antenna repair),0.004,0.00,-0.062,0,,,,
+grt_no_buf1,route_repair.rst,as route_repair with sg13g2_buf_1 left out of placement's fanout repair (3 threads),global route (after repair and antenna repair),0.047,0.00,0.047,0,,46389,858391,
+route_repair,route_repair.rst,as grt_keep_none with clock buffers for pins over 75 ps,repair on sign-off's extraction of the routed core (before legalisation),0.060,0.00,0.081,0,0,46799,847294,53.7
+signoff_core_repair,route_repair.rst,sgr_core of route_repair,routed with repair on extracted parasitics (sign-off whole run),-0.650,-3.87,0.013,0,0,46799,847294,53.7

@@ -20,19 +20,19 @@ sgr_core,bench_cycles,19683
 sgr_core,bench_cycles_per_hypothesis,19683
 sgr_core,bench_peak_begin_ns,2.21422e+06
 sgr_core,bench_peak_end_ns,2.31247e+06
-sgr_core,cell_area_um2,840661
+sgr_core,cell_area_um2,847294
 sgr_core,core_area_um2,4.37591e+06
 sgr_core,die_area_um2,4.43066e+06
-sgr_core,excepted_endpoints,660
+sgr_core,excepted_endpoints,712
 sgr_core,exceptions,19
-sgr_core,hold_slack_ns,-0.005298
+sgr_core,hold_slack_ns,0.012997
 sgr_core,max_delays_ns,8.695
 sgr_core,period_ns,8.695
-sgr_core,power_mw,88.4181
-sgr_core,setup_slack_ns,-0.345912
+sgr_core,power_mw,86.5023
+sgr_core,setup_slack_ns,-0.650426
 sgr_core,synth_cells,33022
-sgr_core,timed_endpoints,51806
-sgr_core,wire_length_um,3.78235e+06
+sgr_core,timed_endpoints,51832
+sgr_core,wire_length_um,3.63055e+06
 sgr_core_eco,bench_cycles,19683
 sgr_core_eco,bench_cycles_per_hypothesis,19683
 sgr_core_eco,bench_peak_begin_ns,2.21422e+06

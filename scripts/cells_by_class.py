@@ -1,5 +1,6 @@
 # Cells of sgr_core by class
 
+import os
 import re
 import sys
 
@@ -17,6 +18,8 @@ STAGES = [
 
 
 def read_block(path):
+    if not os.path.isfile(path):
+        sys.exit(f"cells_by_class: missing {path}")
     database = odb.dbDatabase.create()
     odb.read_db(database, path)
     block = database.getChip().getBlock()
@@ -52,7 +55,7 @@ def classify(inst, first_stage):
         return "clock-tree stage repair"
     if first_stage == "global route":
         return "global-route repair"
-    return f"{first_stage} repair"
+    return first_stage
 
 
 def main():
