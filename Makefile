@@ -165,10 +165,20 @@ $(CORE)/6_final.gds: $(CORE)/6_final.odb
 VIEWS := $(CORE)/views
 VIEW_STAGE ?= routed
 VIEW_DB = $(if $(filter placed,$(VIEW_STAGE)),$(CORE)/4_place.odb,$(CORE)/6_final.odb)
-views: $(VIEW_DB) flow/sgr_core/views.tcl
+
+# Routed views read sign-off's parasitics of the final core, one SPEF for each corner. Only the SPEFs are used here:
+# the whole sign-off judges the database.
+FINAL_RC := $(CORE)/final_rc
+$(FINAL_RC)/spef.sha256: $(CORE)/6_final.odb $(CORE)/1_synth.v signoff/sgr_core.toml signoff/sgr_core.limits.toml
+	signoff run signoff/sgr_core.toml --only parasitics -D build=$(BUILD) --out $(FINAL_RC) \
+		> $(CORE)/logs/final_rc.log 2>&1 || tail -n 5 $(CORE)/logs/final_rc.log
+	sha256sum $(FINAL_RC)/parasitics/{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.spef > $@
+
+views: $(VIEW_DB) flow/sgr_core/views.tcl $(if $(filter placed,$(VIEW_STAGE)),,$(FINAL_RC)/spef.sha256)
 	for mode in func shift; do \
 		for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
-			IN=$(VIEW_DB) VIEWS=$(VIEWS) CORNER=$$corner MODE=$$mode STAGE=$(VIEW_STAGE) openroad -no_init -exit flow/sgr_core/views.tcl 2>&1 | tee $(CORE)/logs/views_$${mode}_$$corner.log; \
+			IN=$(VIEW_DB) VIEWS=$(VIEWS) CORNER=$$corner MODE=$$mode STAGE=$(VIEW_STAGE) SPEF=$(FINAL_RC)/parasitics/$$corner.spef \
+				openroad -no_init -exit flow/sgr_core/views.tcl 2>&1 | tee $(CORE)/logs/views_$${mode}_$$corner.log; \
 		done; \
 	done
 

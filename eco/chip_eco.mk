@@ -8,6 +8,9 @@ CHIP_ECO_LIBS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,
 
 chip-eco: $(CHIP_ECO)/1_synth.v $(CHIP_ECO_LIBS) $(CHIP_ECO)/6_final.gds
 
+# The block's views read the parasitics of the ECO's sign-off run
+ECO_RC := build/signoff/sgr_core_eco/parasitics
+
 # Stop with the target to run when an input from another flow is missing
 chip_eco_input = @test -f $(1) || { echo "$(1) is missing: run $(2) first"; exit 1; }
 
@@ -16,7 +19,8 @@ chip_eco_input = @test -f $(1) || { echo "$(1) is missing: run $(2) first"; exit
 # core's flow
 $(CHIP_ECO)/block.stamp: flow/sgr_core/views.tcl flow/sgr_core/func.sdc flow/setup.tcl flow/sgr_chip/abstract.tcl FORCE
 	$(call chip_eco_input,$(ECO)/6_final.odb,make irq-eco)
-	$(call stamp,$(shell sha256sum $(ECO)/6_final.odb 2>/dev/null))
+	$(call chip_eco_input,$(ECO_RC)/slow_1p08V_125C.spef,make irq-eco-signoff)
+	$(call stamp,$(shell sha256sum $(ECO)/6_final.odb $(ECO_RC)/*.spef 2>/dev/null))
 
 # The top's netlist is taken as it was routed, which holds only while the RTL patch leaves the top's RTL alone
 $(CHIP_ECO)/top.stamp: eco/chip_eco.tcl flow/setup.tcl eco/irq_polarity_rtl.patch FORCE
@@ -33,7 +37,7 @@ $(CHIP_ECO)/1_synth.v: $(CHIP_ECO)/top.stamp
 $(CHIP_ECO_VIEWS)/sgr_core.lef: $(CHIP_ECO)/block.stamp
 	mkdir -p $(CHIP_ECO)/logs
 	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
-		IN=$(ECO)/6_final.odb VIEWS=$(CHIP_ECO_VIEWS) CORNER=$$corner MODE=func STAGE=routed \
+		IN=$(ECO)/6_final.odb VIEWS=$(CHIP_ECO_VIEWS) CORNER=$$corner MODE=func STAGE=routed SPEF=$(ECO_RC)/$$corner.spef \
 			$(CHIP_RUN) openroad -no_init -exit flow/sgr_core/views.tcl 2>&1 | tee $(CHIP_ECO)/logs/views_func_$$corner.log; \
 	done
 

@@ -82,10 +82,10 @@ $(HANDOFF_CORE)/sgr_core.v: $(HANDOFF_WORK)/block.stamp flow/handoff/netlist.tcl
 # sgr_core: timing models and abstract as the chip reads them, one openroad session and folder for each mode and
 # corner, since views.tcl writes scratch files of fixed names into its folder
 define handoff_view
-$(HANDOFF_WORK)/views/$(1)_$(2)/$(3)_$(2).lib: $(HANDOFF_WORK)/block.stamp flow/sgr_core/views.tcl $(4)
+$(HANDOFF_WORK)/views/$(1)_$(2)/$(3)_$(2).lib: $(HANDOFF_WORK)/block.stamp $(HANDOFF_WORK)/block_spef.stamp flow/sgr_core/views.tcl $(4)
 	mkdir -p $(HANDOFF_LOGS)
 	rm -rf $$(@D)
-	IN=$(HANDOFF_BLOCK)/6_final.odb VIEWS=$$(@D) CORNER=$(2) MODE=$(1) STAGE=$(HANDOFF_STAGE) \
+	IN=$(HANDOFF_BLOCK)/6_final.odb VIEWS=$$(@D) CORNER=$(2) MODE=$(1) STAGE=$(HANDOFF_STAGE) SPEF=$(HANDOFF_CORE_RUN)/parasitics/$(2).spef \
 		openroad -no_init -exit flow/sgr_core/views.tcl 2>&1 | tee $(HANDOFF_LOGS)/views_$(1)_$(2).log
 
 $(HANDOFF_CORE)/lib/$(3)_$(2).lib: $(HANDOFF_WORK)/views/$(1)_$(2)/$(3)_$(2).lib

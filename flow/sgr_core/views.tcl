@@ -32,7 +32,12 @@ if {$::env(STAGE) eq "placed"} {
     estimate_parasitics -placement
 } else {
     set_propagated_clock [all_clocks]
-    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+    # Read sign-off's extraction of this corner. Views on the flow's own extraction, without sign-off's via
+    # resistance and max RC, put hl_irq 2.7 ns earlier at the top than flat timing did.
+    if {![info exists ::env(SPEF)] || ![file exists $::env(SPEF)]} {
+        error "views.tcl needs SPEF, sign-off's parasitics of $corner for [file tail $::env(IN)]"
+    }
+    read_spef $::env(SPEF)
 }
 
 # Leave the forwarded clock and its output budgets to the top. On an output that carries a generated clock the model
