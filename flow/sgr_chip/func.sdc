@@ -43,8 +43,12 @@ set_input_delay -clock clk_fe -max 200.0 [get_ports {fe_i* fe_q*}]
 set_input_delay -clock clk_fe -min 0.0 [get_ports {fe_i* fe_q*}]
 
 # Interrupt
-# The host reads hl_irq as a level without a clock, so its path is bounded to one core period instead of timed
-set_max_delay 8.695 -to [get_ports hl_irq]
+# The host reads hl_irq as a level without a clock, through a synchroniser on its link clock, so the path is bounded
+# instead of timed. At the core's port the bound is one core period (sgr_core's func.sdc). At this pin it is one
+# host-link period: a change then reaches the host before its next link edge but one. The pin's path adds the clock
+# pad, the core's clock tree and the output pad into the board's 10 pF, which alone takes about 5 ns at slow, so one
+# core period cannot hold here.
+set_max_delay 20.0 -to [get_ports hl_irq]
 set_false_path -hold -to [get_ports hl_irq]
 
 # Scan outputs
