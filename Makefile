@@ -134,15 +134,41 @@ $(ROUTE_RC)/spef.sha256: $(CORE)/route_rc.stamp
 	sha256sum $(ROUTE_SPEF) > $@
 
 # Repair on those parasitics, and routing of what the repair changed: slew, capacitance, setup and hold, the
-# hl_irq output's hold delay, then legalisation with the other cells locked, routing of the changed nets and
-# antenna repair
+# hl_irq output's hold delay and driver, then legalisation with the other cells locked, a second repair where the
+# new cells stand, routing of the changed nets and antenna repair
 $(CORE)/eco.stamp: $(CORE)/6_2_route.odb $(ROUTE_RC)/spef.sha256 $(COMMON) flow/sgr_core/eco.tcl flow/sgr_core/pull_off.tcl flow/sgr_core/mend_hold.tcl flow/sgr_core/antennas.tcl $(CORE_SDC) flow/sgr_core/func.sdc FORCE
 	$(call stamp)
 
-$(CORE)/6_final.odb: $(CORE)/eco.stamp
+$(CORE)/6_4_eco.odb: $(CORE)/eco.stamp
 	IN=$(CORE)/6_2_route.odb SPEF_SLOW=$(word 1,$(ROUTE_SPEF)) SPEF_FAST=$(word 2,$(ROUTE_SPEF)) OUT=$@ SDC=$(CORE_SDC) \
 		openroad -no_init -exit flow/sgr_core/eco.tcl 2>&1 | tee $(CORE)/logs/6_4_eco.log
 	IN=$@ OUT=$@ openroad -no_init -exit flow/sgr_core/antennas.tcl 2>&1 | tee $(CORE)/logs/6_5_antennas.log
+
+# The last fixes, on sign-off's parasitics of the repaired core: hold in scan shift, a stronger driver at every slew
+# or capacitance violation, a buffer at each input port that joins more than 8 pins, nets that the extraction reads
+# partly routed again; then legalisation with the other cells locked, routing of what changed and antenna repair
+FIX_RC := $(CORE)/eco_rc
+FIX_SPEF := $(FIX_RC)/parasitics/slow_1p08V_125C.spef $(FIX_RC)/parasitics/fast_1p32V_m40C.spef
+
+$(CORE)/eco_rc.stamp: $(CORE)/6_4_eco.odb $(CORE)/1_synth.v signoff/sgr_core.toml signoff/sgr_core.limits.toml FORCE
+	$(call stamp)
+
+$(FIX_RC)/spef.sha256: $(CORE)/eco_rc.stamp
+	signoff run signoff/sgr_core.toml --only parasitics -D build=$(BUILD) -D stage=6_4_eco --out $(FIX_RC) \
+		> $(CORE)/logs/6_6_eco_rc.log 2>&1 || tail -n 5 $(CORE)/logs/6_6_eco_rc.log
+	sha256sum $(FIX_SPEF) > $@
+
+$(CORE)/fix.stamp: $(CORE)/6_4_eco.odb $(FIX_RC)/spef.sha256 $(COMMON) flow/sgr_core/fix_shift.tcl flow/sgr_core/fix.tcl flow/sgr_core/mend_hold.tcl flow/sgr_core/pull_off.tcl flow/sgr_core/antennas.tcl $(CORE_SDC) flow/sgr_core/shift.sdc FORCE
+	$(call stamp)
+
+$(CORE)/6_final.odb: $(CORE)/fix.stamp
+	IN=$(CORE)/6_4_eco.odb OUT=$(CORE)/6_7_fix_shift.odb PLACES=$(CORE)/fix_places.txt \
+		SPEF_SLOW=$(word 1,$(FIX_SPEF)) SPEF_FAST=$(word 2,$(FIX_SPEF)) \
+		openroad -no_init -exit flow/sgr_core/fix_shift.tcl 2>&1 | tee $(CORE)/logs/6_7_fix_shift.log
+	IN=$(CORE)/6_7_fix_shift.odb OUT=$@ PLACES=$(CORE)/fix_places.txt SDC=$(CORE_SDC) \
+		SPEF_SLOW=$(word 1,$(FIX_SPEF)) SPEF_FAST=$(word 2,$(FIX_SPEF)) \
+		openroad -no_init -exit flow/sgr_core/fix.tcl 2>&1 | tee $(CORE)/logs/6_8_fix.log
+	IN=$@ OUT=$@ openroad -no_init -exit flow/sgr_core/antennas.tcl 2>&1 | tee $(CORE)/logs/6_9_antennas.log
 
 # Stream the routed core with the kit's cells and macros; the technology file finds its LEFs relative to the DEF
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref

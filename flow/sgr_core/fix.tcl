@@ -1,0 +1,275 @@
+# sgr_core: the last fixes on sign-off's parasitics of the repaired core, second of two sessions (fix_shift.tcl is the
+# first). Every slew or capacitance violation at slow or fast gets a stronger driver, nets that sign-off's extraction
+# reads as partly annotated are routed again, and only what changed is legalised and routed.
+source $::env(FLOW)/setup.tcl
+source $::env(FLOW)/lib.tcl
+proc fix_time {step} {
+    puts "fix: [clock format [clock seconds] -format %H:%M:%S] $step"
+}
+read_db $::env(IN)
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_dont_use [get_lib_cells sg13g2_buf_1]
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# As in eco.tcl: fillers out and the incremental global route open before the placement estimate, which the new
+# and changed nets keep, then sign-off's parasitics for the rest
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -placement
+read_spef -corner slow $::env(SPEF_SLOW)
+read_spef -corner fast $::env(SPEF_FAST)
+report_corners extracted
+
+# Places before the first session's changes, and what each net joins now
+set places_before [dict create]
+set handle [open $::env(PLACES)]
+foreach line [split [read $handle] \n] {
+    if {$line ne ""} {
+        dict set places_before {*}$line
+    }
+}
+close $handle
+proc places_now {} {
+    set places [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    }
+    return $places
+}
+proc joins_now {} {
+    set joins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        dict set joins [$net getName] [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+    }
+    return $joins
+}
+set joins_before [joins_now]
+
+# Nets that the extraction reads as partly annotated: their drivers, from the timer's annotation report
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set partial {}
+set section ""
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $name -> section]} {
+        continue
+    }
+    if {$name ne "" && $section eq "partially unannotated" && [llength [get_pins -quiet $name]]} {
+        lappend partial [get_full_name [get_nets -of_objects [get_pins $name]]]
+    }
+}
+fix_time "[llength $partial] partly annotated nets: $partial"
+
+# Pins over their slew or capacitance limit, at either corner
+with_output_to_variable violators { report_check_types -max_slew -max_capacitance -violators }
+set pins {}
+foreach line [split $violators \n] {
+    if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> pin]} {
+        lappend pins $pin
+    }
+}
+set pins [lsort -unique $pins]
+fix_time "[llength $pins] pins over their slew or capacitance limit"
+
+# Each violation's driver: a buffer weaker than sg13g2_buf_8 becomes one, a stronger buffer gets an sg13g2_buf_8 at the
+# middle of its loads, which splits the wire, and any other cell gets an sg13g2_buf_8 beside it
+set drivers {}
+foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        lappend drivers [get_full_name $driver]
+    }
+}
+set upsized 0
+set buffered 0
+foreach name [lsort -unique $drivers] {
+    set pin [get_pins $name]
+    set cell [get_cells -of_objects $pin]
+    set inst [sta::sta_to_db_inst $cell]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} {
+        puts "fix: $name is a macro output, left"
+        continue
+    }
+    if {[[sta::sta_to_db_net [get_nets -of_objects $pin]] getSigType] eq "CLOCK"} {
+        puts "fix: $name drives a clock net, left"
+        continue
+    }
+    if {[regexp {^sg13g2_buf_(1|2|4)$} $master]} {
+        puts "fix: $name: $master to sg13g2_buf_8"
+        replace_cell $cell sg13g2_buf_8
+        incr upsized
+    } else {
+        set net [get_nets -of_objects $pin]
+        lassign [$inst getLocation] x y
+        if {[regexp {^sg13g2_buf_(8|16)$} $master]} {
+            set xs {}
+            set ys {}
+            foreach iterm [[sta::sta_to_db_net $net] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend xs [[$iterm getBBox] xCenter]
+                    lappend ys [[$iterm getBBox] yCenter]
+                }
+            }
+            set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+            set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+        }
+        puts "fix: $name ($master): sg13g2_buf_8 at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
+        insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name fix_drive_$buffered
+        incr buffered
+    }
+}
+fix_time "$upsized buffers upsized, $buffered buffers inserted"
+report_corners "fixed (before legalisation)"
+
+# Every port meets a buffer, as sign-off's electrical check asks of a port that switches: an input port whose net
+# reaches a cell other than a buffer or an antenna diode, or joins more pins than the kit's fanout limit of 8, gets an
+# sg13g2_buf_8 where the port stands, and an output port driven by a cell other than a buffer gets one in front of it.
+# A delay cell counts as a buffer here, as it does for that check.
+# The flow's port buffering leaves out inputs under case analysis, so test_mode ran across the block to 7 muxes with 27
+# antenna diodes, 862 fF in the block's slow view, and the chip's pad gave it 2.5 ns of slew against its 1.2 ns limit
+# (run signoff_chip_estimates); run signoff_core_estimates found fe_rst_n, hl_rst_n, hl_tx_clk, scan_in[0] and
+# scan_in[3] without a buffer. The clock inputs keep their muxes.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set ported 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    set direction [$bterm getIoType]
+    if {$direction ni {INPUT OUTPUT} || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL" ||
+        [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set cells {}
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {$master eq "sg13g2_antennanp"} {
+            continue
+        }
+        if {($direction eq "INPUT" && [$iterm isInputSignal]) || ($direction eq "OUTPUT" && [$iterm isOutputSignal])} {
+            lappend cells $master
+        }
+    }
+    set plain [lsearch -all -inline -not -regexp $cells {^sg13g2_(buf|dlygate)}]
+    set pins [llength [$net getITerms]]
+    if {![llength $plain] && $pins <= 8} {
+        continue
+    }
+    set box [$bterm getBBox]
+    puts "fix: port [$bterm getName] ([string tolower $direction]) meets [lsort -unique $plain] on $pins pins: sg13g2_buf_8 at the port"
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
+        -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] -buffer_name fix_port_$ported
+    incr ported
+}
+
+# A stronger driver takes delay out of paths that hold repair lengthened on purpose, such as an SRAM data input behind
+# a delay cell that drove the wire: each endpoint under 0.05 ns of hold gets a delay cell in front of it
+source $::env(FLOW)/sgr_core/mend_hold.tcl
+mend_hold fix_hold 0.05
+report_corners "hold mended (before legalisation)"
+report_check_types -max_slew -max_capacitance -violators
+
+# Legalise the new and changed cells with every other cell locked, off the macros first
+source $::env(FLOW)/sgr_core/pull_off.tcl
+pull_off
+set before_legal [places_now]
+set locked {}
+dict for {name place} $before_legal {
+    if {[dict exists $places_before $name] && [dict get $places_before $name] eq $place} {
+        set inst [[ord::get_db_block] findInst $name]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+}
+fix_time "legalising with [llength $locked] cells locked"
+detailed_placement -max_displacement {2000 400}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Every net whose pins changed, whose cells moved, or that the extraction reads partly loses its wires
+set places_after [places_now]
+set joins_after [joins_now]
+set touched [dict create]
+foreach name $partial {
+    dict set touched $name 1
+}
+set moved 0
+dict for {name place} $places_after {
+    if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+        incr moved
+        foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] 1
+            }
+        }
+    }
+}
+dict for {name pins} $joins_after {
+    if {![dict exists $joins_before $name] || [dict get $joins_before $name] ne $pins} {
+        dict set touched $name 1
+    }
+}
+foreach name [dict keys $touched] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+fix_time "$moved cells placed or moved, [dict size $touched] nets rerouted"
+
+# Each touched net gets one pin taken off and put back, so that the incremental route takes it: a net that no cell
+# change in this session marks, such as a partly read one or one that fix_shift.tcl made, would be left unrouted
+foreach name [dict keys $touched] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+        # A spare cell is dont_touch, which forbids the disconnection: lift it for the moment
+        set inst [$iterm getInst]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $net
+        $inst setDoNotTouch $kept
+    }
+}
+global_route -end_incremental -congestion_iterations 10 -allow_congestion
+fix_time "incremental global route closed"
+
+filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+set reports [file dirname $::env(OUT)]/reports
+file mkdir $reports
+fix_time "detailed route"
+detailed_route -output_drc $reports/fix_drc.rpt -verbose 1
+fix_time "routed"
+check_placement
+
+write_db $::env(OUT)
