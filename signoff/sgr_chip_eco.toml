@@ -78,7 +78,7 @@ name = "sgr_core"
 lef = "$build/sgr_chip_eco/sgr_core.lef"
 gds = "$build/sgr_core_eco/6_final.gds"
 lib = { slow = "$build/sgr_chip_eco/views/sgr_core_slow_1p08V_125C.lib", typical = "$build/sgr_chip_eco/views/sgr_core_typ_1p20V_25C.lib", fast = "$build/sgr_chip_eco/views/sgr_core_fast_1p32V_m40C.lib" }
-report = "build/signoff/sgr_core_eco"
+report = "build/signoff/sgr_core_eco/report.json"
 
 # The bench's models add a stuck-at fault that +sram_fault arms in one instance
 [[macro]]
