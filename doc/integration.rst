@@ -115,6 +115,14 @@ block is bounded to 8.695 ns with no hold check. The timing views carry
 of ``hl_tx_valid`` and ``hl_tx_data``, so you define that clock and those
 budgets on the chip's ports, as ``flow/sgr_chip/func.sdc`` does.
 
+``hl_irq`` is a level that the host reads through a synchroniser of its own,
+so it is bounded, not timed. The block bounds it at its port to one core
+period, 8.695 ns from the clock at ``clk``, and drives the port from an
+``sg13g2_buf_8`` after the delay cell that holds it in shift. The chip bounds
+it at its pin to one host-link period, 20 ns, since that path adds the clock
+pad, the block's tree and the output pad into the board's 10 pF, which alone
+takes about 5 ns at the slow corner.
+
 Each timing view gives the latency from ``clk``, ``hl_rx_clk`` and
 ``fe_clk`` to the block's registers as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs, in ns. ``flow/sgr_core/views.tcl`` writes the
@@ -274,35 +282,50 @@ that the procedures pick at the slow corner.
 The tolerance within which the block's Liberty agrees with flat timing at its
 pins is stated from the flat-timing comparison (``scripts/flat_timing.tcl``,
 ``make flat-timing``), which times both levels' netlists with their sign-off
-parasitics. It follows from the release run and is not yet recorded. The
-latest comparison shows an untraced gap. Flat timing takes 9.07 ns from
-``u_packet.hl_irq_reg`` to ``hl_irq`` against the 8.695 ns bound, 1.88 ns
-more than the chip's run on the views, which passes with +1.506 ns
-(``make_signoff_clean`` against ``signoff_chip_channels``). The views do not
-model the clock pad's slow edge at the first tree buffer (0.8 ns on an earlier
-block, ``runs/chip_closure.rst``). Until the tolerance is stated, time your
-top flat as well.
+parasitics. The views are written on sign-off's own extraction of the block
+(``make views`` runs ``signoff --only parasitics`` first). On such views the
+chip read -2.759 ns on the old 8.695 ns ``hl_irq`` bound at slow where flat
+timing read -2.989 ns, so the views were 0.23 ns optimistic there (trial
+``chip_views_spef`` against ``make flat-timing`` of run ``route_repair``);
+views that the flow extracted itself were 2.9 ns optimistic on the same
+path. The block's Liberty carries the func mode only into the chip's
+sign-off, so its scan inputs' hold in shift shows only in flat timing (see
+the open items). Until a release run states the tolerance at every pin, time
+your top flat as well, or leave 0.25 ns on paths through the block's
+outputs.
 
 Open items
 ----------
 
 No level has given SIGNOFF PASS, and each miss stands in ``signoff/pending``.
-The block's misses are from run ``signoff_core_channels``.
+The block's misses are from run ``signoff_core_estimates``
+(``runs/signoff_estimates.rst``).
 
-* Setup at the slow corner misses by 0.346 ns at 17 endpoints in the second
-  butterfly's multiplier, in func and bist, and output hold at ``hl_irq`` in
-  shift at the fast corner by 0.005 ns.
-* At the slow corner 57 pins are over the slew limit and 52 over the
-  capacitance limit, and at the fast corner 10 over the slew limit. Three
-  clock pins reach 197 ps of slew at the typical corner, against 150 ps.
-* The chip's ``levels`` check is open until the block passes.
-* The ECO on the current block left one Metal3 short between
-  ``irq_inverted`` and ``result_index[14]``, so its routing and LVS fail (run
-  ``irq_eco_channels``). The script now routes until no violation is left
-  and stops otherwise, and no recorded run has used it yet.
-* Flat timing misses setup by 0.593 ns inside the block and by 0.37 ns on the
-  ``hl_irq`` bound, and hold by 0.016 ns at one scan input in the block (run
-  ``make_signoff_clean``).
+* Setup meets at every corner (+0.260 ns at slow), and hold meets in func
+  and bist (+0.064 ns at fast). In shift, one scan input misses hold by
+  0.027 ns at fast (``scan_in[0]`` to ``u_capture_fe.word[5]_reg/SCD``).
+* At the slow corner 9 pins are over the slew limit and 10 over the
+  capacitance limit, most of them on hold delay cells that drive 510 um
+  runs to the sample store's write data. Clock-pin slew meets.
+* One spare tie net is read as partly annotated by sign-off's extraction.
+* The block's ``test_mode`` input has no buffer: it runs across the block
+  to seven muxes and carries 27 antenna diodes, 862 fF in the slow view.
+  Drive it with a strong cell; the chip's input pad gives it 2.5 ns of slew.
+* The chip's ``levels`` check is open until the block passes, and its
+  electrical check fails on the ``test_mode`` pad above (run
+  ``signoff_chip_estimates``).
+* Flat timing of both levels passes in func and bist at both corners, but
+  in shift the scan inputs and ``scan_en`` miss hold by up to 2.401 ns at
+  slow: the block clocks their registers up to 4.26 ns after the chip's
+  clock pin, and the tester's input hold counts from the pin. The chip's
+  shift hold repair stopped at -2.241 ns. Put that delay at the top, or
+  give the tester an input hold budget of its own.
+* Flat timing reads the block's worst path 0.24 ns slower than the block's
+  own run, on the same parasitics; the cause has not been traced. Leave
+  0.25 ns on paths inside the block until it is.
+* The chip on the ECO'd block keeps the top unchanged (frozen 21 of 21),
+  and its LVS item errors until the ECO's own run passes LVS with no stale
+  pending row (run ``chip_eco_estimates``).
 * The sign-off runs leave out the kit's extra DRC rules above 10,000 cells,
   as a release run of the command does. A trial of those rules at the chip
   marked 1,126 minimum-area places (M2.d to M5.d) inside the block (run

@@ -216,3 +216,69 @@ The 2,318 hold delay cells follow from the clock skew between gated
 subtrees, which the tree builder does not balance (up to 1.1 ns between a
 period-buffer read register and the transform's operands at fast). Tie
 cells stand one for each constant input. Neither class was changed here.
+
+Chip, run ``signoff_chip_repair``
+---------------------------------
+
+The chip was built on this core's views beside the core's sign-off, and
+its run followed it:
+
+::
+
+   FAIL  slack        28 of 30 items passed
+           fail output_setup/func/slow_1p08V_125C: -0.086316 ns (at least 0), u_core/hl_irq to hl_irq;
+                1 of 10 endpoints miss, by 0.08632 ns in all
+
+Every other item it printed passed, LVS (24 of 24), IR, gate simulation
+(24 of 24), clocks and electrical among them. Its DRC had not finished when
+the machine that ran it stopped, so the run has no verdict.
+
+The core's ``hl_irq`` now leaves through ``irq_hold``, the
+``sg13g2_dlygate4sd3_1`` that the repair on extracted parasitics puts in
+front of the port for output hold in shift. It drives the port's wire and
+the pad at 0.88 ns of slew, and the pad then takes 5.08 ns into 10 pF.
+The shift hold it was put in for now meets, but the functional bound on
+``hl_irq`` does not. A strong driver after the delay cell would serve
+both.
+
+Flat timing and the block's views
+---------------------------------
+
+``make flat-timing`` read both levels' sign-off netlists and parasitics
+(six sessions in 107 s):
+
+::
+
+   flat_timing: func slow FAIL: setup -2.989 ns, hold 0.176 ns; setup slack -2.989 ns
+   flat_timing: shift slow PASS: setup 12.890 ns, hold 0.176 ns
+   flat_timing: func fast FAIL: setup 4.004 ns, hold -0.016 ns; hold slack -0.016 ns
+
+The worst setup path is ``hl_irq``: 11.68 ns against the 8.695 ns bound,
+where the chip's run on the block's views read 8.78 ns. Inside the core,
+flat timing reads -0.89 ns at ``u_fold.period_wr_data[127]_reg`` against
+-0.650 ns in the core's own run. Hold misses by 0.016 ns at fast from
+``u_capture.wr_data[27]_reg`` into ``u_sample_store.u_sram1``, which the
+core's own run passes by 0.013 ns.
+
+The views were wrong, not flat timing. ``views.tcl`` extracted the block
+with the flow's rules, without sign-off's via resistance and its max RC at
+slow. On that extraction the slow view gives ``clk`` to ``hl_irq`` 2.40 ns
+at no load and a deepest clock path of 2.84 ns. On sign-off's SPEF of the
+same database it gives 3.40 ns and 4.21 ns. Trial ``chip_views_spef`` ran
+the chip's ``slack`` check on views written from sign-off's SPEFs at the
+three corners. It reads -2.759 ns on ``hl_irq`` at slow, 0.23 ns from flat
+timing, and hold at fast +1.173 ns. ``views.tcl`` now reads sign-off's
+SPEFs (commit ``eb3b77c``), and ``make views`` runs ``signoff --only
+parasitics`` on the final core first. The chip has not been rebuilt on
+such views, and the 0.24 ns between flat timing and the core's own run
+inside the core has not been traced.
+
+The ECO and the chip on it
+--------------------------
+
+``make signoff`` started the ECO beside the core's sign-off. Its router
+now runs every pass, and on this core the first pass took 42 minutes at 4
+threads and left 108 violations. The ECO, its sign-off and the chip on the
+ECO'd block had not finished when the runs were stopped, so they have no
+figures here. ``signoff/pending`` keeps the ECO's rows of run
+``irq_eco_channels``.

@@ -44,3 +44,12 @@ grt_keep_none,route_repair.rst,sgr_core frozen RTL (33022 cells) with no buffers
 grt_no_buf1,route_repair.rst,as route_repair with sg13g2_buf_1 left out of placement's fanout repair (3 threads),global route (after repair and antenna repair),0.047,0.00,0.047,0,,46389,858391,
 route_repair,route_repair.rst,as grt_keep_none with clock buffers for pins over 75 ps,repair on sign-off's extraction of the routed core (before legalisation),0.060,0.00,0.081,0,0,46799,847294,53.7
 signoff_core_repair,route_repair.rst,sgr_core of route_repair,routed with repair on extracted parasitics (sign-off whole run),-0.650,-3.87,0.013,0,0,46799,847294,53.7
+chip_views_spef,route_repair.rst,sgr_chip of route_repair timed on core views that read sign-off's SPEFs (slack only),chip timing on views,-2.759,,1.173,,,,,
+route_estimates,signoff_estimates.rst,sgr_core frozen RTL (33022 cells),repair with placement estimates on sign-off's extraction of the routed core (second pass before legalisation),0.127,0.00,0.081,0,0,46848,864671,54
+signoff_core_estimates,signoff_estimates.rst,sgr_core of route_estimates,routed (sign-off whole run),0.260,0.00,-0.027,0,0,46848,864671,54
+signoff_chip_estimates,signoff_estimates.rst,sgr_chip on the routed sgr_core of signoff_core_estimates,routed and filled (sign-off whole run),2.098,,1.172,0,0,32,8845504,
+irq_eco_estimates,signoff_estimates.rst,sgr_core hl_irq ECO on the routed core of signoff_core_estimates,routed ECO (sign-off whole run),0.260,0.00,-0.027,0,0,46848,864671,54
+make_signoff_estimates,signoff_estimates.rst,sgr_chip with sgr_core of signoff_core_estimates,flat timing (shift hold fails),0.014,,-2.401,,,,,
+fix_trial,signoff_estimates.rst,sgr_core of signoff_core_estimates with fix_shift.tcl and fix.tcl,routed (sign-off whole run without record),0.249,0.00,0.070,0,0,,,
+chip_eco_estimates,signoff_estimates.rst,sgr_chip on the ECO'd sgr_core of irq_eco_estimates with the routed top unchanged,routed and filled (sign-off whole run; drc gatesim and mutants not read),2.099,,1.172,0,,32,8845504,
+fix_trial2,signoff_estimates.rst,as fix_trial with every port that meets logic buffered (commit 832d488),routed (0 violations; sign-off not finished),,,,0,0,,,

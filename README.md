@@ -20,28 +20,32 @@ and the empty keep-out in the north-west corner.
 Timing targets hold at the slow corner (1.08 V, 125 C) with 5% OCV and 250 ps
 of setup uncertainty; hold is also checked at the fast corner. Figures marked
 "placed" are read before the clock tree, with placement parasitics, and are
-not sign-off figures. Runs `signoff_core_channels`, `signoff_chip_channels`,
-`irq_eco_channels` and `make_signoff_clean` were made from commit `84b9fce`
-(`runs/signoff_channels.rst`); older runs name theirs in their records.
+not sign-off figures. Runs `route_estimates`, `signoff_core_estimates`,
+`signoff_chip_estimates`, `irq_eco_estimates` and `make_signoff_estimates`
+are one `make signoff` from an empty build folder in the working checkout,
+with the flow files of commit `35c271f`, and `chip_eco_estimates` is the
+chip ECO's sign-off run again after it; none is a run from a clean checkout
+(`runs/signoff_estimates.rst`). Older runs name
+their commits in their records.
 
 | target | measured | run |
 |---|---|---|
 | at most 21,000 cycles per hypothesis | 19,683 | testbench `workload`, sign-off `bench` |
-| about 31,000 cells (planned 33,000); two butterflies unless over 38,750 | 33,022 cells after synthesis, two butterflies | sign-off `size`, run `signoff_core_channels` |
-| core clock 115 MHz (8.695 ns) in func and bist | routed `sgr_core`: -0.346 ns setup at slow (17 endpoints, TNS -2.34 ns, in the second butterfly's multiplier behind a chain of placement buffers); not met. Recovery and hold met at every corner (hold +0.016 ns at fast). It was -1.651 ns with 120 um sample-store channels | `runs/signoff_channels.rst`, run `signoff_core_channels` |
-| host link 50 MHz, input 9 ns, output 8 ns into 10 pF | chip top on the current routed core's views: setup +1.506 ns, hold +1.123 ns (fast) in func and bist, output hold met; flat timing across both levels: -0.593 ns setup (slow, func and bist) inside `sgr_core`, -0.37 ns on the `hl_irq` bound, and -0.016 ns hold (fast, every mode) at one scan input in `sgr_core` | run `signoff_chip_channels`, `make flat-timing` in run `make_signoff_clean`; `runs/signoff_channels.rst` |
-| front end 2.048 MHz, input 200 ns | as above | run `signoff_chip_channels` |
-| scan shift 20 MHz on four chains | four chains of 1,310 flops flushed with 0 mismatches on the routed core; shift-mode sign-off timing: hold met (+0.006 ns at fast), output hold -0.005 ns at fast on `hl_irq` | `scripts/scan_flush` in `make signoff`, run `signoff_core_channels` |
-| memory BIST at 115 MHz, passes and catches a faulty macro | BIST and both faulty-macro runs pass on the synthesis and routed netlists (gatesim); bist-mode setup misses as func does | sign-off `gatesim` and `slack`, run `signoff_core_channels` |
-| core utilisation 53% | 53.6% on the routed core (2,500.32 x 1,750.14 um, frozen outline) | `doc/plan.rst`, run `signoff_core_channels` |
+| about 31,000 cells (planned 33,000); two butterflies unless over 38,750 | 33,022 cells after synthesis, two butterflies; 46,848 placed on the routed core, counted by class in `runs/signoff_estimates.rst` | sign-off `size`, run `signoff_core_estimates` |
+| core clock 115 MHz (8.695 ns) in func and bist | routed `sgr_core`: setup met, +0.260 ns at slow in func and bist; recovery met; hold met in func and bist (+0.064 ns at fast) | run `signoff_core_estimates` (`runs/signoff_estimates.rst`) |
+| host link 50 MHz, input 9 ns, output 8 ns into 10 pF | chip top on the block's views: setup +2.098 ns, hold +1.172 ns (fast) in every mode, output setup and hold met, `hl_irq` within its 20 ns bound at the pin. Flat timing across both levels: func and bist pass (+0.014 ns setup at slow, +0.023 ns hold at fast); shift misses hold by 2.401 ns at slow at the scan inputs and `scan_en`, which the chip's run on the block's func views does not see | run `signoff_chip_estimates`, `make flat-timing` in run `make_signoff_estimates` |
+| front end 2.048 MHz, input 200 ns | as above | run `signoff_chip_estimates` |
+| scan shift 20 MHz on four chains | four chains of 1,310 flops flushed with 0 mismatches on the routed core; shift-mode sign-off timing: setup met, hold misses by 0.027 ns at fast at one scan input (`scan_in[0]` to `u_capture_fe.word[5]_reg/SCD`) | `scripts/scan_flush` in `make signoff`, run `signoff_core_estimates` |
+| memory BIST at 115 MHz, passes and catches a faulty macro | BIST and both faulty-macro runs pass on the synthesis and routed netlists (gatesim); bist-mode setup met (+0.260 ns at slow) | sign-off `gatesim` and `slack`, run `signoff_core_estimates` |
+| core utilisation 53% | 54% on the routed core (864,671 um2 of cells; 2,500.32 x 1,750.14 um, frozen outline) | `doc/plan.rst`, run `signoff_core_estimates` |
 | keep-out of W/6 at the north-west core corner | 416.7 um square: no rows, no cells, routing blockage on Metal1 to Metal5 | `runs/routed_core_checks.rst` |
 | pins on their planned sides, macros R0 or MX | pass at placement | `scripts/check_floorplan.tcl` in CI |
-| routing on Metal1 to Metal5, antenna clean, DRC and LVS | `sgr_core`: routing, antenna, DRC and LVS pass; `parasitics` passes its three corner items and failed only on a pending row left from the run before, now removed | run `signoff_core_channels` |
-| decap at least 5% of cell area, one spare cluster per 200 um square | 144.8% decap, 117 clusters (at least 110) on the routed core of `signoff_core_channels` | `scripts/check_spares.tcl` in `make signoff` (run `make_signoff_clean`) |
+| routing on Metal1 to Metal5, antenna clean, DRC and LVS | `sgr_core`: routing, antenna, DRC and LVS pass; `parasitics` fails on one spare tie net read as partly annotated; electrical fails on 9 slew and 10 capacitance pins at slow | run `signoff_core_estimates` |
+| decap at least 5% of cell area, one spare cluster per 200 um square | 138.4% decap, 117 clusters (at least 110) on the routed core | `scripts/check_spares.tcl` in `make signoff` (run `make_signoff_estimates`) |
 | no control output unknown after reset | passes on the RTL and the routed netlist | `scripts/reset_xcheck` |
-| static IR drop at most 2% at 1.25 times peak power | core: 88.42 mW on the peak window, 0.089% (share 1.0%); chip: 0.415% on its worse net (share 0.6%) with the core supply pads at mid-side, 94.66 mW; 0.50% in all (sum of the two levels' worst drops), and 0.63% at 1.25 times peak power, taking the drop as proportional to the current | runs `signoff_core_channels`, `signoff_chip_channels` |
-| fill and density, DRC and LVS on the merged GDS | DRC passes with an own metal fill over the block (no 800 um window under 25%, Metal5 at 59.06% of 60% at most), and LVS passes. The sign-off runs leave out the kit's extra DRC rules above 10,000 cells, as a release run of the command does. A trial of those rules at the chip marked 1,126 minimum-area places (M2.d to M5.d) inside the core, which are an observation that has not been cleared | runs `signoff_chip_channels` (DRC) and `signoff_chip_closure` (density and the trial's markers) |
-| metal-only ECO inverting `hl_irq` | made again on the current core: frozen, equiv, rtl, gatesim (24 runs), DRC, antenna, IR and power pass; routing and LVS fail on one Metal3 short between the new net and `result_index[14]`, left by the router's single repair pass; the core's own timing misses stay | run `irq_eco_channels` (`runs/signoff_channels.rst`), `signoff/sgr_core_eco.toml`; first core: run `irq_eco` (`runs/irq_eco.rst`) |
+| static IR drop at most 2% at 1.25 times peak power | core: 86.97 mW on the peak window, 0.09% (share 1.0%); chip: 0.41% on its worse net (share 0.6%), 93.23 mW; 0.50% in all (sum of the two levels' worst drops), and 0.63% at 1.25 times peak power, taking the drop as proportional to the current | runs `signoff_core_estimates`, `signoff_chip_estimates` |
+| fill and density, DRC and LVS on the merged GDS | DRC, with density, and LVS pass on the chip with an own metal fill over the block. The sign-off runs leave out the kit's extra DRC rules above 10,000 cells, as a release run of the command does. A trial of those rules at the chip marked 1,126 minimum-area places (M2.d to M5.d) inside the core, which are an observation that has not been cleared | run `signoff_chip_estimates` (DRC and LVS), run `signoff_chip_closure` (the trial's markers) |
+| metal-only ECO inverting `hl_irq` | made on the current core through `spare_5_5_inverter`, 0 cells added, moved or resized, routed to 0 violations: frozen, equiv, rtl, gatesim (24 runs), DRC and antenna pass, and routing and LVS find no fault but fail on pending rows left from the run before, now removed; the core's own misses stay. The chip on the ECO'd block passes frozen (21 of 21, the top unchanged), slack, routing, antenna, power and IR; its LVS errors because the ECO's own run failed LVS on the stale pending row, and electrical fails on the `test_mode` pad as at the chip | runs `irq_eco_estimates` and `chip_eco_estimates` (`runs/signoff_estimates.rst`), `signoff/sgr_core_eco.toml`, `signoff/sgr_chip_eco.toml` |
 | testbench quality: 90% of lines and branches, 26 of 30 mutants | coverage and mutants pass at both levels | sign-off `coverage`, `mutants` |
 
 ## Tools
@@ -71,15 +75,24 @@ sign-off and the ECO with its sign-off run side by side, then the chip's
 sign-off beside the core checks. Single
 stages are `make route`, `make gds`, `make views`, `make chip`,
 `make signoff-core`, `make chip-signoff`, `make core-checks` and
-`make flat-timing`. `make irq-eco` applies the metal-only ECO to the routed
-core and `make irq-eco-signoff` signs it off. `make eco` runs a repair stage on the routed core's
-extracted parasitics and routes what it changed (`6_5_eco.odb`); it is not
-yet on the path to the final database.
+`make flat-timing`. `make route` ends with two stages on sign-off's own
+extraction (`signoff run --only parasitics`): a repair of the routed core
+(`6_4_eco.odb`), and the last fixes on the repaired core, which mend hold
+in scan shift, give a stronger driver to every slew or capacitance
+violation, buffer any input port that joins more than 8 pins, and route
+again the nets that the extraction reads partly (`6_final.odb`).
+`make irq-eco` applies the metal-only ECO to the routed core and
+`make irq-eco-signoff` signs it off. `make chip-eco` builds the chip on the
+ECO'd block with the routed top unchanged, and `make chip-eco-signoff`
+signs it off; `make signoff` runs both after the ECO. `make handoff` writes
+the hand-off views of both levels with a manifest under `build/handoff/`,
+and `make pinout` writes `doc/pinout.rst` from the routed chip.
 
 The specification is in `doc/`: `interface.rst` for the pins, packets,
 registers and resets, `arithmetic.rst` for the search arithmetic, `plan.rst`
-for the design with its floorplan and clocking, and `design_review.rst` for the
-review of the plan. The reference model is `model/sgr_model.py`, and
+for the design with its floorplan and clocking, `design_review.rst` for the
+review of the plan, `integration.rst` for the block's integration at the top,
+and `pinout.rst` for the pads. The reference model is `model/sgr_model.py`, and
 `model/gen_vectors.py` writes the testbench's vectors in `tests/cases/`.
 `runs/` holds the run table and a record of each run that decided something.
 
@@ -89,34 +102,51 @@ The design is not signed off. The RTL is frozen (`doc/plan.rst`). Both
 levels have a routed database, a GDS and a whole `signoff run`; every item
 that fails is listed with its figure in `signoff/pending`.
 
-`make signoff` has run in one piece from a clean checkout (run
-`make_signoff_clean`, `runs/signoff_channels.rst`): 4 hours 51 minutes
-from the RTL to both levels' sign-off at 8 threads, two hours of it in
-the core's detailed routing and antenna repair. It ends failed, on the
-core's, the chip's and the ECO's sign-off and on flat timing, whose misses
-are listed in `signoff/pending` and in that record.
+The routed core of record ends with a repair on sign-off's own extraction
+of the routed database, which now estimates the nets that it changes from
+placement, leaves out `sg13g2_buf_1` and repairs a second time where
+legalisation put its cells (`runs/signoff_estimates.rst`). Its whole run,
+`signoff_core_estimates`, meets setup (+0.260 ns at slow), recovery,
+clock-pin slew, and hold in func and bist at every corner, and passes DRC,
+LVS, routing, antenna, gate simulation, power (86.97 mW) and IR (0.09%). It
+misses hold in shift by 0.027 ns at one scan input, has 9 slew and 10
+capacitance pins over at slow, most on hold delay cells that drive long
+wires, and one spare tie net is read as partly annotated.
 
-The routed core of record comes from the flow that fences both butterflies
-for global placement, moves new cells off the macros before each
-legalisation and legalises them with the other cells locked, now with the
-sample store's channels widened from 120 to 180 um
-(`runs/global_route_channels.rst`). Its whole run, `signoff_core_channels`,
-passes DRC, LVS, routing, antenna, gate simulation, power (88.42 mW) and IR
-(0.089%). It misses setup by 0.346 ns at 17 endpoints in the second
-butterfly's multiplier and output hold on `hl_irq` in shift by 0.005 ns,
-with 57 slew, 52 capacitance and 3 clock-slew pins over. Recovery and hold
-at every corner are met. The sample store no longer holds the worst paths,
-though its BIST read registers hold 24 of the capacitance pins.
+The chip, built on the block's views from sign-off's parasitics, passes DRC
+with density, LVS, antenna, IR (0.41%), timing at its pins and gate
+simulation (run `signoff_chip_estimates`). It fails electrical on the
+`test_mode` input pad, which drives 862 fF into the block, and `levels` is
+open on the block. The metal-only ECO routed clean on this core (run
+`irq_eco_estimates`), and the chip on the ECO'd block keeps the top unchanged (frozen 21 of 21) and fails as the chip does, with its LVS in error on the ECO run's stale pending row (run `chip_eco_estimates`).
 
-The chip top was built on this core. Its whole run, `signoff_chip_channels`,
-passes DRC, LVS, antenna, IR (0.415%), timing at its pins and gate
-simulation, and is open on `levels`, because the core's run fails. The
-metal-only ECO that makes `hl_irq` active low was made again on this core
-(run `irq_eco_channels`); its router, stopped after one repair pass, left
-one short between the new net and a neighbour, so its routing and LVS fail.
-Flat timing across both levels misses setup by 0.593 ns inside the core and
-on the `hl_irq` bound, and hold by 0.016 ns at one scan input.
+Flat timing across both levels passes in func and bist at both corners and
+fails in shift: hold at the scan inputs and `scan_en` misses by up to
+2.401 ns at slow, since the block clocks those registers up to 4.26 ns after
+the chip's pin and the chip's shift hold repair stopped at -2.241 ns. The
+chip's own sign-off times the block by its func views and does not see it.
 
-Open: timing and electrical closure of the core, which needs repair on the
-routed database's extraction (`make eco`, not yet on the path to the final
-database), and the ECO's short.
+`make signoff` ran as one piece from an empty build folder in 3 hours 50
+minutes at 12 threads, placement at 8 (`runs/signoff_estimates.rst`). It
+ended failed on the sign-off runs above, on flat timing, and on the chip's
+ECO sign-off, whose configuration named the ECO's report folder where the
+command wants its `report.json`; that sign-off was run again by itself
+after the fix. The last run from a clean
+checkout is `make_signoff_clean` on commit `84b9fce`
+(`runs/signoff_channels.rst`).
+
+The last fixes (`flow/sgr_core/fix_shift.tcl` and `flow/sgr_core/fix.tcl`)
+are now on the path to `6_final.odb`, after the run of record. Trial
+`fix_trial` ran an earlier form of them on its `6_final.odb`: setup
++0.249 ns, hold in shift +0.070 ns at fast, and no slew or capacitance pin
+over, with 4 ports still without a buffer and 2 nets read as partly
+annotated.
+The rule for ports was then widened to every port that meets logic; trial
+`fix_trial2` buffered `fe_rst_n`, `hl_rst_n`, `scan_in[3]` and `test_mode`
+and routed to 0 violations, and its sign-off had not finished when this was
+written.
+
+Open: shift hold at the block's scan inputs, at both levels; the block's
+electrical pins and `test_mode` buffer; the partly annotated tie net; and
+the 0.24 ns by which flat timing reads the block's worst path slower than
+the block's own run, which has not been traced.
