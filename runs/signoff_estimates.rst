@@ -45,16 +45,16 @@ was swapped for its own master, which marks its nets.
 Flow
 ----
 
-=============================  ==========  =========  =====================
-stage                          setup slow  hold fast  notes
-=============================  ==========  =========  =====================
-clock tree, repaired           +0.170 ns   +0.050 ns
-global route, before repair    -0.275 ns   -0.086 ns
-global route, after antennas   +0.047 ns   +0.047 ns  0 overflow
-sign-off's SPEF of 6_2_route   -0.067 ns   -0.092 ns  read in ``eco.tcl``
-first pass, before legalising  +0.119 ns   +0.081 ns
-second pass, before legalising +0.127 ns   +0.081 ns
-=============================  ==========  =========  =====================
+==============================  ==========  =========  ===================
+stage                           setup slow  hold fast  notes
+==============================  ==========  =========  ===================
+clock tree, repaired            +0.170 ns   +0.050 ns
+global route, before repair     -0.275 ns   -0.086 ns
+global route, after antennas    +0.047 ns   +0.047 ns  0 overflow
+sign-off's SPEF of 6_2_route    -0.067 ns   -0.092 ns  read in ``eco.tcl``
+first pass, before legalising   +0.119 ns   +0.081 ns
+second pass, before legalising  +0.127 ns   +0.081 ns
+==============================  ==========  =========  ===================
 
 Placement took 6 minutes at 8 threads, and detailed routing 27 minutes at
 12 threads with 0 violations; antenna repair took 34 nets to 0 in one
@@ -239,16 +239,16 @@ delay cells; ``fix.tcl`` inserted 13 ``sg13g2_buf_8`` and 3 delay cells,
 moved or placed 25 cells and routed 48 nets again, to 0 violations; antenna
 repair took 5 nets to 0 in one round.
 
-============================  ========================  ==============
-figure                        ``signoff_core_estimates``  ``fix_trial``
-============================  ========================  ==============
-setup at slow                 +0.260 ns                 +0.249 ns
-hold at fast, func            +0.064 ns                 +0.082 ns
-hold at fast, shift           -0.027 ns                 +0.070 ns
-slew and capacitance pins     9 and 10 at slow          0
-ports without a buffer        5                         4
-partly annotated nets         1                         2
-============================  ========================  ==============
+=========================  ==========================  =============
+figure                     ``signoff_core_estimates``  ``fix_trial``
+=========================  ==========================  =============
+setup at slow              +0.260 ns                   +0.249 ns
+hold at fast, func         +0.064 ns                   +0.082 ns
+hold at fast, shift        -0.027 ns                   +0.070 ns
+slew and capacitance pins  9 and 10 at slow            0
+ports without a buffer     5                           4
+partly annotated nets      1                           2
+=========================  ==========================  =============
 
 The spare tie net was routed again and is still read in two pieces, and one
 new net (``net28811``) is read so too; routing it again does not cure the
