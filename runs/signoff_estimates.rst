@@ -194,8 +194,13 @@ met. The worst flat setup path is the core's own worst,
 Its clock paths differ as expected (the pad adds 0.59 ns to both, and the
 reconvergence credit grows from 0.268 to 0.43 ns), but its data path reads
 7.87 ns flat against 7.67 ns, 1 to 3% slower at each stage, on the same
-SPEF and the same Liberty. That difference, 0.24 ns here as in the run
-before, has not been traced.
+SPEF and the same Liberty. A flat session with capacitance shown reads
+more load on some of the path's nets than the core's run does:
+``fanout23124/X`` drives 104.2 fF flat against 98.7 fF, at 0.339 ns of slew
+against 0.320 ns, while ``fanout21684/X`` reads 125.5 against 124.7 fF. So
+the two analyses annotate the same SPEF differently; why has not been
+traced, and that difference, 0.24 ns here as in the run before, stays
+open.
 
 Shift fails flat on hold at the scan inputs: ``scan_in[0]`` to
 ``u_capture_fe.word[5]_reg`` by 2.401 ns at slow, and ``scan_in[3]`` and
