@@ -52,4 +52,4 @@ irq_eco_estimates,signoff_estimates.rst,sgr_core hl_irq ECO on the routed core o
 make_signoff_estimates,signoff_estimates.rst,sgr_chip with sgr_core of signoff_core_estimates,flat timing (shift hold fails),0.014,,-2.401,,,,,
 fix_trial,signoff_estimates.rst,sgr_core of signoff_core_estimates with fix_shift.tcl and fix.tcl,routed (sign-off whole run without record),0.249,0.00,0.070,0,0,,,
 chip_eco_estimates,signoff_estimates.rst,sgr_chip on the ECO'd sgr_core of irq_eco_estimates with the routed top unchanged,routed and filled (sign-off whole run; drc gatesim and mutants not read),2.099,,1.172,0,,32,8845504,
-fix_trial2,signoff_estimates.rst,as fix_trial with every port that meets logic buffered (commit 832d488),routed (0 violations; sign-off not finished),,,,0,0,,,
+fix_trial2,signoff_estimates.rst,as fix_trial with every port that meets logic buffered (commit 832d488),routed (sign-off timing electrical and parasitics items),0.248,0.00,0.070,0,,,,

@@ -269,8 +269,19 @@ clock inputs left to their muxes (commit ``832d488``). Trial
 threads: it buffered ``fe_rst_n``, ``hl_rst_n``, ``scan_in[3]`` and
 ``test_mode``, left ``hl_tx_clk``, whose port carries a generated clock in
 the block's constraints, and routed to 0 violations; antenna repair took 5
-nets to 1 in its first round. Its sign-off had not finished when this
-record was written.
+nets to 1 and 0 in two rounds. Its sign-off run printed, before this record
+was written:
+
+* slack: setup +0.248 ns at slow, hold +0.077 ns at fast in func and
+  +0.070 ns in shift; the item fails only on the pending row for shift
+  hold, under which nothing fails;
+* electrical: ``port_buffers`` fails on ``hl_tx_clk`` alone, and two
+  sample-store pins, ``A_BIST_WEN`` of ``u_sram0`` and ``u_sram1``, read
+  0.598 ns of slew at slow against 0.595 ns, which ``fix_trial`` had
+  passed: the new port buffers moved the routing near them;
+* parasitics: the same two nets as ``fix_trial``.
+
+Its DRC, LVS and the rest had not finished.
 
 The chip on the ECO'd block, run ``chip_eco_estimates``
 -------------------------------------------------------

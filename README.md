@@ -142,9 +142,12 @@ are now on the path to `6_final.odb`, after the run of record. Trial
 over, with 4 ports still without a buffer and 2 nets read as partly
 annotated.
 The rule for ports was then widened to every port that meets logic; trial
-`fix_trial2` buffered `fe_rst_n`, `hl_rst_n`, `scan_in[3]` and `test_mode`
-and routed to 0 violations, and its sign-off had not finished when this was
-written.
+`fix_trial2`, with the stage as committed, buffered `fe_rst_n`, `hl_rst_n`,
+`scan_in[3]` and `test_mode` and read setup +0.248 ns and shift hold
++0.070 ns, with `hl_tx_clk` still without a buffer, two sample-store
+`A_BIST_WEN` pins 3 ps over their 0.595 ns slew limit at slow, and the same
+two partly read nets (timing, electrical and parasitics items of its
+sign-off; the rest had not finished when this was written).
 
 Open: shift hold at the block's scan inputs, at both levels; the block's
 electrical pins and `test_mode` buffer; the partly annotated tie net; and
