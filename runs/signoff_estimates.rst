@@ -300,5 +300,6 @@ chip-eco-signoff`` ran again by itself at 4 jobs:
   on the pending row left from run ``irq_eco_channels``, so nothing shows
   the block clean to this run. The ECO's LVS comparison itself passed.
 
-Its DRC, gate simulation and mutants had not finished when this record was
-written, so the run has no verdict here.
+Gate simulation passed too (24 of 24, the patched bench on the chip's
+netlist with BIST and the faulty-macro runs). Its DRC and mutants had not
+finished when this record was written, so the run has no verdict here.

@@ -45,7 +45,7 @@ their commits in their records.
 | no control output unknown after reset | passes on the RTL and the routed netlist | `scripts/reset_xcheck` |
 | static IR drop at most 2% at 1.25 times peak power | core: 86.97 mW on the peak window, 0.09% (share 1.0%); chip: 0.41% on its worse net (share 0.6%), 93.23 mW; 0.50% in all (sum of the two levels' worst drops), and 0.63% at 1.25 times peak power, taking the drop as proportional to the current | runs `signoff_core_estimates`, `signoff_chip_estimates` |
 | fill and density, DRC and LVS on the merged GDS | DRC, with density, and LVS pass on the chip with an own metal fill over the block. The sign-off runs leave out the kit's extra DRC rules above 10,000 cells, as a release run of the command does. A trial of those rules at the chip marked 1,126 minimum-area places (M2.d to M5.d) inside the core, which are an observation that has not been cleared | run `signoff_chip_estimates` (DRC and LVS), run `signoff_chip_closure` (the trial's markers) |
-| metal-only ECO inverting `hl_irq` | made on the current core through `spare_5_5_inverter`, 0 cells added, moved or resized, routed to 0 violations: frozen, equiv, rtl, gatesim (24 runs), DRC and antenna pass, and routing and LVS find no fault but fail on pending rows left from the run before, now removed; the core's own misses stay. The chip on the ECO'd block passes frozen (21 of 21, the top unchanged), slack, routing, antenna, power and IR; its LVS errors because the ECO's own run failed LVS on the stale pending row, and electrical fails on the `test_mode` pad as at the chip | runs `irq_eco_estimates` and `chip_eco_estimates` (`runs/signoff_estimates.rst`), `signoff/sgr_core_eco.toml`, `signoff/sgr_chip_eco.toml` |
+| metal-only ECO inverting `hl_irq` | made on the current core through `spare_5_5_inverter`, 0 cells added, moved or resized, routed to 0 violations: frozen, equiv, rtl, gatesim (24 runs), DRC and antenna pass, and routing and LVS find no fault but fail on pending rows left from the run before, now removed; the core's own misses stay. The chip on the ECO'd block passes frozen (21 of 21, the top unchanged), slack, routing, antenna, power, IR and gate simulation of the patched bench (24 of 24); its DRC had not finished; its LVS errors because the ECO's own run failed LVS on the stale pending row, and electrical fails on the `test_mode` pad as at the chip | runs `irq_eco_estimates` and `chip_eco_estimates` (`runs/signoff_estimates.rst`), `signoff/sgr_core_eco.toml`, `signoff/sgr_chip_eco.toml` |
 | testbench quality: 90% of lines and branches, 26 of 30 mutants | coverage and mutants pass at both levels | sign-off `coverage`, `mutants` |
 
 ## Tools
