@@ -36,6 +36,51 @@ report_corners ${mode}_before
 # because shift needs a chain of delay cells on every input, and the pads and fillers set the default count low.
 set margin [dict get {func 0.2 shift 1.0} $mode]
 repair_timing -hold -hold_margin $margin -max_buffer_percent 100
+
+# In shift, repair_timing stopped at -2.241 ns at slow on scan_in[0] with RSZ-0064 after one buffer, and flat timing
+# then missed by 2.401 ns at scan_in[0], scan_in[3] and scan_en (run make_signoff_estimates): the block's shift views
+# ask up to 2.9 ns of hold at those pins, which its tree clocks well after the chip's clock pin. Each block pin still
+# under the margin at either corner on a path from a scan port gets one more delay cell in front of it, and is timed
+# again, until it meets the margin; only where its setup slack keeps 5 ns, against 25 ns of input budget in a 50 ns
+# shift period. The functional inputs, which func times at their own clocks, get none here.
+if {$mode eq "shift"} {
+    set chained 0
+    for {set round 1} {$round <= 12} {incr round} {
+        set endpoints {}
+        foreach path [find_timing_paths -path_delay min -group_path_count 100 -slack_max $margin] {
+            set pin [get_property $path endpoint]
+            set start [get_full_name [get_property $path startpoint]]
+            if {[regexp {^(scan_in\[\d+\]|scan_en)$} $start] && [llength [get_pins -quiet [get_full_name $pin]]] &&
+                [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+                lappend endpoints [get_full_name $pin]
+            }
+        }
+        set endpoints [lsort -unique $endpoints]
+        if {![llength $endpoints]} {
+            break
+        }
+        set added 0
+        foreach name $endpoints {
+            set pin [get_pins $name]
+            set setup [get_property $pin slack_max]
+            if {$setup < 5.0} {
+                puts "delay chain: $name left, setup slack [format %.3f $setup] ns"
+                continue
+            }
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+            insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -buffer_name shift_chain_$chained \
+                -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+            incr chained
+            incr added
+        }
+        puts "delay chain round $round: [llength $endpoints] block pins under [format %.1f $margin] ns, $added cells added"
+        if {!$added} {
+            break
+        }
+    }
+    puts "delay chain: $chained delay cells"
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -75,8 +75,45 @@ foreach line [split $violators \n] {
         lappend pins $pin
     }
 }
+# SRAM inputs within 3% of their slew limit at slow count as violations too: run fix_trial2 left two A_BIST_WEN pins
+# 0.598 ns against 0.5952 ns at sign-off, which read 0.59 ns here. The limit is the smallest max_transition of the
+# macro's slow Liberty (0.5952 ns on every input of both SRAMs).
+set near 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        continue
+    }
+    set name [$master getName]
+    if {![info exists slew_limit($name)]} {
+        set handle [open $kit/sg13g2_sram/lib/${name}_slow_1p08V_125C.lib]
+        set text [read $handle]
+        close $handle
+        set values [regexp -all -inline {max_transition\s*:\s*"?([0-9.]+)} $text]
+        set limits [lmap {match value} $values {set value}]
+        if {![llength $limits]} {
+            error "fix: no max_transition in the slow Liberty of $name"
+        }
+        set slew_limit($name) [tcl::mathfunc::min {*}$limits]
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq "" || [get_property $pin is_clock]} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew > 0.97 * $slew_limit($name)} {
+            puts "fix: [get_full_name $pin] slew [format %.3f $slew] ns, limit $slew_limit($name) ns"
+            lappend pins [get_full_name $pin]
+            incr near
+        }
+    }
+}
 set pins [lsort -unique $pins]
-fix_time "[llength $pins] pins over their slew or capacitance limit"
+fix_time "[llength $pins] pins over their slew or capacitance limit, $near of them SRAM inputs within 3% of it"
 
 # Each violation's driver: a buffer weaker than sg13g2_buf_8 becomes one, a stronger buffer gets an sg13g2_buf_8 at the
 # middle of its loads, which splits the wire, and any other cell gets an sg13g2_buf_8 beside it
@@ -144,11 +181,15 @@ report_corners "fixed (before legalisation)"
 # The flow's port buffering leaves out inputs under case analysis, so test_mode ran across the block to 7 muxes with 27
 # antenna diodes, 862 fF in the block's slow view, and the chip's pad gave it 2.5 ns of slew against its 1.2 ns limit
 # (run signoff_chip_estimates); run signoff_core_estimates found fe_rst_n, hl_rst_n, hl_tx_clk, scan_in[0] and
-# scan_in[3] without a buffer. The clock inputs keep their muxes.
+# scan_in[3] without a buffer. The clock inputs keep their muxes. The forwarded clock hl_tx_clk, an output that
+# the host-link clock mux drove beside its tree's root (run fix_trial2), gets its buffer like any other output.
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
-        lappend clock_ports [get_full_name $source]
+        if {[llength [get_ports -quiet [get_full_name $source]]] &&
+            [get_property [get_ports [get_full_name $source]] direction] eq "input"} {
+            lappend clock_ports [get_full_name $source]
+        }
     }
 }
 set ported 0
@@ -187,6 +228,50 @@ source $::env(FLOW)/sgr_core/mend_hold.tcl
 mend_hold fix_hold 0.05
 report_corners "hold mended (before legalisation)"
 report_check_types -max_slew -max_capacitance -violators
+
+# A spare cluster's tie net that the extraction reads partly: run fix_trial2 routed spare_11_2_tie_low again and the
+# extraction read the same two pieces, the spare mux's A0 and A1 joined to nothing, where the routed branch met the
+# rest end to end on Metal2. Each load cell but the first gets a tie cell of its own beside it, so that the tree of
+# one long net becomes short nets of one cell each. The new tie cells are not dont_touch, which would keep them off
+# the supply nets in global_connect.
+set tied 0
+foreach name [lsort -unique $partial] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} {
+        continue
+    }
+    set tie_master [[$driver getInst] getMaster]
+    set tie_pin [[$driver getMTerm] getName]
+    set loads [dict create]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            dict lappend loads [[$iterm getInst] getName] $iterm
+        }
+    }
+    foreach inst_name [lrange [dict keys $loads] 1 end] {
+        set inst [[ord::get_db_block] findInst $inst_name]
+        set tie [odb::dbInst_create [ord::get_db_block] $tie_master ${name}_split_$tied]
+        set new_net [odb::dbNet_create [ord::get_db_block] ${name}_split_$tied]
+        lassign [$inst getLocation] x y
+        $tie setLocation $x $y
+        $tie setPlacementStatus PLACED
+        [$tie findITerm $tie_pin] connect $new_net
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        foreach iterm [dict get $loads $inst_name] {
+            $iterm disconnect
+            $iterm connect $new_net
+        }
+        $inst setDoNotTouch $kept
+        incr tied
+    }
+    puts "fix: $name driven by [[$driver getInst] getName] split into [dict size $loads] nets"
+}
+fix_time "$tied tie cells added for partly read tie nets"
 
 # Legalise the new and changed cells with every other cell locked, off the macros first
 source $::env(FLOW)/sgr_core/pull_off.tcl
@@ -262,6 +347,30 @@ foreach name [dict keys $touched] {
 global_route -end_incremental -congestion_iterations 10 -allow_congestion
 fix_time "incremental global route closed"
 
+# The incremental route can leave a touched net without a guide, and the detailed router then leaves it unrouted: in
+# run fix_trial2, net28811 from a shift hold cell to a synchroniser's D pin reached 6_final.odb with no wire. A plain
+# global route then routes the nets that have no wire, guides included, and keeps the routed ones.
+proc unguided {names} {
+    set left {}
+    foreach name $names {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL" && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
+            ![llength [$net getGuides]]} {
+            lappend left $name
+        }
+    }
+    return $left
+}
+set left [unguided [dict keys $touched]]
+if {[llength $left]} {
+    fix_time "[llength $left] nets without a guide: $left; global route again"
+    global_route -congestion_iterations 10 -allow_congestion
+    set left [unguided [dict keys $touched]]
+    if {[llength $left]} {
+        error "fix: nets still without a guide: $left"
+    }
+}
+
 filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
@@ -271,5 +380,15 @@ fix_time "detailed route"
 detailed_route -output_drc $reports/fix_drc.rpt -verbose 1
 fix_time "routed"
 check_placement
+set unrouted {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] eq "NULL" &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend unrouted [$net getName]
+    }
+}
+if {[llength $unrouted]} {
+    error "fix: [llength $unrouted] nets without wires after detailed routing: [lrange $unrouted 0 19]"
+}
 
 write_db $::env(OUT)
