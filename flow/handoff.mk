@@ -8,7 +8,7 @@
 HANDOFF ?= $(dir $(BUILD:%/=%))handoff
 HANDOFF_SIGNOFF ?= build/signoff
 HANDOFF_BLOCK ?= $(BUILD)/sgr_core_eco
-HANDOFF_CHIP ?= $(CHIP)
+HANDOFF_CHIP ?= $(BUILD)/sgr_chip_eco
 HANDOFF_STAGE ?= routed
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_LOGS := $(HANDOFF)/logs
@@ -16,7 +16,7 @@ HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift bist
 
 HANDOFF_CORE_RUN ?= $(HANDOFF_SIGNOFF)/sgr_core_eco
-HANDOFF_CHIP_RUN ?= $(HANDOFF_SIGNOFF)/sgr_chip
+HANDOFF_CHIP_RUN ?= $(HANDOFF_SIGNOFF)/sgr_chip_eco
 HANDOFF_INPUTS = $(HANDOFF_BLOCK)/6_final.odb $(HANDOFF_BLOCK)/6_final.gds $(HANDOFF_CHIP)/6_final.odb $(HANDOFF_CHIP)/6_final.gds \
 	$(foreach run,$(HANDOFF_CORE_RUN) $(HANDOFF_CHIP_RUN),$(run)/report.json $(foreach corner,$(HANDOFF_CORNERS),$(run)/parasitics/$(corner).spef))
 
@@ -40,7 +40,7 @@ handoff-inputs:
 		if [ ! -f $$file ]; then echo "make handoff: missing $$file"; missing=$$((missing + 1)); fi; \
 	done; \
 	if [ $$missing -gt 0 ]; then \
-		echo "make handoff: $$missing inputs missing; the hand-off needs the ECO'd core (make irq-eco), the routed chip (make chip) and both sign-off runs ($(HANDOFF_CORE_RUN), $(HANDOFF_CHIP_RUN)), and builds none of them"; \
+		echo "make handoff: $$missing inputs missing; the hand-off needs the ECO'd core (make irq-eco), the chip on the ECO'd core (make chip-eco) and both sign-off runs ($(HANDOFF_CORE_RUN), $(HANDOFF_CHIP_RUN)), and builds none of them"; \
 		exit 1; \
 	fi
 
@@ -59,16 +59,16 @@ $(HANDOFF_WORK)/block_gds.stamp: FORCE
 	$(call handoff_stamp,$(HANDOFF_BLOCK)/6_final.gds,run make irq-eco)
 
 $(HANDOFF_WORK)/chip.stamp: FORCE
-	$(call handoff_stamp,$(HANDOFF_CHIP)/6_final.odb,run make chip)
+	$(call handoff_stamp,$(HANDOFF_CHIP)/6_final.odb,run make chip-eco)
 
 $(HANDOFF_WORK)/chip_gds.stamp: FORCE
-	$(call handoff_stamp,$(HANDOFF_CHIP)/6_final.gds,run make chip)
+	$(call handoff_stamp,$(HANDOFF_CHIP)/6_final.gds,run make chip-eco)
 
 $(HANDOFF_WORK)/block_spef.stamp: FORCE
 	$(call handoff_stamp,$(HANDOFF_CORE_RUN)/report.json $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CORE_RUN)/parasitics/$(corner).spef),run make irq-eco-signoff)
 
 $(HANDOFF_WORK)/chip_spef.stamp: FORCE
-	$(call handoff_stamp,$(HANDOFF_CHIP_RUN)/report.json $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHIP_RUN)/parasitics/$(corner).spef),run make chip-signoff)
+	$(call handoff_stamp,$(HANDOFF_CHIP_RUN)/report.json $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHIP_RUN)/parasitics/$(corner).spef),run make chip-eco-signoff)
 
 # sgr_core: GDS and netlist of the ECO'd block
 $(HANDOFF_CORE)/sgr_core.gds: $(HANDOFF_WORK)/block_gds.stamp
@@ -160,8 +160,8 @@ $(HANDOFF)/MANIFEST.tsv: $(HANDOFF_FILES) flow/handoff/manifest.py
 		$(foreach mode,$(HANDOFF_MODES),sgr_chip/sdc/source/$(mode).sdc=flow/sgr_chip/$(mode).sdc \
 			sgr_chip/sdc/sgr_chip_$(mode).sdc="flow/sgr_chip/$(mode).sdc on $(HANDOFF_CHIP)/6_final.odb, flow/handoff/sdc.tcl")
 
-# Pinout of the chip from its final database
-PINOUT_DB ?= $(CHIP)/6_final.odb
+# Pinout of the chip from its final database, the chip on the ECO'd core, whose pads and top are the routed chip's
+PINOUT_DB ?= $(BUILD)/sgr_chip_eco/6_final.odb
 pinout:
-	@test -f $(PINOUT_DB) || { echo "make pinout: missing $(PINOUT_DB); run make chip first"; exit 1; }
+	@test -f $(PINOUT_DB) || { echo "make pinout: missing $(PINOUT_DB); run make chip-eco first"; exit 1; }
 	openroad -python -exit scripts/pinout.py $(PINOUT_DB) doc/pinout.rst
