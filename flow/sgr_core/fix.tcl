@@ -348,8 +348,11 @@ global_route -end_incremental -congestion_iterations 10 -allow_congestion
 fix_time "incremental global route closed"
 
 # The incremental route can leave a touched net without a guide, and the detailed router then leaves it unrouted: in
-# run fix_trial2, net28811 from a shift hold cell to a synchroniser's D pin reached 6_final.odb with no wire. A plain
-# global route then routes the nets that have no wire, guides included, and keeps the routed ones.
+# run fix_trial2, net28811 from a shift hold cell to a synchroniser's D pin, both in one routing cell, reached
+# 6_final.odb with no wire. A plain global route after it routed that net but also guided the other touched nets
+# without the usage of the routed ones, and detailed routing ended with 160 shorts to the Metal5 straps (trial
+# fix_guides). Such a net gets guides of its own instead: the routing cells under its pins' bounding box, grown by
+# one cell, on Metal1 to Metal3.
 proc unguided {names} {
     set left {}
     foreach name $names {
@@ -363,8 +366,33 @@ proc unguided {names} {
 }
 set left [unguided [dict keys $touched]]
 if {[llength $left]} {
-    fix_time "[llength $left] nets without a guide: $left; global route again"
-    global_route -congestion_iterations 10 -allow_congestion
+    set tech [ord::get_db_tech]
+    set step [lindex [[[ord::get_db_block] getGCellGrid] getGridX] 1]
+    set die [[ord::get_db_block] getDieArea]
+    foreach name $left {
+        set net [[ord::get_db_block] findNet $name]
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            lappend xs [$box xMin] [$box xMax]
+            lappend ys [$box yMin] [$box yMax]
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend xs [$box xMin] [$box xMax]
+            lappend ys [$box yMin] [$box yMax]
+        }
+        set x0 [expr {max([$die xMin], ([tcl::mathfunc::min {*}$xs] / $step - 1) * $step)}]
+        set y0 [expr {max([$die yMin], ([tcl::mathfunc::min {*}$ys] / $step - 1) * $step)}]
+        set x1 [expr {min([$die xMax], ([tcl::mathfunc::max {*}$xs] / $step + 2) * $step)}]
+        set y1 [expr {min([$die yMax], ([tcl::mathfunc::max {*}$ys] / $step + 2) * $step)}]
+        foreach {layer via} {Metal1 Metal2 Metal2 Metal2 Metal3 Metal3} {
+            odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] [odb::new_Rect $x0 $y0 $x1 $y1] 0
+        }
+        fix_time "$name had no guide: guides over ([ord::dbu_to_microns $x0], [ord::dbu_to_microns $y0]) to\
+            ([ord::dbu_to_microns $x1], [ord::dbu_to_microns $y1]) on Metal1 to Metal3"
+    }
     set left [unguided [dict keys $touched]]
     if {[llength $left]} {
         error "fix: nets still without a guide: $left"
@@ -387,8 +415,11 @@ foreach net [[ord::get_db_block] getNets] {
         lappend unrouted [$net getName]
     }
 }
+# Sign-off's parasitics item fails on any of them; the flow goes on so that the run shows the rest
 if {[llength $unrouted]} {
-    error "fix: [llength $unrouted] nets without wires after detailed routing: [lrange $unrouted 0 19]"
+    puts "fix: WARNING [llength $unrouted] nets without wires after detailed routing: [lrange $unrouted 0 19]"
+} else {
+    puts "fix: every net with two or more pins has wires"
 }
 
 write_db $::env(OUT)
