@@ -30,7 +30,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place cts grt route gds views signoff signoff-core core-checks flat-timing images route-image ci clean FORCE
+.PHONY: all synth floorplan place cts grt route gds views signoff signoff-core core-checks flat-timing images route-image chip-picture ci clean FORCE
 FORCE:
 
 all: place
@@ -275,6 +275,11 @@ ci:
 -include eco/chip_eco.mk
 
 # Hand-off views and the pinout
+# The README's picture of the final chip, drawn from its merged GDS by KLayout (scripts/chip_picture.py)
+chip-picture:
+	@test -f $(BUILD)/sgr_chip_eco/6_final.gds || { echo "make chip-picture: missing $(BUILD)/sgr_chip_eco/6_final.gds; run make chip-eco first"; exit 1; }
+	$${PYTHON_EXE:-python3} scripts/chip_picture.py $(BUILD)/sgr_chip_eco/6_final.gds runs/images/sgr_chip_final.png 640
+
 -include flow/handoff.mk
 
 clean:
