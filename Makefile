@@ -169,6 +169,9 @@ $(CORE)/6_final.odb: $(CORE)/fix.stamp
 		SPEF_SLOW=$(word 1,$(FIX_SPEF)) SPEF_FAST=$(word 2,$(FIX_SPEF)) \
 		openroad -no_init -exit flow/sgr_core/fix.tcl 2>&1 | tee $(CORE)/logs/6_8_fix.log
 	IN=$@ OUT=$@ openroad -no_init -exit flow/sgr_core/antennas.tcl 2>&1 | tee $(CORE)/logs/6_9_antennas.log
+	@# Up to three more rounds where the first three leave a net: in run make_signoff_release, rounds two and three each
+	@# took bist_sample_dout[244] from two pins to one with four diodes, and one pin was left (ratio 368 against 200)
+	IN=$@ OUT=$@ openroad -no_init -exit flow/sgr_core/antennas.tcl 2>&1 | tee $(CORE)/logs/6_9_antennas_more.log
 
 # Stream the routed core with the kit's cells and macros; the technology file finds its LEFs relative to the DEF
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref

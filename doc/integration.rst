@@ -288,11 +288,30 @@ chip read -2.759 ns on the old 8.695 ns ``hl_irq`` bound at slow where flat
 timing read -2.989 ns, so the views were 0.23 ns optimistic there (trial
 ``chip_views_spef`` against ``make flat-timing`` of run ``route_repair``);
 views that the flow extracted itself were 2.9 ns optimistic on the same
-path. The block's Liberty carries the func mode only into the chip's
-sign-off, so its scan inputs' hold in shift shows only in flat timing (see
-the open items). Until a release run states the tolerance at every pin, time
-your top flat as well, or leave 0.25 ns on paths through the block's
-outputs.
+path. Until a release run states the tolerance at every pin, time your top
+flat as well, or leave 0.25 ns on paths through the block's outputs.
+
+Flat timing reads the block's worst setup path 0.246 ns slower than the
+block's own sign-off run (+0.014 ns against +0.260 ns at slow, run
+``make_signoff_estimates``). The cause is the timer, not the hierarchy:
+OpenSTA alone on the block's netlist, SPEF and func constraints reads the
+same +0.014 ns (trial ``flat_trace``), with either order of SDC and SPEF.
+OpenSTA takes a load pin's capacitance for max delay from the top of its
+Liberty ``rise_capacitance_range`` or ``fall_capacitance_range``, while the
+sign-off run's report gives the pin's nominal ``rise_capacitance``: on that
+path ``fanout23124/X`` drives 69.9 fF of wire, five ``sg13g2_xnor2_1`` inputs
+and one ``sg13g2_buf_2`` input, 104.2 fF in OpenSTA (6.33 fF for each xnor2
+input) and 98.7 fF in the sign-off report (5.25 fF), and each of the path's
+25 stages is 1 to 3% slower for it. The flow, the block's views and flat
+timing all run OpenSTA, so the views read the block's paths as flat timing
+does, about 0.25 ns more pessimistic on a 7.7 ns path than the sign-off run.
+
+The block's Liberty carries the func mode only into the chip's sign-off, so
+its scan inputs' hold in shift shows only in flat timing. The chip's flow
+times its own shift hold on the block's shift views and puts chains of delay
+cells between the scan pads and the block's ``scan_in`` and ``scan_en`` pins
+(``flow/sgr_chip/hold.tcl``), since the block's tree clocks the first
+registers of each chain up to 4.26 ns after the chip's clock pin.
 
 Open items
 ----------

@@ -233,7 +233,8 @@ report_check_types -max_slew -max_capacitance -violators
 # extraction read the same two pieces, the spare mux's A0 and A1 joined to nothing, where the routed branch met the
 # rest end to end on Metal2. Each load cell but the first gets a tie cell of its own beside it, so that the tree of
 # one long net becomes short nets of one cell each. The new tie cells are not dont_touch, which would keep them off
-# the supply nets in global_connect.
+# the supply nets in global_connect. A cell and a net must not share a name: the written netlist then stops Yosys,
+# and the extraction's name map reads such nets as unannotated (run make_signoff_release, first pass).
 set tied 0
 foreach name [lsort -unique $partial] {
     set net [[ord::get_db_block] findNet $name]
@@ -254,7 +255,7 @@ foreach name [lsort -unique $partial] {
     }
     foreach inst_name [lrange [dict keys $loads] 1 end] {
         set inst [[ord::get_db_block] findInst $inst_name]
-        set tie [odb::dbInst_create [ord::get_db_block] $tie_master ${name}_split_$tied]
+        set tie [odb::dbInst_create [ord::get_db_block] $tie_master [[$driver getInst] getName]_split_$tied]
         set new_net [odb::dbNet_create [ord::get_db_block] ${name}_split_$tied]
         lassign [$inst getLocation] x y
         $tie setLocation $x $y
