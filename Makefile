@@ -161,7 +161,7 @@ $(FIX_RC)/spef.sha256: $(CORE)/eco_rc.stamp
 $(CORE)/fix.stamp: $(CORE)/6_4_eco.odb $(FIX_RC)/spef.sha256 $(COMMON) flow/sgr_core/fix_shift.tcl flow/sgr_core/fix.tcl flow/sgr_core/mend_hold.tcl flow/sgr_core/pull_off.tcl flow/sgr_core/antennas.tcl $(CORE_SDC) flow/sgr_core/shift.sdc FORCE
 	$(call stamp)
 
-$(CORE)/6_final.odb: $(CORE)/fix.stamp
+$(CORE)/6_9_fix.odb: $(CORE)/fix.stamp
 	IN=$(CORE)/6_4_eco.odb OUT=$(CORE)/6_7_fix_shift.odb PLACES=$(CORE)/fix_places.txt \
 		SPEF_SLOW=$(word 1,$(FIX_SPEF)) SPEF_FAST=$(word 2,$(FIX_SPEF)) \
 		openroad -no_init -exit flow/sgr_core/fix_shift.tcl 2>&1 | tee $(CORE)/logs/6_7_fix_shift.log
@@ -172,6 +172,13 @@ $(CORE)/6_final.odb: $(CORE)/fix.stamp
 	@# Up to three more rounds where the first three leave a net: in run make_signoff_release, rounds two and three each
 	@# took bist_sample_dout[244] from two pins to one with four diodes, and one pin was left (ratio 368 against 200)
 	IN=$@ OUT=$@ openroad -no_init -exit flow/sgr_core/antennas.tcl 2>&1 | tee $(CORE)/logs/6_9_antennas_more.log
+
+# A buffer in front of each gate that the diode rounds leave over its antenna ratio, as a stage of its own
+$(CORE)/antenna_buffer.stamp: $(CORE)/6_9_fix.odb $(COMMON) flow/sgr_core/antenna_buffer.tcl flow/sgr_core/pull_off.tcl FORCE
+	$(call stamp)
+
+$(CORE)/6_final.odb: $(CORE)/antenna_buffer.stamp
+	IN=$(CORE)/6_9_fix.odb OUT=$@ openroad -no_init -exit flow/sgr_core/antenna_buffer.tcl 2>&1 | tee $(CORE)/logs/6_10_antenna_buffer.log
 
 # Stream the routed core with the kit's cells and macros; the technology file finds its LEFs relative to the DEF
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
