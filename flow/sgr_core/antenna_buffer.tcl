@@ -20,51 +20,35 @@ proc antenna_time {step} {
     puts "antenna_buffer: [clock format [clock seconds] -format %H:%M:%S] $step"
 }
 
-# Whether a report names a word as a whole, where names hold letters, digits, '_', '.', '[', ']' and '/'
-proc mentions {text word} {
-    set start 0
-    set length [string length $word]
-    while {[set at [string first $word $text $start]] >= 0} {
-        set before [string index $text [expr {$at - 1}]]
-        set after [string index $text [expr {$at + $length}]]
-        if {![regexp {[A-Za-z0-9_.\[\]]} $before] && ![regexp {[A-Za-z0-9_.\[\]]} $after]} {
-            return 1
-        }
-        set start [expr {$at + 1}]
-    }
-    return 0
-}
-
-# Gate pins that the checker names, on the nets that it counts as violating
+# Gate pins that the checker's report marks: it lists every pin of a violating net ("Net: NAME", then
+# "  Pin: INSTANCE/PIN (MASTER)"), with a ratio line for each layer, and ends each ratio over its limit with
+# "(VIOLATED)". A line that fits none of these, or a marked ratio outside a pin, stops the stage.
 proc violating_pins {report} {
     set handle [open $report]
-    set text [read $handle]
+    set lines [split [read $handle] \n]
     close $handle
     set pins {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || ![mentions $text [$net getName]]} {
-            continue
-        }
-        if {![check_antennas -net [$net getName]]} {
-            continue
-        }
-        set named {}
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
-                continue
+    set net ""
+    set pin ""
+    foreach line $lines {
+        if {[regexp {^Net:\s+(\S+)\s*$} $line -> net]} {
+            set pin ""
+        } elseif {[regexp {^\s+Pin:\s+(\S+)\s+\((\S+)\)\s*$} $line -> pin master]} {
+        } elseif {[regexp {^\s+Layer:\s+\S+\s*$} $line] || [string trim $line] eq ""} {
+        } elseif {[regexp {^\s+(Partial|Cumulative) (side )?area ratio:\s+[-0-9.e+]+\s*$} $line] ||
+                  [regexp {^\s+Required ratio:\s+[-0-9.e+]+ \([A-Za-z ]+\)\s*(\(VIOLATED\))?\s*$} $line]} {
+            if {[string match *(VIOLATED)* $line]} {
+                if {$pin eq ""} {
+                    error "antenna_buffer: a violated ratio outside a pin in $report: $line"
+                }
+                if {$pin ni $pins} {
+                    puts "antenna_buffer: net $net violates at $pin ($master)"
+                    lappend pins $pin
+                }
             }
-            set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-            lappend loads $name
-            if {[mentions $text [[$iterm getInst] getName]]} {
-                lappend named $name
-            }
+        } else {
+            error "antenna_buffer: unread line in $report: $line"
         }
-        if {![llength $named]} {
-            error "antenna_buffer: the report names net [$net getName] but none of its loads ($loads)"
-        }
-        puts "antenna_buffer: net [$net getName] violates at $named"
-        lappend pins {*}$named
     }
     return $pins
 }
@@ -88,7 +72,12 @@ for {set round 1} {$round <= 2} {incr round} {
     set before [pull_off_snapshot]
     foreach name $pins {
         set iterm [[ord::get_db_block] findITerm $name]
-        lassign [[$iterm getInst] getLocation] x y
+        if {$iterm eq "NULL" || ![llength [get_pins -quiet $name]]} {
+            error "antenna_buffer: no pin $name in the database"
+        }
+        set box [$iterm getBBox]
+        set x [$box xCenter]
+        set y [$box yCenter]
         set kept [[$iterm getInst] isDoNotTouch]
         [$iterm getInst] setDoNotTouch 0
         insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $name] \
@@ -132,8 +121,30 @@ for {set round 1} {$round <= 2} {incr round} {
             lappend unguided $name
         }
     }
-    if {[llength $unguided]} {
-        error "antenna_buffer: the incremental route left nets without a guide: $unguided"
+    # A net inside one routing cell, such as a buffer's short net to its gate, can come out of the incremental route
+    # without a guide, as net28811 did in fix.tcl: it gets the routing cells under its pins, grown by one cell, on
+    # Metal1 to Metal3
+    set tech [ord::get_db_tech]
+    set step [lindex [[[ord::get_db_block] getGCellGrid] getGridX] 1]
+    set die [[ord::get_db_block] getDieArea]
+    foreach name $unguided {
+        set net [[ord::get_db_block] findNet $name]
+        set xs {}
+        set ys {}
+        foreach term [concat [$net getITerms] [$net getBTerms]] {
+            set box [$term getBBox]
+            lappend xs [$box xMin] [$box xMax]
+            lappend ys [$box yMin] [$box yMax]
+        }
+        set x0 [expr {max([$die xMin], ([tcl::mathfunc::min {*}$xs] / $step - 1) * $step)}]
+        set y0 [expr {max([$die yMin], ([tcl::mathfunc::min {*}$ys] / $step - 1) * $step)}]
+        set x1 [expr {min([$die xMax], ([tcl::mathfunc::max {*}$xs] / $step + 2) * $step)}]
+        set y1 [expr {min([$die yMax], ([tcl::mathfunc::max {*}$ys] / $step + 2) * $step)}]
+        foreach {layer via} {Metal1 Metal2 Metal2 Metal2 Metal3 Metal3} {
+            odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] [odb::new_Rect $x0 $y0 $x1 $y1] 0
+        }
+        antenna_time "$name had no guide: guides over ([ord::dbu_to_microns $x0], [ord::dbu_to_microns $y0]) to\
+            ([ord::dbu_to_microns $x1], [ord::dbu_to_microns $y1]) on Metal1 to Metal3"
     }
     antenna_time "[dict size $touched] nets routed again: [dict keys $touched]"
 
