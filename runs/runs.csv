@@ -53,3 +53,9 @@ make_signoff_estimates,signoff_estimates.rst,sgr_chip with sgr_core of signoff_c
 fix_trial,signoff_estimates.rst,sgr_core of signoff_core_estimates with fix_shift.tcl and fix.tcl,routed (sign-off whole run without record),0.249,0.00,0.070,0,0,,,
 chip_eco_estimates,signoff_estimates.rst,sgr_chip on the ECO'd sgr_core of irq_eco_estimates with the routed top unchanged,routed and filled (sign-off whole run; drc gatesim and mutants not read),2.099,,1.172,0,,32,8845504,
 fix_trial2,signoff_estimates.rst,as fix_trial with every port that meets logic buffered (commit 832d488),routed (sign-off timing electrical and parasitics items),0.248,0.00,0.070,0,,,,
+fix_guides,signoff_release.rst,sgr_core of fix_trial2 with fix.tcl of a0046dc and a plain global route for unguided nets,routed last fixes (detailed route 57 min; 160 Metal5 shorts),,,,,160,,,
+chip_shift_chain,signoff_release.rst,sgr_chip 4_2_hold_func.odb of make_signoff_estimates with the shift delay chains,chip shift hold on the block's shift views,12.953,,0.782,,,,,
+flat_trace,signoff_release.rst,sgr_core sign-off netlist and SPEF of signoff_core_estimates in plain OpenSTA,worst setup path at slow,0.014,,,,,,,
+make_signoff_release_pass1,signoff_release.rst,clean clone of a0046dc (fast-forwarded to 680ccf4),routed core with the last fixes (core sign-off: slack electrical clocks pass; antenna and parasitics fail),0.249,0.00,0.082,0,0,,,
+antenna_buffer_trial,signoff_release.rst,sgr_core 6_2_route.odb of make_signoff_release before antenna repair,antenna buffers (40 pins to 4 in one round; second round not finished),,,,,,,,
+make_signoff_release,signoff_release.rst,clean clone of 0443b53 fast-forwarded to 5d0de79,last-fix antenna rounds (run not finished: 1 net left after two rounds),0.014,0.00,0.056,,,,,

@@ -1,0 +1,205 @@
+Last fixes and the release run
+==============================
+
+Run ``make_signoff_estimates`` (``runs/signoff_estimates.rst``) left the
+core with shift hold, slew, capacitance, port-buffer and parasitics misses,
+the chip with the ``test_mode`` pad's slew, and flat timing with shift hold
+at the scan inputs. This record gives the fixes that followed, the trials
+that judged them, and the run that carries them.
+
+Trials
+------
+
+All trials ran on databases of run ``make_signoff_estimates`` or of trial
+``fix_trial2``, in folders of their own, at 4 threads.
+
+``fix_guides``: ``flow/sgr_core/fix.tcl`` of commit ``a0046dc`` on the
+output of ``fix_shift.tcl`` in ``fix_trial2``.
+
+* SRAM inputs within 3% of their slew limit at slow now count as
+  violations. Eleven SRAM pins were found, among them both ``A_BIST_WEN``
+  pins of the sample store (0.585 ns against 0.5952 ns here, 0.598 ns at
+  sign-off in ``fix_trial2``) and three ``BIST_EN`` pins of the period
+  buffer. 24 pins in all: 1 buffer upsized and 16 inserted.
+* ``hl_tx_clk`` got its port buffer. The host-link clock mux drove it
+  beside its tree's root.
+* ``spare_11_2_tie_low`` was split into six nets, each with its own tie
+  cell.
+* The incremental global route left ``net28811`` without a guide: 0 guides
+  before and after a second incremental round. That net runs from a shift
+  hold cell to ``u_link_phy.u_rx_fifo.g_pointer_sync[1].u_read_sync.stage1_reg/D``,
+  in one routing cell. In ``fix_trial2`` it reached ``6_final.odb`` with
+  no wire, and sign-off read it as unannotated.
+* A plain ``global_route`` after the incremental one guided it. It also
+  guided the other changed nets again, without the usage of the routed
+  ones. Detailed routing then ran all 64 iterations in 57 minutes and
+  ended with 160 shorts, all on Metal5 against the ``VDD`` and ``VSS``
+  straps, on four long hold-cell nets.
+* ``fix.tcl`` now gives such a net guides of its own: the routing cells
+  under its pins' bounding box, grown by one cell, on Metal1 to Metal3.
+
+``chip_shift_chain``: ``flow/sgr_chip/hold.tcl`` in shift, on
+``4_2_hold_func.odb`` of ``make_signoff_estimates``, with the block's shift
+views.
+
+* ``repair_timing`` stopped as before at -2.241 ns at slow (``RSZ-0064``,
+  one buffer).
+* The new loop puts one ``sg13g2_dlygate4sd3_1`` in front of each block
+  pin fed by a scan port that is under the 1.0 ns margin, and times again.
+* 31 cells in 8 rounds on ``scan_in[0..3]`` and ``scan_en``.
+* Shift hold on the views went from -2.241 to +2.382 ns at slow. At fast
+  it reads +0.782 ns, on a path that does not start at a scan port. Setup
+  is +12.953 ns.
+* A first form of the loop also chained the functional inputs under the
+  margin, 36 cells. Those inputs are timed in func at their own clocks, so
+  the loop now takes only paths that start at a scan port.
+
+``flat_trace``: OpenSTA alone on the block's sign-off netlist, SPEF and
+``flow/sgr_core/func.sdc`` of run ``signoff_core_estimates``.
+
+* It reads +0.014 ns on the worst setup path at slow, with either order of
+  SDC and SPEF, as flat timing does. The block's own sign-off run reads
+  +0.260 ns.
+* The net ``fanout23124/X`` has 69.9 fF of wire in both. OpenSTA reports
+  a pin capacitance of 25.0 to 34.3 fF and a total of 95.0 to 104.2 fF.
+  The sign-off report gives 98.7 fF for the rising edge.
+* The loads are five ``sg13g2_xnor2_1`` inputs and one ``sg13g2_buf_2``
+  input. Their nominal ``rise_capacitance`` values (5.25 and 2.50 fF) sum
+  to the sign-off figure. The tops of their ``rise_capacitance_range``
+  (6.33 and 2.65 fF) sum to OpenSTA's.
+* So flat and hierarchical timing agree. The 0.246 ns lies between the
+  two timers' reading of pin capacitance, and the block's views, which
+  OpenSTA writes, read as flat timing does (``doc/integration.rst``).
+
+``handoff_trial``: ``make handoff`` on the databases of
+``make_signoff_estimates``, into a folder of its own, wrote all 30 files
+and the manifest. The chip ECO's sign-off of that run had no
+``report.json``, so that trial used the chip's own run and database.
+``make handoff`` now reads the chip on the ECO'd core and its sign-off run.
+
+Release run, first pass
+-----------------------
+
+A clean clone of ``a0046dc`` beside the lock, with an empty build folder,
+ran ``make place THREADS=8`` and then ``make signoff THREADS=12`` from
+22:46.
+
+Two fast-forwards of that clone came before any stage read the files they
+changed:
+
+* to ``ce6d125`` at 22:58, with the pending list cleared and the hand-off
+  defaults;
+* to ``680ccf4`` at 23:49, with the guides of ``fix_guides``.
+
+Up to the repair on extracted parasitics, the core came out as in
+``make_signoff_estimates``: antenna repair at that stage took 39 nets to
+4 and then to 1.
+
+The last fixes then ran:
+
+* ``fix_shift.tcl`` added 9 delay cells.
+* ``fix.tcl`` added and changed the cells listed under ``fix_guides``,
+  placed or moved 41 cells and routed 73 nets again.
+* ``net28811`` got its own guides.
+* Detailed routing took 13 minutes to 0 violations, and every net with two
+  or more pins had wires.
+* Antenna repair took 7 nets to 1. In its second and third rounds it
+  inserted four diodes each time, and the last net went from two
+  violating pins to one: ``bist_sample_dout[244]`` at
+  ``_53598_/A3``, ratio 368 on Metal4 against 200.
+
+The core's sign-off, stopped once its failures were known:
+
+* Passed: slack (57 of 57: setup +0.249 ns at slow in func and bist, hold
+  +0.082 ns at fast), electrical (28 of 28, every port buffered), clocks,
+  sdc, constrained, exceptions, corners, grid, placement, bench and
+  coverage.
+* Failed: antenna on ``bist_sample_dout[244]``.
+* Failed: parasitics, on four of the six split tie nets.
+* Error: rtl, structure, equiv, crossings, power and ir. Yosys stopped on
+  the written netlist, because each new tie cell had the same name as its
+  net (``spare_11_2_tie_low_split_0`` was both).
+* The first tie net, ``spare_11_2_tie_low``, is now read whole.
+
+Two changes went in from ``0443b53``:
+
+* The new tie cells are named after the tie cell.
+* ``antennas.tcl`` runs a second time after the fix, for up to three more
+  rounds.
+
+The clone was fast-forwarded to that commit, and ``make signoff
+THREADS=12`` went on from the last-fix stage at 01:16. The machine was
+shut down during its detailed routing, and nothing of that pass was kept.
+
+The release run
+---------------
+
+The machine that followed had an empty build cache, so the release run
+began again from synthesis, on a clean clone of ``0443b53`` beside the
+lock, with ``make place THREADS=8`` from 04:18.
+
+One change went in before ``make signoff`` started, at 04:29: the last
+antenna repair, ``flow/sgr_core/antenna_buffer.tcl`` (commit
+``10e67bb``). The first pass had shown that diodes do not clear
+``bist_sample_dout[244]``: rounds two and three each inserted four and
+left the gate over its ratio. The new stage puts an ``sg13g2_buf_8``
+beside each gate pin that the checker still names after the diode rounds.
+The long wire then ends on the buffer's input, whose gate area is three to
+four times that of a logic input, and the gate hangs on a short new net.
+Only the new buffers are legalised, with every other cell locked, and only
+the nets that changed are routed again. The clone was fast-forwarded to
+``10e67bb`` while placement ran; placement reads no file that the commit
+changed. ``make signoff THREADS=12`` then ran from 04:29.
+
+Two trial processes of ``antenna_buffer.tcl`` (below) ran beside it from
+05:52 to 08:26 on 3 threads each. They were meant to be stopped at 06:01
+and 06:53, but the command that stopped them matched their input path,
+which they took from the environment, not from the command line, so they
+went on. The release run's stages after placement therefore ran on about
+9 free cores and took longer than in the first pass.
+
+Where the run stood at 09:55, when this record was written:
+
+* Placement, tree and global route as in the first pass. Detailed routing
+  and antenna repair of the core: 34 nets (40 pins) to 0 in one round.
+* Repair on sign-off's extraction (``6_4_eco.odb``): 350 cells placed or
+  moved, 754 nets routed again, detailed routing from 06:16 to 06:58;
+  antenna repair 39 nets (48 pins) to 4 (6 pins) to 0.
+* Sign-off's extraction of that database (``6_6_eco_rc.log``) read one net,
+  ``spare_11_2_tie_low``, as partly annotated, as in the first pass.
+* The last fixes, as in the first pass: 24 pins over or near their limit
+  (11 SRAM inputs within 3%), 1 buffer upsized, 16 inserted, 5 port
+  buffers (``fe_rst_n``, ``hl_rst_n``, ``hl_tx_clk``, ``scan_in[3]``,
+  ``test_mode``), ``spare_11_2_tie_low`` split into 6 nets, 41 cells
+  placed or moved, 73 nets routed again, ``net28811`` given its own
+  guides, detailed routing from 08:16 to 08:41, and every net with two or
+  more pins wired. Before legalisation the fix read setup +0.014 ns at
+  slow and hold +0.056 ns at fast on the placement estimate of its new
+  nets.
+* Antenna repair after the fix: 7 nets (7 pins) to 1 net (2 pins), and
+  the second round again left 1 net with 2 pins, as in the first pass.
+  The third round was running.
+
+The last antenna repair, ``6_final.odb``, the GDS, the views and every
+sign-off run of this release run had not been reached. No level has a
+sign-off run on the databases of this commit, and the design is not
+signed off.
+
+Trial ``antenna_buffer_trial``
+------------------------------
+
+``flow/sgr_core/antenna_buffer.tcl`` on a copy of the core's routed
+database taken before its first antenna repair (``6_2_route.odb`` of the
+release run, 34 violating nets and 40 violating pins), at 3 threads.
+
+* A first form took every load of a violating net, since the checker's
+  report lists every pin of such a net: 156 buffers. After two rounds it
+  read 0 violations.
+* The committed form reads the report line by line and takes only pins
+  with a ratio marked ``(VIOLATED)``: 40 pins, the same count as the
+  checker's. Its parser stopped on a report with an unknown line, as it
+  should. One round took 40 pins to 4 pins on 3 nets. The second round's
+  detailed routing was stopped unfinished, so this form has not been seen
+  to reach 0.
+* The first round placed two buffers for SRAM pins at the macro's origin,
+  and pull-off moved them 638.8 um. Buffers now stand at their pin.

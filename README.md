@@ -80,7 +80,9 @@ extraction (`signoff run --only parasitics`): a repair of the routed core
 (`6_4_eco.odb`), and the last fixes on the repaired core, which mend hold
 in scan shift, give a stronger driver to every slew or capacitance
 violation, buffer any input port that joins more than 8 pins, and route
-again the nets that the extraction reads partly (`6_final.odb`).
+again the nets that the extraction reads partly (`6_9_fix.odb`), and a
+last antenna repair that puts a buffer in front of any gate that the diode
+rounds leave over its ratio (`6_final.odb`).
 `make irq-eco` applies the metal-only ECO to the routed core and
 `make irq-eco-signoff` signs it off. `make chip-eco` builds the chip on the
 ECO'd block with the routed top unchanged, and `make chip-eco-signoff`
@@ -98,7 +100,17 @@ and `pinout.rst` for the pads. The reference model is `model/sgr_model.py`, and
 
 ## Status
 
-The design is not signed off. The RTL is frozen (`doc/plan.rst`). Both
+The design is not signed off. No level has a sign-off run on the
+databases of the current commit. The release run from a clean checkout
+(`runs/signoff_release.rst`, run `make_signoff_release`) reached the
+antenna repair after the last fixes and had not ended when this was
+written; its first pass, on an earlier commit, met setup (+0.249 ns at
+slow), hold (+0.082 ns at fast), electrical and clocks at the core, and
+failed antenna on one gate and parasitics on split tie nets, both since
+changed in the flow. The table below gives the figures of the last
+whole runs, which are older than the current flow.
+
+The rest of this section describes those older runs. The RTL is frozen (`doc/plan.rst`). Both
 levels have a routed database, a GDS and a whole `signoff run`; every item
 that fails is listed with its figure in `signoff/pending`.
 
