@@ -7,8 +7,10 @@ as ``u_core``, inside the pad ring. It has the chip's signal ports, one for
 each signal pad, and each port connects to the pad of its name
 (``u_pad_PORT``). The block is 2,509.92 x 1,765.26 um, and its rows of
 2,500.32 x 1,750.14 um start at (4.80, 7.56) um. Coordinates below are in the
-block's frame, with the origin at its south-west corner. The block is not
-signed off (see *Open items*), and each figure names the run that measured it.
+block's frame, with the origin at its south-west corner. The block, the
+block after the metal-only ECO and the chip on each give SIGNOFF PASS in run
+``release_v1`` (``runs/signoff_release.rst``), and each figure names the run
+that measured it.
 
 Ports
 -----
@@ -62,9 +64,9 @@ levels add, and the specification's limit files share the 1.6% out.
 =========  ================================  =====  =================================  =========================
 level      limit file                        share  drop at peak power                 run
 =========  ================================  =====  =================================  =========================
-sgr_core   ``signoff/sgr_core.limits.toml``  1.0%   0.089% (VDD), 88.42 mW             ``signoff_core_channels``
-sgr_chip   ``signoff/sgr_chip.limits.toml``  0.6%   0.415% (VDD), 0.327% (VSS),        ``signoff_chip_channels``
-                                                    94.66 mW
+sgr_core   ``signoff/sgr_core.limits.toml``  1.0%   0.094% (VDD), 86.98 mW             ``release_v1``
+sgr_chip   ``signoff/sgr_chip.limits.toml``  0.6%   0.409% (VDD), 0.321% (VSS),        ``release_v1``
+                                                    93.25 mW
 sum                                          1.6%   0.50%, or 0.63% at 1.25 times      both
 =========  ================================  =====  =================================  =========================
 
@@ -133,10 +135,21 @@ views, and you can list the latencies of a hand-off view with::
        getline; getline; getline; print pin, kind, "rise", rise, "fall", $2}' \
      build/handoff/sgr_core/lib/sgr_core_slow_1p08V_125C.lib
 
-The latencies of the current block follow from the release run's views and
-are not yet recorded. The last record that gives one is of an earlier routed
-block (``runs/signoff_whole.rst``, run ``signoff_chip_whole``), whose ``clk``
-tree was about 3.3 ns deep at the slow corner in shift.
+The func views of run ``release_v1`` give these latencies, in ns, rising
+edge (the falling edge is 0.02 to 0.08 ns later):
+
+==============  ==============  ==============  ==============
+pin             slow, min-max   typ, min-max    fast, min-max
+==============  ==============  ==============  ==============
+``clk``         1.655 - 4.179   1.087 - 2.746   0.772 - 1.940
+``fe_clk``      0.675 - 1.454   0.433 - 0.940   0.298 - 0.647
+``hl_rx_clk``   0.662 - 1.194   0.413 - 0.759   0.273 - 0.506
+==============  ==============  ==============  ==============
+
+The block's sign-off run gives the mean arrival at its registers at slow as
+3.233 ns on ``clk``, 1.205 ns on ``fe_clk`` and 1.080 ns on ``hl_rx_clk``,
+and the spread of the registers that face ports on ``clk`` in shift as
+1.204 ns against the specification's 1.5 ns.
 
 The block's port budgets count from its registers' mean clock arrival and
 the chip's from the pin, so the tree's latency needs hold delay at the block's
@@ -184,7 +197,7 @@ straight through, so a shifted 0 cannot reset the chains. ``scan_en`` high
 shifts and low captures. The four chains run from ``scan_in[i]`` to
 ``scan_out[i]`` in placement order, 1,310 flops each, and
 ``scripts/scan_flush`` shifted them with 0 mismatches on the routed block
-(run ``make_signoff_clean``). The chip's sign-off times every mode with the
+(run ``release_v1``). The chip's sign-off times every mode with the
 func views, which have no scan arcs, so at the top only ``make flat-timing``
 judges the scan ports.
 
@@ -192,7 +205,7 @@ Memory BIST has no pin. The ``BIST`` command over the host link starts it,
 and registers return the results. It takes about 10,300 ``clk`` cycles,
 destroys every macro's contents, and passes and catches a faulty macro on the
 synthesis and routed netlists (sign-off ``gatesim``, run
-``signoff_core_channels``).
+``release_v1``).
 
 ==================  =========================================  ============================================
 ``sgr_mbist`` port  connected to                               seen at the pins as
@@ -210,7 +223,7 @@ Spare cells and metal-only ECOs
 of the rows, at the nearest row where the square lies on a macro or the
 keep-out. The cells are named ``spare_C_R_ROLE``, with ``C`` counting squares
 from the west and ``R`` from the south. The current block has 117 clusters on
-13 x 9 squares (``scripts/check_spares.tcl``, run ``make_signoff_clean``).
+13 x 9 squares (``scripts/check_spares.tcl``, run ``release_v1``).
 
 =====================  =====================================  =========================================
 role                   cell                                   inputs
@@ -241,11 +254,13 @@ a script on the routed database, and ``eco/irq_polarity.tcl`` is the model.
 #. Stop on any routing or antenna violation left (a diode would add a cell),
    and on any cell added, removed, moved or resized.
 
-In run ``irq_eco`` (``runs/irq_eco.rst``) the script found ``hl_irq`` behind
-``hold17118`` and ``wire4681``, took ``spare_7_6_inverter`` at 68.46 um from
-the register, moved its input from ``spare_7_6_tie_low`` to ``net4681``, and
-drove ``hold17118`` from the new net ``irq_inverted``, so the scan chain
-keeps the register's true level. ``make irq-eco-signoff`` signs the ECO off
+In run ``release_v1`` the script found ``hl_irq`` behind ``wire24986``,
+``irq_hold28802`` and ``irq_drive28803``, took ``spare_5_5_inverter`` at
+101.7 um from the register, moved its input from ``spare_5_5_tie_low`` to
+``net24985``, and drove the port's branch from the new net ``irq_inverted``,
+so the scan chain keeps the register's true level. It added, moved and
+resized no cell, and routed the three changed nets to 0 violations
+(``runs/irq_eco.rst`` gives the method on an earlier block). ``make irq-eco-signoff`` signs the ECO off
 with ``signoff/sgr_core_eco.toml``, whose ``[frozen]`` table holds the ports,
 clock tree, placement, base layers, pins and outline to the routed block.
 
@@ -288,11 +303,14 @@ chip read -2.759 ns on the old 8.695 ns ``hl_irq`` bound at slow where flat
 timing read -2.989 ns, so the views were 0.23 ns optimistic there (trial
 ``chip_views_spef`` against ``make flat-timing`` of run ``route_repair``);
 views that the flow extracted itself were 2.9 ns optimistic on the same
-path. Until a release run states the tolerance at every pin, time your top
-flat as well, or leave 0.25 ns on paths through the block's outputs.
+path. In run ``release_v1`` both the chip on the views and flat timing pass
+at every pin, but the views' figures at each pin were not compared one by
+one with flat timing's, so no tolerance per pin is stated. Time your top flat
+as well, or leave 0.25 ns on paths through the block's outputs.
 
 Flat timing reads the block's worst setup path 0.246 ns slower than the
-block's own sign-off run (+0.014 ns against +0.260 ns at slow, run
+block's own sign-off run (+0.003 ns against +0.249 ns at slow in run
+``release_v1``; +0.014 ns against +0.260 ns in run
 ``make_signoff_estimates``). The cause is the timer, not the hierarchy:
 OpenSTA alone on the block's netlist, SPEF and func constraints reads the
 same +0.014 ns (trial ``flat_trace``), with either order of SDC and SPEF.
@@ -316,36 +334,21 @@ registers of each chain up to 4.26 ns after the chip's clock pin.
 Open items
 ----------
 
-No level has given SIGNOFF PASS, and each miss stands in ``signoff/pending``.
-The block's misses are from run ``signoff_core_estimates``
-(``runs/signoff_estimates.rst``).
+Every level gives SIGNOFF PASS in run ``release_v1`` and
+``signoff/pending`` is empty. What stays open for integration:
 
-* Setup meets at every corner (+0.260 ns at slow), and hold meets in func
-  and bist (+0.064 ns at fast). In shift, one scan input misses hold by
-  0.027 ns at fast (``scan_in[0]`` to ``u_capture_fe.word[5]_reg/SCD``).
-* At the slow corner 9 pins are over the slew limit and 10 over the
-  capacitance limit, most of them on hold delay cells that drive 510 um
-  runs to the sample store's write data. Clock-pin slew meets.
-* One spare tie net is read as partly annotated by sign-off's extraction.
-* The block's ``test_mode`` input has no buffer: it runs across the block
-  to seven muxes and carries 27 antenna diodes, 862 fF in the slow view.
-  Drive it with a strong cell; the chip's input pad gives it 2.5 ns of slew.
-* The chip's ``levels`` check is open until the block passes, and its
-  electrical check fails on the ``test_mode`` pad above (run
-  ``signoff_chip_estimates``).
-* Flat timing of both levels passes in func and bist at both corners, but
-  in shift the scan inputs and ``scan_en`` miss hold by up to 2.401 ns at
-  slow: the block clocks their registers up to 4.26 ns after the chip's
-  clock pin, and the tester's input hold counts from the pin. The chip's
-  shift hold repair stopped at -2.241 ns. Put that delay at the top, or
-  give the tester an input hold budget of its own.
-* Flat timing reads the block's worst path 0.24 ns slower than the block's
-  own run, on the same parasitics; the cause has not been traced. Leave
-  0.25 ns on paths inside the block until it is.
-* The chip on the ECO'd block keeps the top unchanged (frozen 21 of 21),
-  and its LVS item errors until the ECO's own run passes LVS with no stale
-  pending row (run ``chip_eco_estimates``).
+* Flat timing meets setup with 3 ps to spare at slow, on the block's own
+  worst path, and the block's views read that path as flat timing does.
+  Anything the top adds to the block's clock or supply eats into those
+  3 ps, so time a changed top flat.
+* The views' agreement with flat timing has not been stated pin by pin.
 * The sign-off runs leave out the kit's extra DRC rules above 10,000 cells,
   as a release run of the command does. A trial of those rules at the chip
   marked 1,126 minimum-area places (M2.d to M5.d) inside the block (run
   ``signoff_chip_closure``). They have not been cleared.
+* Near their limits: ``u_period_buffer.u_sram1.u_macro/B_DOUT[8]`` at
+  63.82 fF against 64 fF and the sample store's ``A_BIST_ADDR[7]`` at
+  0.513 ns against 0.595 ns at slow, and the port skew of ``clk`` in shift
+  at 1.204 ns against 1.5 ns.
+* The keep-out's cut from the abstract and from the chip's block fill is
+  left to the product group, as described under *Keep-out*.

@@ -59,3 +59,4 @@ flat_trace,signoff_release.rst,sgr_core sign-off netlist and SPEF of signoff_cor
 make_signoff_release_pass1,signoff_release.rst,clean clone of a0046dc (fast-forwarded to 680ccf4),routed core with the last fixes (core sign-off: slack electrical clocks pass; antenna and parasitics fail),0.249,0.00,0.082,0,0,,,
 antenna_buffer_trial,signoff_release.rst,sgr_core 6_2_route.odb of make_signoff_release before antenna repair,antenna buffers (40 pins to 4 in one round; second round not finished),,,,,,,,
 make_signoff_release,signoff_release.rst,clean clone of 0443b53 fast-forwarded to 5d0de79,last-fix antenna rounds (run not finished: 1 net left after two rounds),0.014,0.00,0.056,,,,,
+release_v1,signoff_release.rst,clean clone of 758850c (records in 50e336f),make signoff: SIGNOFF PASS at sgr_core sgr_chip sgr_core_eco sgr_chip_eco; project checks pass,0.249,0.00,0.083,0,0,46904,865532,54

@@ -131,10 +131,10 @@ The clone was fast-forwarded to that commit, and ``make signoff
 THREADS=12`` went on from the last-fix stage at 01:16. The machine was
 shut down during its detailed routing, and nothing of that pass was kept.
 
-The release run
----------------
+Release run, second pass
+------------------------
 
-The machine that followed had an empty build cache, so the release run
+The machine that followed had an empty build cache, so the second pass
 began again from synthesis, on a clean clone of ``0443b53`` beside the
 lock, with ``make place THREADS=8`` from 04:18.
 
@@ -181,9 +181,8 @@ Where the run stood at 09:55, when this record was written:
   The third round was running.
 
 The last antenna repair, ``6_final.odb``, the GDS, the views and every
-sign-off run of this release run had not been reached. No level has a
-sign-off run on the databases of this commit, and the design is not
-signed off.
+sign-off run of this pass had not been reached when the machine stopped.
+This pass is ``make_signoff_release`` in ``runs.csv``.
 
 Trial ``antenna_buffer_trial``
 ------------------------------
@@ -203,3 +202,137 @@ release run, 34 violating nets and 40 violating pins), at 3 threads.
   to reach 0.
 * The first round placed two buffers for SRAM pins at the macro's origin,
   and pull-off moved them 638.8 um. Buffers now stand at their pin.
+
+The release run
+---------------
+
+Run ``release_v1``: a clean clone of ``758850c`` beside the lock, on a new
+machine with an empty build cache, the build folder linked to a folder of
+its own. ``make place THREADS=8`` ran from 15:02 and ``make signoff
+THREADS=12`` from 15:06. Nothing else ran on the machine until the
+sign-off runs had started. ``make signoff`` ended at 18:27 with ``make
+signoff: every step passed``, 3 hours 25 minutes after the start.
+
+The core's stages came out as in the second pass, line for line where the
+logs were compared:
+
+* Detailed route of the core to 0 violations; antenna repair 34 nets
+  (40 pins) to 0 in one round (15:27 to 15:34).
+* Repair on sign-off's extraction (``6_4_eco.odb``): 350 cells placed or
+  moved, 754 nets routed again, routed by 15:45; antenna repair 39 nets
+  (48 pins) to 4 nets (6 pins) to 0.
+* Last fixes: 24 pins over or near their limit (11 SRAM inputs within 3%),
+  1 buffer upsized, 16 inserted, 5 port buffers (``fe_rst_n``,
+  ``hl_rst_n``, ``hl_tx_clk``, ``scan_in[3]``, ``test_mode``),
+  ``spare_11_2_tie_low`` split into 6 nets, 41 cells placed or moved,
+  73 nets routed again, ``net28811`` given its own guides, routed by 16:14
+  with every net of two or more pins wired.
+* Antenna repair after the fix: 7 nets to 1 net (2 pins), 1 net (2 pins),
+  1 net (1 pin); the added rounds inserted 1 diode and read 0 (16:53).
+* The last antenna repair (``antenna_buffer.tcl``) found no violation and
+  added no buffer, so ``6_final.odb`` is the fix stage's database.
+* Views at three corners in func and shift, one session each, 16:54 to
+  16:56.
+
+Sign-off verdicts, each the last line of its run:
+
+=================  =================================================================  ========================
+level              verdict                                                            not applicable
+=================  =================================================================  ========================
+``sgr_core``       SIGNOFF PASS, 29 passed                                            frozen, rebuilt, levels,
+                                                                                      faults, record
+``sgr_chip``       SIGNOFF PASS, 30 passed                                            frozen, rebuilt, faults,
+                                                                                      record
+``sgr_core_eco``   SIGNOFF PASS, 30 passed                                            rebuilt, levels, faults,
+                                                                                      record
+``sgr_chip_eco``   SIGNOFF PASS, 31 passed                                            rebuilt, faults, record
+=================  =================================================================  ========================
+
+Figures of the core's run (``runs/signoff.csv``):
+
+* Setup +0.249 ns at slow in func and bist, +3.512 ns at typical,
+  +5.230 ns at fast. Hold +0.083 ns at fast, +0.148 ns at typical,
+  +0.233 ns at slow, the same in shift.
+* Electrical 28 of 28: no pin over. The closest are
+  ``u_period_buffer.u_sram1.u_macro/B_DOUT[8]`` at 63.82 fF against 64 fF
+  and ``u_sample_store.u_sram0.u_macro/A_BIST_ADDR[7]`` at 0.513 ns against
+  0.595 ns at slow.
+* Clock-pin slew 112 ps at typical against 150 ps. Port skew of
+  ``clk_core`` in shift 1.204 ns at slow against 1.5 ns.
+* Mean clock arrival at the registers at slow: 3.233 ns on ``clk``,
+  1.205 ns on ``fe_clk``, 1.080 ns on ``hl_rx_clk``.
+* 46,904 placed cells, 865,532 um2, 54.13% of the core; 3,629,828 um of
+  wire; 0 router and 0 DRC violations.
+* Power 86.98 mW on the peak window, IR drop 0.094% (1.12 mV).
+* Coverage 99.28% of lines and 99.10% of branches; 86.7% of mutants
+  killed, 75% of control mutants.
+
+Figures of the chip's run: setup +1.938 ns at slow (``hl_tx_data[3]``
+output), hold +1.239 ns at fast (``hl_tx_data[0]`` output), shift output
+hold +3.155 ns at fast (``hl_irq``), no pin over its slew or capacitance
+limit, DRC with density and the kit's extra rules (238 cells) 0 markers,
+LVS 24 of 24, IR 0.409% on VDD and 0.321% on VSS at 93.25 mW, ``levels``
+pass on the core's run.
+
+The metal-only ECO (``make irq-eco``) found ``hl_irq`` behind
+``wire24986``, ``irq_hold28802`` and ``irq_drive28803``, took
+``spare_5_5_inverter`` at 101.7 um from ``u_packet.hl_irq_reg``, moved its
+input from ``spare_5_5_tie_low`` to ``net24985``, and routed the three
+changed nets to 0 violations (139 after the first pass, then 0) with
+0 cells added, moved or resized and 0 antenna violations. The ECO's
+sign-off keeps setup +0.249 ns and hold +0.082 ns. The chip on the ECO'd
+block passes ``frozen`` 21 of 21, so the top is unchanged, and the same
+timing, DRC, LVS and IR as the chip.
+
+The project's own checks in the same run:
+
+* ``scripts/scan_flush``: four chains of 1,310 flops, 1,582 cycles at
+  50 ns, 272 bits compared on each, 0 mismatches.
+* ``scripts/reset_xcheck``: the RTL and the routed netlist (46,914
+  instances) reach known outputs after reset from X.
+* ``scripts/check_spares.tcl``: 117 complete clusters (at least 110), no
+  square without one nearby, decap 1,195,336 um2, 138.1% of the cell area,
+  0 gaps where decap fits.
+* ``make flat-timing``, both levels' sign-off netlists and parasitics in
+  one timer: setup +0.003 ns at slow in func and bist, +12.990 ns in
+  shift; hold +0.194 ns at slow and +0.056 ns at fast in every mode.
+* ``scripts/check_floorplan.tcl``: 15 passed, 0 failed.
+
+Flat timing reads the core's worst setup path 0.246 ns slower than the
+core's own run (+0.003 ns against +0.249 ns), the pin-capacitance reading
+traced in trial ``flat_trace``. It passes with 3 ps to spare, so that
+figure, not the core's, bounds what the top may add to the core's paths.
+
+Cells by class on ``6_final.odb`` (``scripts/cells_by_class.py``, each
+cell named by the stage whose database first holds it):
+
+=======================================  =======  ===========
+class                                      cells    area, um2
+=======================================  =======  ===========
+synthesised logic                         32,961    632,117.0
+placement repair                           5,765     60,588.3
+hold delay cells                           2,419     39,501.3
+clock-tree buffers                         2,358     88,620.7
+tie cells                                  1,448     10,509.0
+spare clusters                               941     21,052.5
+antenna diodes                               540      2,939.3
+global-route repair                          202      4,263.8
+post-route repair                            170      3,699.6
+clock gates                                   59      1,819.8
+clock-tree stage repair                       41        420.9
+standard cells without fill and decap     46,904    865,532.3
+fill and decap (not counted as cells)    121,244  1,257,849.1
+SRAM macros                                   10  1,503,215.0
+=======================================  =======  ===========
+
+The hand-off (``make handoff`` on the same build folder) wrote 30 files
+and ``MANIFEST.tsv``. ``make pinout`` and ``make chip-picture`` wrote
+``doc/pinout.rst`` and ``runs/images/sgr_chip_final.png`` from the chip
+on the ECO'd block.
+
+The recorded figures were committed as ``50e336f``, which changes only
+``runs/signoff.csv``, ``doc/pinout.rst`` and the picture. The clone was
+fast-forwarded to it, and ``make`` of the core's ``6_final.odb`` and GDS,
+``make chip``, ``make irq-eco`` and ``make chip-eco`` then ran no stage:
+every stamp held the same hashes, so the databases are those of the new
+commit.

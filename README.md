@@ -6,47 +6,46 @@ which then powers down. While the host sleeps, it searches the burst for the
 satellites and Doppler shifts that the host names over a 4-bit link. Each
 search folds the burst into one 1 ms code period, correlates it with the
 satellite's code spectrum by FFT and reports the four strongest code phases.
-The core runs at 115 MHz and holds about 33,000 cells and ten SRAM macros.
+The core runs at 115 MHz and holds about 33,000 cells and ten SRAM macros;
+the chip places it in a ring of 52 pads.
 
-![sgr_core routed](runs/images/sgr_core_routed.png)
+![sgr_chip final](runs/images/sgr_chip_final.png)
 
-The picture shows the routed wiring of `sgr_core` (macros not drawn): the
-transform channel between the two rows of period-buffer banks, the control
-band above them, the two gaps in the bank row that carry the vertical wires,
-and the empty keep-out in the north-west corner.
+The picture is the final chip's merged GDS (`make chip-picture`): the pad
+ring, the core with its ten SRAM macros (yellow) and the empty keep-out in
+its north-west corner, and the top's power grid over it.
+
+All four levels gave SIGNOFF PASS in the release run `release_v1`, one
+`make signoff` from a clean checkout beside the locked limits, with the
+project's own checks passing (`runs/signoff_release.rst`). Only SIGNOFF
+PASS from the `signoff` command counts as signed off.
 
 ## Targets
 
 Timing targets hold at the slow corner (1.08 V, 125 C) with 5% OCV and 250 ps
-of setup uncertainty; hold is also checked at the fast corner. Figures marked
-"placed" are read before the clock tree, with placement parasitics, and are
-not sign-off figures. Runs `route_estimates`, `signoff_core_estimates`,
-`signoff_chip_estimates`, `irq_eco_estimates` and `make_signoff_estimates`
-are one `make signoff` from an empty build folder in the working checkout,
-with the flow files of commit `35c271f`, and `chip_eco_estimates` is the
-chip ECO's sign-off run again after it; none is a run from a clean checkout
-(`runs/signoff_estimates.rst`). Older runs name
-their commits in their records.
+of setup uncertainty; hold is also checked at the fast corner. Every figure
+below is from run `release_v1`: a clean clone of commit `758850c`, whose
+databases are those of the release commit (`runs/signoff_release.rst`).
 
-| target | measured | run |
+| target | measured | check |
 |---|---|---|
-| at most 21,000 cycles per hypothesis | 19,683 | testbench `workload`, sign-off `bench` |
-| about 31,000 cells (planned 33,000); two butterflies unless over 38,750 | 33,022 cells after synthesis, two butterflies; 46,848 placed on the routed core, counted by class in `runs/signoff_estimates.rst` | sign-off `size`, run `signoff_core_estimates` |
-| core clock 115 MHz (8.695 ns) in func and bist | routed `sgr_core`: setup met, +0.260 ns at slow in func and bist; recovery met; hold met in func and bist (+0.064 ns at fast) | run `signoff_core_estimates` (`runs/signoff_estimates.rst`) |
-| host link 50 MHz, input 9 ns, output 8 ns into 10 pF | chip top on the block's views: setup +2.098 ns, hold +1.172 ns (fast) in every mode, output setup and hold met, `hl_irq` within its 20 ns bound at the pin. Flat timing across both levels: func and bist pass (+0.014 ns setup at slow, +0.023 ns hold at fast); shift misses hold by 2.401 ns at slow at the scan inputs and `scan_en`, which the chip's run on the block's func views does not see | run `signoff_chip_estimates`, `make flat-timing` in run `make_signoff_estimates` |
-| front end 2.048 MHz, input 200 ns | as above | run `signoff_chip_estimates` |
-| scan shift 20 MHz on four chains | four chains of 1,310 flops flushed with 0 mismatches on the routed core; shift-mode sign-off timing: setup met, hold misses by 0.027 ns at fast at one scan input (`scan_in[0]` to `u_capture_fe.word[5]_reg/SCD`) | `scripts/scan_flush` in `make signoff`, run `signoff_core_estimates` |
-| memory BIST at 115 MHz, passes and catches a faulty macro | BIST and both faulty-macro runs pass on the synthesis and routed netlists (gatesim); bist-mode setup met (+0.260 ns at slow) | sign-off `gatesim` and `slack`, run `signoff_core_estimates` |
-| core utilisation 53% | 54% on the routed core (864,671 um2 of cells; 2,500.32 x 1,750.14 um, frozen outline) | `doc/plan.rst`, run `signoff_core_estimates` |
-| keep-out of W/6 at the north-west core corner | 416.7 um square: no rows, no cells, routing blockage on Metal1 to Metal5 | `runs/routed_core_checks.rst` |
-| pins on their planned sides, macros R0 or MX | pass at placement | `scripts/check_floorplan.tcl` in CI |
-| routing on Metal1 to Metal5, antenna clean, DRC and LVS | `sgr_core`: routing, antenna, DRC and LVS pass; `parasitics` fails on one spare tie net read as partly annotated; electrical fails on 9 slew and 10 capacitance pins at slow | run `signoff_core_estimates` |
-| decap at least 5% of cell area, one spare cluster per 200 um square | 138.4% decap, 117 clusters (at least 110) on the routed core | `scripts/check_spares.tcl` in `make signoff` (run `make_signoff_estimates`) |
+| at most 21,000 cycles per hypothesis | 19,683 | sign-off `bench` |
+| about 31,000 cells (planned 33,000); two butterflies unless over 38,750 | 33,022 cells after synthesis, two butterflies; 46,904 placed on the routed core, counted by class in `runs/signoff_release.rst` | sign-off `size` |
+| core clock 115 MHz (8.695 ns) in func and bist | `sgr_core`: setup +0.249 ns at slow, hold +0.083 ns at fast, in func, bist and shift; clock-pin slew 112 ps against 150 ps | sign-off `slack`, `clocks` |
+| host link 50 MHz, input 9 ns, output 8 ns into 10 pF | `sgr_chip` on the block's views: setup +1.938 ns at slow, hold +1.239 ns at fast; `hl_irq` +10.737 ns inside its 20 ns bound at slow. Flat timing of both levels: setup +0.003 ns at slow in func and bist, hold +0.056 ns at fast in every mode | sign-off `slack` at `sgr_chip`; `make flat-timing` |
+| front end 2.048 MHz, input 200 ns | as above | sign-off `slack` at `sgr_chip` |
+| scan shift 20 MHz on four chains | four chains of 1,310 flops flushed with 0 mismatches on the routed core; shift setup +18.548 ns and hold +0.083 ns at the core, +13.252 and +3.155 ns at the chip's pins | `scripts/scan_flush`, sign-off `slack` |
+| memory BIST at 115 MHz, passes and catches a faulty macro | BIST and both faulty-macro runs pass on the synthesis and routed netlists; bist setup +0.249 ns at slow | sign-off `gatesim`, `slack` |
+| core utilisation 53% | 54.13% (865,532 um2 of cells; 2,500.32 x 1,750.14 um, frozen outline) | sign-off `size` figures |
+| keep-out of W/6 at the north-west core corner | 416.72 um square: no rows, no cells, no signal wire, routing blockage on Metal1 to Metal5 | `scripts/check_floorplan.tcl` |
+| pins on their planned sides, macros R0 or MX | pass | `scripts/check_floorplan.tcl` |
+| routing on Metal1 to Metal5, antenna clean, DRC and LVS | `sgr_core`: 0 router violations, antenna, DRC and LVS pass; no pin over its slew or capacitance limit (closest: 63.82 fF against 64 fF at an SRAM output) | sign-off `routing`, `antenna`, `drc`, `lvs`, `electrical` |
+| decap at least 5% of cell area, one spare cluster per 200 um square | 138.1% decap, 117 clusters (at least 110) | `scripts/check_spares.tcl` |
 | no control output unknown after reset | passes on the RTL and the routed netlist | `scripts/reset_xcheck` |
-| static IR drop at most 2% at 1.25 times peak power | core: 86.97 mW on the peak window, 0.09% (share 1.0%); chip: 0.41% on its worse net (share 0.6%), 93.23 mW; 0.50% in all (sum of the two levels' worst drops), and 0.63% at 1.25 times peak power, taking the drop as proportional to the current | runs `signoff_core_estimates`, `signoff_chip_estimates` |
-| fill and density, DRC and LVS on the merged GDS | DRC, with density, and LVS pass on the chip with an own metal fill over the block. The sign-off runs leave out the kit's extra DRC rules above 10,000 cells, as a release run of the command does. A trial of those rules at the chip marked 1,126 minimum-area places (M2.d to M5.d) inside the core, which are an observation that has not been cleared | run `signoff_chip_estimates` (DRC and LVS), run `signoff_chip_closure` (the trial's markers) |
-| metal-only ECO inverting `hl_irq` | made on the current core through `spare_5_5_inverter`, 0 cells added, moved or resized, routed to 0 violations: frozen, equiv, rtl, gatesim (24 runs), DRC and antenna pass, and routing and LVS find no fault but fail on pending rows left from the run before, now removed; the core's own misses stay. The chip on the ECO'd block passes frozen (21 of 21, the top unchanged), slack, routing, antenna, power, IR and gate simulation of the patched bench (24 of 24); its DRC had not finished; its LVS errors because the ECO's own run failed LVS on the stale pending row, and electrical fails on the `test_mode` pad as at the chip | runs `irq_eco_estimates` and `chip_eco_estimates` (`runs/signoff_estimates.rst`), `signoff/sgr_core_eco.toml`, `signoff/sgr_chip_eco.toml` |
-| testbench quality: 90% of lines and branches, 26 of 30 mutants | coverage and mutants pass at both levels | sign-off `coverage`, `mutants` |
+| static IR drop at most 2% at 1.25 times peak power | core 0.094% (share 1.0%) at 86.98 mW; chip 0.409% (share 0.6%) at 93.25 mW; 0.50% in all, 0.63% at 1.25 times peak power, taking the drop as proportional to the current | sign-off `ir` at both levels |
+| fill and density, DRC and LVS on the merged GDS | `sgr_chip` and `sgr_chip_eco`: DRC with density and the kit's extra rules (238 cells), 0 markers; LVS pass. The core's runs leave out the extra rules above 10,000 cells, as a release run of the command does; a trial of them at the chip marked 1,126 minimum-area places (M2.d to M5.d) inside the core, an observation that has not been cleared (run `signoff_chip_closure`) | sign-off `drc`, `lvs` |
+| metal-only ECO inverting `hl_irq` | through `spare_5_5_inverter`, 0 cells added, moved or resized, 3 nets routed to 0 violations; `sgr_core_eco` and the chip on it (`frozen` 21 of 21, the top unchanged) give SIGNOFF PASS, gate simulation of the patched bench included | `signoff/sgr_core_eco.toml`, `signoff/sgr_chip_eco.toml` |
+| testbench quality: 90% of lines and branches, 26 of 30 mutants | 99.28% of lines, 99.10% of branches, 86.7% of mutants killed | sign-off `coverage`, `mutants` |
 
 ## Tools
 
@@ -100,68 +99,21 @@ and `pinout.rst` for the pads. The reference model is `model/sgr_model.py`, and
 
 ## Status
 
-The design is not signed off. No level has a sign-off run on the
-databases of the current commit. The release run from a clean checkout
-(`runs/signoff_release.rst`, run `make_signoff_release`) reached the
-antenna repair after the last fixes and had not ended when this was
-written; its first pass, on an earlier commit, met setup (+0.249 ns at
-slow), hold (+0.082 ns at fast), electrical and clocks at the core, and
-failed antenna on one gate and parasitics on split tie nets, both since
-changed in the flow. The table below gives the figures of the last
-whole runs, which are older than the current flow.
+Closed: `sgr_core`, `sgr_chip`, the metal-only ECO's block
+`sgr_core_eco` and the final chip on it, `sgr_chip_eco`, each give SIGNOFF
+PASS in run `release_v1`, and scan flush, reset to known outputs, spares and
+decap, flat timing and the floorplan targets pass in the same `make signoff`.
+`signoff/pending` is empty. The hand-off views build with `make handoff`
+and the pinout is `doc/pinout.rst`.
 
-The rest of this section describes those older runs. The RTL is frozen (`doc/plan.rst`). Both
-levels have a routed database, a GDS and a whole `signoff run`; every item
-that fails is listed with its figure in `signoff/pending`.
+Open, and written in `doc/integration.rst`:
 
-The routed core of record ends with a repair on sign-off's own extraction
-of the routed database, which now estimates the nets that it changes from
-placement, leaves out `sg13g2_buf_1` and repairs a second time where
-legalisation put its cells (`runs/signoff_estimates.rst`). Its whole run,
-`signoff_core_estimates`, meets setup (+0.260 ns at slow), recovery,
-clock-pin slew, and hold in func and bist at every corner, and passes DRC,
-LVS, routing, antenna, gate simulation, power (86.97 mW) and IR (0.09%). It
-misses hold in shift by 0.027 ns at one scan input, has 9 slew and 10
-capacitance pins over at slow, most on hold delay cells that drive long
-wires, and one spare tie net is read as partly annotated.
-
-The chip, built on the block's views from sign-off's parasitics, passes DRC
-with density, LVS, antenna, IR (0.41%), timing at its pins and gate
-simulation (run `signoff_chip_estimates`). It fails electrical on the
-`test_mode` input pad, which drives 862 fF into the block, and `levels` is
-open on the block. The metal-only ECO routed clean on this core (run
-`irq_eco_estimates`), and the chip on the ECO'd block keeps the top unchanged (frozen 21 of 21) and fails as the chip does, with its LVS in error on the ECO run's stale pending row (run `chip_eco_estimates`).
-
-Flat timing across both levels passes in func and bist at both corners and
-fails in shift: hold at the scan inputs and `scan_en` misses by up to
-2.401 ns at slow, since the block clocks those registers up to 4.26 ns after
-the chip's pin and the chip's shift hold repair stopped at -2.241 ns. The
-chip's own sign-off times the block by its func views and does not see it.
-
-`make signoff` ran as one piece from an empty build folder in 3 hours 50
-minutes at 12 threads, placement at 8 (`runs/signoff_estimates.rst`). It
-ended failed on the sign-off runs above, on flat timing, and on the chip's
-ECO sign-off, whose configuration named the ECO's report folder where the
-command wants its `report.json`; that sign-off was run again by itself
-after the fix. The last run from a clean
-checkout is `make_signoff_clean` on commit `84b9fce`
-(`runs/signoff_channels.rst`).
-
-The last fixes (`flow/sgr_core/fix_shift.tcl` and `flow/sgr_core/fix.tcl`)
-are now on the path to `6_final.odb`, after the run of record. Trial
-`fix_trial` ran an earlier form of them on its `6_final.odb`: setup
-+0.249 ns, hold in shift +0.070 ns at fast, and no slew or capacitance pin
-over, with 4 ports still without a buffer and 2 nets read as partly
-annotated.
-The rule for ports was then widened to every port that meets logic; trial
-`fix_trial2`, with the stage as committed, buffered `fe_rst_n`, `hl_rst_n`,
-`scan_in[3]` and `test_mode` and read setup +0.248 ns and shift hold
-+0.070 ns, with `hl_tx_clk` still without a buffer, two sample-store
-`A_BIST_WEN` pins 3 ps over their 0.595 ns slew limit at slow, and the same
-two partly read nets (timing, electrical and parasitics items of its
-sign-off; the rest had not finished when this was written).
-
-Open: shift hold at the block's scan inputs, at both levels; the block's
-electrical pins and `test_mode` buffer; the partly annotated tie net; and
-the 0.24 ns by which flat timing reads the block's worst path slower than
-the block's own run, which has not been traced.
+- Flat timing passes with 3 ps of setup slack at slow, 0.246 ns less than
+  the block's own run, because OpenSTA takes a load pin's capacitance from
+  the top of its Liberty range. The block's timing views are written by
+  OpenSTA and read as flat timing does.
+- The kit's extra DRC rules are not run on the core, as the command leaves
+  them out above 10,000 cells; a trial of them marked 1,126 minimum-area
+  places inside it, which have not been cleared.
+- Thin margins: one SRAM output at 63.82 fF against 64 fF, and the core's
+  shift port skew at 1.204 ns against 1.5 ns.
