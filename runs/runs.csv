@@ -60,3 +60,4 @@ make_signoff_release_pass1,signoff_release.rst,clean clone of a0046dc (fast-forw
 antenna_buffer_trial,signoff_release.rst,sgr_core 6_2_route.odb of make_signoff_release before antenna repair,antenna buffers (40 pins to 4 in one round; second round not finished),,,,,,,,
 make_signoff_release,signoff_release.rst,clean clone of 0443b53 fast-forwarded to 5d0de79,last-fix antenna rounds (run not finished: 1 net left after two rounds),0.014,0.00,0.056,,,,,
 release_v1,signoff_release.rst,clean clone of 758850c (records in 50e336f),make signoff: SIGNOFF PASS at sgr_core sgr_chip sgr_core_eco sgr_chip_eco; project checks pass,0.249,0.00,0.083,0,0,46904,865532,54
+release_v1_release,signoff_release.rst,release_v1 databases at 50e336f,signoff run --release at all four levels: SIGNOFF PASS,0.249,0.00,0.083,0,0,46904,865532,54

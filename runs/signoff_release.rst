@@ -336,3 +336,50 @@ fast-forwarded to it, and ``make`` of the core's ``6_final.odb`` and GDS,
 ``make chip``, ``make irq-eco`` and ``make chip-eco`` then ran no stage:
 every stamp held the same hashes, so the databases are those of the new
 commit.
+
+Release runs
+------------
+
+``signoff run --release`` ran on each level in the same clone at
+``50e336f``, on the databases of ``release_v1``, the two blocks side by side
+from 18:37 and then the two chips, at 7 threads each. Each read its
+figures against the committed ``runs/signoff.csv`` (``record``, 19 of 19
+within the allowed distance).
+
+================  ==============================  ====================================
+level             verdict                         not applicable
+================  ==============================  ====================================
+``sgr_core``      SIGNOFF PASS, 30 passed         frozen, rebuilt, levels, faults
+``sgr_core_eco``  SIGNOFF PASS, 31 passed         rebuilt, levels, faults
+``sgr_chip``      SIGNOFF PASS, 31 passed         frozen, rebuilt, faults
+``sgr_chip_eco``  SIGNOFF PASS, 32 passed         rebuilt, faults
+================  ==============================  ====================================
+
+The blocks' release runs left out the kit's extra DRC rules, with the note
+that this is a release of over 10,000 cells; the chips' ran them.
+
+Mutants at the chip: 26 of 30 caught (86.7%, at least 85%), 6 more proved
+equivalent and 1 set aside; control mutants 17 of 20 (85%, at least 70%).
+These survive every test, and no better test was written for them in this
+release:
+
+* 1: ``rtl/sgr_mbist.v:150``, ``~pass`` stuck at 1 in the code store's
+  macro enable.
+* 12: ``rtl/sgr_peak.v:33``, ``pending`` inverted in the peak unit's clock
+  gate enable.
+* 14: ``rtl/sgr_sample_store.v:131``, ``read_pending[1]`` stuck at 1.
+* 23: ``rtl/sgr_sram_tp512x32.v:36``, ``a_men | b_men`` stuck at 1 in the
+  clock gate enable of ``u_period_buffer.u_sram2``.
+* 90 (control): ``rtl/sgr_packet.v:221``, ``first_length == 14'd0`` stuck
+  at 0 in ``execute``.
+* 91 (control): ``rtl/sgr_peak_lane.v:94``, ``magnitude_valid`` of lane 3
+  never reset.
+* 100 (control): ``rtl/sgr_packet.v:179``, ``rx_valid & ~rx_entry[5]``
+  inverted in ``entry_end``.
+
+Mutants 1 and 23 hold an enable high (a macro's, a clock gate's) and 12
+flips a term of a clock gate's enable; by reasoning, not by a test, they
+change power or when a clock runs rather than the outputs the bench
+compares, and no bench measures that. Mutants 14, 90, 91 and 100 change
+control logic that a bench could observe; the vectors do not reach the
+case.

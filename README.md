@@ -17,7 +17,8 @@ its north-west corner, and the top's power grid over it.
 
 All four levels gave SIGNOFF PASS in the release run `release_v1`, one
 `make signoff` from a clean checkout beside the locked limits, with the
-project's own checks passing (`runs/signoff_release.rst`). Only SIGNOFF
+project's own checks passing, and again under `signoff run --release` on
+the same databases (`runs/signoff_release.rst`). Only SIGNOFF
 PASS from the `signoff` command counts as signed off.
 
 ## Targets
@@ -117,3 +118,6 @@ Open, and written in `doc/integration.rst`:
   places inside it, which have not been cleared.
 - Thin margins: one SRAM output at 63.82 fF against 64 fF, and the core's
   shift port skew at 1.204 ns against 1.5 ns.
+- Seven mutants survive every test (four in control logic); the mutants
+  check passes at 26 of 30 caught, and each survivor is listed in
+  `runs/signoff_release.rst` without a better test yet.
