@@ -383,3 +383,15 @@ change power or when a clock runs rather than the outputs the bench
 compares, and no bench measures that. Mutants 14, 90, 91 and 100 change
 control logic that a bench could observe; the vectors do not reach the
 case.
+
+After the release runs, the clone was fast-forwarded to the commit that
+records them and ``make`` of the core, ``chip``, ``irq-eco`` and
+``chip-eco`` ran again. The ECO's release run had written its SPEFs anew,
+and the chip-on-ECO stamp hashes them, so the ECO'd block's views, its
+abstract, ``5_eco.odb`` and ``6_final.odb`` of ``sgr_chip_eco`` were built
+again; the GDS was not. Each rebuilt file has the same SHA-256 as the input
+that the chip ECO's release run lists in its ``report.json``
+(``6_final.odb``, ``sgr_core.lef`` and the three views), so the release
+databases stand. A rerun of a sign-off thus restarts these steps even when
+nothing changed; that was left as it is. ``make handoff`` then wrote its 30
+files with a manifest on that commit, with a clean tree.
