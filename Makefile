@@ -30,7 +30,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place cts grt route gds views signoff signoff-core core-checks flat-timing images route-image chip-picture ci clean FORCE
+.PHONY: all synth floorplan place cts grt route gds views signoff signoff-core core-checks flat-timing pin-agreement images route-image chip-picture ci clean FORCE
 FORCE:
 
 all: place
@@ -260,6 +260,20 @@ core-checks: $(CORE)/6_final.odb
 # Flat timing of sgr_chip with sgr_core, from both levels' sign-off runs
 flat-timing:
 	tclsh scripts/flat_timing.tcl
+
+# The block's func views against flat timing, pin by pin, at slow (setup) and fast (hold), from both levels' sign-off
+# runs and the core's views (scripts/pin_slacks.tcl, scripts/pin_views.tcl, scripts/pin_agreement.py)
+PINS_OUT := build/t/pins
+pin-agreement:
+	mkdir -p $(PINS_OUT)
+	for corner in slow fast; do \
+		CORNER=$$corner MODE=func PINS=$(PINS_OUT)/flat_$$corner.txt OUT=$(PINS_OUT) \
+			sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(PINS_OUT)/flat_$$corner.log 2>&1; \
+		CORNER=$$corner PINS=$(PINS_OUT)/views_$$corner.txt \
+			sta -no_init -no_splash -exit scripts/pin_views.tcl > $(PINS_OUT)/views_$$corner.log 2>&1; \
+		echo "== func at $$corner"; \
+		python3 scripts/pin_agreement.py $(PINS_OUT)/flat_$$corner.txt $(PINS_OUT)/views_$$corner.txt; \
+	done
 
 # Pictures of the placed core, under a virtual display
 images: $(CORE)/4_place.odb

@@ -303,10 +303,36 @@ chip read -2.759 ns on the old 8.695 ns ``hl_irq`` bound at slow where flat
 timing read -2.989 ns, so the views were 0.23 ns optimistic there (trial
 ``chip_views_spef`` against ``make flat-timing`` of run ``route_repair``);
 views that the flow extracted itself were 2.9 ns optimistic on the same
-path. In run ``release_v1`` both the chip on the views and flat timing pass
-at every pin, but the views' figures at each pin were not compared one by
-one with flat timing's, so no tolerance per pin is stated. Time your top flat
-as well, or leave 0.25 ns on paths through the block's outputs.
+path.
+
+``make pin-agreement`` compares the two pin by pin on the release databases
+(run ``pin_agreement`` on the databases of ``release_v1``): for each signal
+pin of ``u_core``, the worst func slack through it in flat timing and in the
+chip timed on the block's func view, at slow for setup and fast for hold. A
+positive difference means the view is optimistic.
+
+======================================  ===================  ===================
+pins                                    setup, slow          hold, fast
+======================================  ===================  ===================
+``hl_rx_data[3:0]``, ``hl_rx_valid``    -0.089 to -0.063 ns  +0.096 to +0.100 ns
+``hl_tx_data[3:0]``, ``hl_tx_valid``    +0.006 to +0.023 ns  -0.023 to -0.017 ns
+``fe_i[1:0]``, ``fe_q[1:0]``            +0.152 to +0.241 ns  +0.062 to +0.099 ns
+``hl_irq`` (bounded, 20 ns)             +0.300 ns            none timed
+``scan_out[3:0]`` (bounded in func)     +0.258 to +0.617 ns  none timed
+``rst_n``, ``hl_rst_n``, ``fe_rst_n``   +1.383 to +1.855 ns  none timed
+======================================  ===================  ===================
+
+At slow the hold differences are +0.236 to +0.252 ns on the link's inputs.
+So the view agrees with flat timing within 0.25 ns on every data pin that is
+timed against a clock, and is the more pessimistic on the link's inputs at
+setup and its outputs at hold. On the bounded outputs it is up to 0.62 ns
+optimistic, and on the three reset inputs, which the chip bounds by
+``set_max_delay`` to the block's recovery checks, up to 1.86 ns; the cause of
+the reset figure has not been traced. Flat timing meets on all of them with
+at least 4.80 ns of slack. Leave 0.25 ns on data pins, 0.65 ns on the bounded
+outputs and 1.9 ns on the reset inputs when you time the top on the views, or
+time it flat. The clock, scan and ``test_mode`` pins have no data path
+through them in func and are not compared.
 
 Flat timing reads the block's worst setup path 0.246 ns slower than the
 block's own sign-off run (+0.003 ns against +0.249 ns at slow in run
@@ -341,7 +367,9 @@ Every level gives SIGNOFF PASS in run ``release_v1`` and
   worst path, and the block's views read that path as flat timing does.
   Anything the top adds to the block's clock or supply eats into those
   3 ps, so time a changed top flat.
-* The views' agreement with flat timing has not been stated pin by pin.
+* The views are up to 1.86 ns optimistic against flat timing on the three
+  reset inputs (*Hand-off*), for a cause not yet traced, and up to 0.62 ns
+  on the bounded outputs.
 * The sign-off runs leave out the kit's extra DRC rules above 10,000 cells,
   as a release run of the command does. A trial of those rules at the chip
   marked 1,126 minimum-area places (M2.d to M5.d) inside the block (run

@@ -61,3 +61,4 @@ antenna_buffer_trial,signoff_release.rst,sgr_core 6_2_route.odb of make_signoff_
 make_signoff_release,signoff_release.rst,clean clone of 0443b53 fast-forwarded to 5d0de79,last-fix antenna rounds (run not finished: 1 net left after two rounds),0.014,0.00,0.056,,,,,
 release_v1,signoff_release.rst,clean clone of 758850c (records in 50e336f),make signoff: SIGNOFF PASS at sgr_core sgr_chip sgr_core_eco sgr_chip_eco; project checks pass,0.249,0.00,0.083,0,0,46904,865532,54
 release_v1_release,signoff_release.rst,release_v1 databases at 50e336f,signoff run --release at all four levels: SIGNOFF PASS,0.249,0.00,0.083,0,0,46904,865532,54
+pin_agreement,signoff_release.rst,release_v1 databases and sign-off runs,views against flat timing per u_core pin (largest: +0.252 ns hold on data pins; +1.855 ns setup at rst_n),,,,,,,,

@@ -395,3 +395,31 @@ that the chip ECO's release run lists in its ``report.json``
 databases stand. A rerun of a sign-off thus restarts these steps even when
 nothing changed; that was left as it is. ``make handoff`` then wrote its 30
 files with a manifest on that commit, with a clean tree.
+
+Views against flat timing, pin by pin
+-------------------------------------
+
+Run ``pin_agreement``: ``make pin-agreement`` on the databases and sign-off
+runs of ``release_v1``, after the release runs. For each signal pin of
+``u_core`` it takes the worst func slack through the pin in flat timing
+(``scripts/flat_timing.tcl`` with ``PINS`` set) and in the chip timed on the
+block's func view (``scripts/pin_views.tcl``), and
+``scripts/pin_agreement.py`` prints the difference, view minus flat. The
+comparer stopped with an error on a file with an unreadable line.
+
+A first form took the first path that ``find_timing_paths`` returned, which
+is one path per group in no set order, and read the reset inputs 3.15 ns
+apart; the committed form takes the worst of them.
+
+* Setup at slow: the link's inputs -0.089 to -0.063 ns, its outputs +0.006
+  to +0.023 ns, the front end's inputs +0.152 to +0.241 ns, ``hl_irq``
+  +0.300 ns, ``scan_out`` +0.258 to +0.617 ns, and the reset inputs
+  +1.383 ns (``fe_rst_n``), +1.569 ns (``hl_rst_n``) and +1.855 ns
+  (``rst_n``), flat slack 4.800 ns at the least.
+* Hold at slow +0.236 to +0.252 ns on the link's inputs, -0.072 to
+  -0.063 ns on its outputs; at fast +0.062 to +0.100 ns and -0.023 to
+  -0.017 ns.
+* At fast the largest setup difference is +0.652 ns at ``rst_n``.
+
+``doc/integration.rst`` states the tolerance from these figures. The reset
+difference has not been traced.

@@ -242,4 +242,8 @@ if {[llength $problems]} {
     puts "RESULT $mode $corner FAIL: $figures; [join $problems {; }]"
     exit 1
 }
+if {[info exists ::env(PINS)]} {
+    source scripts/pin_slacks.tcl
+    write_pin_slacks $::env(PINS)
+}
 puts "RESULT $mode $corner PASS: $figures"

@@ -75,7 +75,8 @@ sign-off and the ECO with its sign-off run side by side, then the chip's
 sign-off beside the core checks. Single
 stages are `make route`, `make gds`, `make views`, `make chip`,
 `make signoff-core`, `make chip-signoff`, `make core-checks` and
-`make flat-timing`. `make route` ends with two stages on sign-off's own
+`make flat-timing`; `make pin-agreement` compares the block's views with
+flat timing pin by pin. `make route` ends with two stages on sign-off's own
 extraction (`signoff run --only parasitics`): a repair of the routed core
 (`6_4_eco.odb`), and the last fixes on the repaired core, which mend hold
 in scan shift, give a stronger driver to every slew or capacitance
@@ -116,6 +117,10 @@ Open, and written in `doc/integration.rst`:
 - The kit's extra DRC rules are not run on the core, as the command leaves
   them out above 10,000 cells; a trial of them marked 1,126 minimum-area
   places inside it, which have not been cleared.
+- The block's timing views agree with flat timing within 0.25 ns on its
+  data pins, but are up to 0.62 ns optimistic on the bounded outputs and up
+  to 1.86 ns on the reset inputs, for a cause not yet traced (`make
+  pin-agreement`, run `pin_agreement`).
 - Thin margins: one SRAM output at 63.82 fF against 64 fF, and the core's
   shift port skew at 1.204 ns against 1.5 ns.
 - Seven mutants survive every test (four in control logic); the mutants
