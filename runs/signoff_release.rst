@@ -423,3 +423,16 @@ apart; the committed form takes the worst of them.
 
 ``doc/integration.rst`` states the tolerance from these figures. The reset
 difference has not been traced.
+
+The release commit
+------------------
+
+``v1.0`` is the commit of this record, after the pin-by-pin comparison. Against
+``758850c``, the commit of the release run, it changes the records, the
+README, ``doc/``, a new ``make pin-agreement`` target with its three
+scripts, and ``scripts/flat_timing.tcl``, which writes the pin file only
+when ``PINS`` is set and otherwise runs as in the release run. No stage
+reads any of these: in the release clone fast-forwarded to it, ``make`` of
+the core's ``6_final.odb`` and GDS, ``chip``, ``irq-eco`` and ``chip-eco``
+ran nothing, and ``sgr_chip_eco/6_final.odb`` kept the hash that its release
+run lists.
