@@ -51,11 +51,6 @@ name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
-# Leave out the kit's extra DRC rules, as a release run does for a design of over 10,000 cells; on this die they
-# take over an hour
-[decks]
-extra_rules = false
-
 # The power workload runs the front end at its own 488.28 ns, where the bench's other runs use 60 ns to keep short
 [power]
 workload = "test=workload +fe_period_ns=488.28 +watchdog_us=30000"

@@ -172,6 +172,50 @@ foreach name [lsort -unique $drivers] {
     }
 }
 fix_time "$upsized buffers upsized, $buffered buffers inserted"
+
+# SRAM outputs within 3% of their capacitance limit get an sg13g2_buf_4 at the pin, so that the macro drives only the
+# buffer. Release run release_v1 left u_period_buffer.u_sram1.u_macro/B_DOUT[8] at 63.82 fF against 64 fF, a flop
+# 232 um away on 61 fF of wire. The load is the top of the timer's capacitance range at either corner.
+set near_cap 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        continue
+    }
+    set name [$master getName]
+    if {![info exists cap_limit($name)]} {
+        set handle [open $kit/sg13g2_sram/lib/${name}_slow_1p08V_125C.lib]
+        set text [read $handle]
+        close $handle
+        set limits [lmap {match value} [regexp -all -inline {max_capacitance\s*:\s*"?([0-9.]+)} $text] {set value}]
+        if {![llength $limits]} {
+            error "fix: no max_capacitance in the slow Liberty of $name"
+        }
+        set cap_limit($name) [tcl::mathfunc::min {*}$limits]
+    }
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            continue
+        }
+        set load [expr {1e12 * max([$net capacitance [sta::find_scene slow] max], [$net capacitance [sta::find_scene fast] max])}]
+        if {$load > 0.97 * $cap_limit($name)} {
+            set box [[sta::sta_to_db_pin $pin] getBBox]
+            puts "fix: [get_full_name $pin] drives [format %.4f $load] pF, limit $cap_limit($name) pF: sg13g2_buf_4 at the pin"
+            insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+                -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
+                -buffer_name fix_macro_$near_cap
+            incr near_cap
+        }
+    }
+}
+fix_time "$near_cap SRAM outputs within 3% of their capacitance limit buffered"
+
+# Repair setup to 0.15 ns. Flat timing of the chip reads pin capacitance at the top of the Liberty range, as this
+# timer does, and read +0.003 ns on release_v1 where this stage began at +0.014 ns.
+if {[catch {repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffer_removal} message]} {
+    puts "fix: setup repair stopped: $message"
+}
 report_corners "fixed (before legalisation)"
 
 # Every port meets a buffer, as sign-off's electrical check asks of a port that switches: an input port whose net
