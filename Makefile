@@ -261,19 +261,25 @@ core-checks: $(CORE)/6_final.odb
 flat-timing:
 	tclsh scripts/flat_timing.tcl
 
-# The block's func views against flat timing, pin by pin, at slow (setup) and fast (hold), from both levels' sign-off
-# runs and the core's views (scripts/pin_slacks.tcl, scripts/pin_views.tcl, scripts/pin_agreement.py)
+# The block's func views against flat timing, pin by pin, at slow and fast, from both levels' sign-off runs and the
+# core's views (scripts/pin_slacks.tcl, scripts/pin_views.tcl, scripts/pin_agreement.py). It fails where a view is
+# kinder than flat timing by more than PIN_TOLERANCE ns.
 PINS_OUT := build/t/pins
+PIN_TOLERANCE := 0.05
 pin-agreement:
 	mkdir -p $(PINS_OUT)
+	failed=""; \
 	for corner in slow fast; do \
 		CORNER=$$corner MODE=func PINS=$(PINS_OUT)/flat_$$corner.txt OUT=$(PINS_OUT) \
-			sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(PINS_OUT)/flat_$$corner.log 2>&1; \
-		CORNER=$$corner PINS=$(PINS_OUT)/views_$$corner.txt \
-			sta -no_init -no_splash -exit scripts/pin_views.tcl > $(PINS_OUT)/views_$$corner.log 2>&1; \
+			sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(PINS_OUT)/flat_$$corner.log 2>&1 || failed="$$failed flat_$$corner"; \
+		CORNER=$$corner VIEWS=$(VIEWS) PINS=$(PINS_OUT)/views_$$corner.txt \
+			sta -no_init -no_splash -exit scripts/pin_views.tcl > $(PINS_OUT)/views_$$corner.log 2>&1 || failed="$$failed views_$$corner"; \
 		echo "== func at $$corner"; \
-		python3 scripts/pin_agreement.py $(PINS_OUT)/flat_$$corner.txt $(PINS_OUT)/views_$$corner.txt; \
-	done
+		python3 scripts/pin_agreement.py --tolerance $(PIN_TOLERANCE) $(PINS_OUT)/flat_$$corner.txt $(PINS_OUT)/views_$$corner.txt \
+			|| failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make pin-agreement: failed:$$failed"; exit 1; fi; \
+	echo "make pin-agreement: every pin within $(PIN_TOLERANCE) ns"
 
 # Pictures of the placed core, under a virtual display
 images: $(CORE)/4_place.odb

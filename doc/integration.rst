@@ -287,12 +287,12 @@ file                           content
 =============================  =====================================================================
 
 There is no bist view, since that mode differs from func only inside the
-block. The views leave out the inputs' driving cell, since the pads drive
-those pins, and the fast view reads the SRAMs' Liberty at -55 C, the kit's
-fast SRAM corner. The committed SDC files source the sign-off command's
-clock-arrival procedures, so the plain files are those constraints read on
-the final database and written out. Their port budgets count from a register
-that the procedures pick at the slow corner.
+block. The views assume no driving cell at the inputs, since every arc is a
+table against the slew at the pin, and the fast view reads the SRAMs'
+Liberty at -55 C, the kit's fast SRAM corner. The committed SDC files source
+the sign-off command's clock-arrival procedures, so the plain files are those
+constraints read on the final database and written out. Their port budgets
+count from a register that the procedures pick at the slow corner.
 
 The tolerance within which the block's Liberty agrees with flat timing at its
 pins is stated from the flat-timing comparison (``scripts/flat_timing.tcl``,
@@ -305,34 +305,66 @@ timing read -2.989 ns, so the views were 0.23 ns optimistic there (trial
 views that the flow extracted itself were 2.9 ns optimistic on the same
 path.
 
-``make pin-agreement`` compares the two pin by pin on the release databases
-(run ``pin_agreement`` on the databases of ``release_v1``): for each signal
-pin of ``u_core``, the worst func slack through it in flat timing and in the
-chip timed on the block's func view, at slow for setup and fast for hold. A
-positive difference means the view is optimistic.
+``flow/sgr_core/views.tcl`` takes only the form of each view from
+``write_timing_model``: the pins, their capacitance, the clock latencies and
+which arcs exist. The writer's values are kinder than flat timing, because it
+leaves out the derates, times every input from an ideal edge, and sets loads
+of its own on the ports, which drops each port's wire from the extraction
+(the root of the ``hl_rx_clk`` tree also drives ``hl_tx_clk``). The script
+therefore measures every arc again on the same database and extraction and
+writes the measured values in place of the writer's. Each setup and hold arc
+becomes a table against the slews at the clock pin and at the data pin,
+timed with the block's 5% derates, since the chip derates no check arc of a
+view. Each output arc and each ``hl_tx_clk`` arc becomes a table against the
+slew at the clock pin and the load beyond the pin, timed without derates,
+since the chip derates those arcs as it does its own cells. While the checks
+are measured, every output carries the input of an ``sg13g2_IOPadOut16mA``
+pad, as in the chip. Each input pin gives its capacitance as a range, so that
+hold at the chip loads the pin's driver as flat timing does. The log of each
+session (``views_MODE_CORNER.log``) lists every arc with the writer's value
+and the measured one, and a session takes about 3.5 minutes. The hand-off of
+run ``release_v1`` was written before this change, so write it again before
+you use it.
 
-======================================  ===================  ===================
-pins                                    setup, slow          hold, fast
-======================================  ===================  ===================
-``hl_rx_data[3:0]``, ``hl_rx_valid``    -0.089 to -0.063 ns  +0.096 to +0.100 ns
-``hl_tx_data[3:0]``, ``hl_tx_valid``    +0.006 to +0.023 ns  -0.023 to -0.017 ns
-``fe_i[1:0]``, ``fe_q[1:0]``            +0.152 to +0.241 ns  +0.062 to +0.099 ns
-``hl_irq`` (bounded, 20 ns)             +0.300 ns            none timed
-``scan_out[3:0]`` (bounded in func)     +0.258 to +0.617 ns  none timed
-``rst_n``, ``hl_rst_n``, ``fe_rst_n``   +1.383 to +1.855 ns  none timed
-======================================  ===================  ===================
+``make pin-agreement`` compares the chip timed on the block's func views
+with flat timing, pin by pin, at slow and fast. For each signal pin of
+``u_core``, each edge at the pin and each clock that captures the path, it
+takes the worst setup and hold slack in both analyses, and it fails when the
+view is kinder than flat timing by more than 0.05 ns
+(``PIN_TOLERANCE``). Paths that end at an unclocked pin inside the block are
+left out. Flat timing finds them only under the chip's ``set_max_delay
+-from`` on the reset inputs, at antenna diodes and at the reset bypass muxes
+that ``test_mode`` at 0 cuts off, where no check is made. An earlier form of
+the comparison took the worst of those against the view's recovery checks,
+which gave the reset inputs' 1.86 ns. The differences below are the view's
+slack minus flat timing's, so a positive one means the view is kinder (run
+``pin_agreement_trace`` on the databases of ``release_v1``).
 
-At slow the hold differences are +0.236 to +0.252 ns on the link's inputs.
-So the view agrees with flat timing within 0.25 ns on every data pin that is
-timed against a clock, and is the more pessimistic on the link's inputs at
-setup and its outputs at hold. On the bounded outputs it is up to 0.62 ns
-optimistic, and on the three reset inputs, which the chip bounds by
-``set_max_delay`` to the block's recovery checks, up to 1.86 ns; the cause of
-the reset figure has not been traced. Flat timing meets on all of them with
-at least 4.80 ns of slack. Leave 0.25 ns on data pins, 0.65 ns on the bounded
-outputs and 1.9 ns on the reset inputs when you time the top on the views, or
-time it flat. The clock, scan and ``test_mode`` pins have no data path
-through them in func and are not compared.
+======================================  ================  ================  ================  ================
+pins                                    setup, slow       hold, slow        setup, fast       hold, fast
+======================================  ================  ================  ================  ================
+``hl_rx_data[3:0]``, ``hl_rx_valid``    -0.013 to -0.008  +0.018 to +0.021  -0.001 to +0.000  +0.003 to +0.004
+``hl_tx_data[3:0]``, ``hl_tx_valid``    -0.057 to -0.040  -0.056 to -0.039  -0.023 to -0.018  -0.013 to -0.005
+``fe_i[1:0]``, ``fe_q[1:0]``            -0.028 to -0.000  -0.000 to +0.022  -0.021 to +0.002  -0.001 to +0.018
+``rst_n``, ``hl_rst_n``, ``fe_rst_n``   -0.039 to +0.014  none timed        -0.016 to +0.007  none timed
+``hl_irq`` (bounded, 20 ns)             -0.004 to +0.025  none timed        +0.002 to +0.028  none timed
+``scan_out[3:0]`` (bounded, 25 ns)      -0.018 to +0.088  none timed        -0.001 to +0.047  none timed
+======================================  ================  ================  ================  ================
+
+Every pin is within 0.05 ns except ``scan_out[3]`` (+0.088 ns) and
+``scan_out[2]`` (+0.061 ns) on a rising edge at slow. Each of them leaves the
+block through about 0.34 pF of its own wire and reaches its pad through
+about 0.12 pF and 650 ohm of the chip's wire. The view is exact at the pin,
+but the chip times its own wire from the pin as if the pin's edge were a
+ramp, so at slow the pad sees 0.99 ns of slew on ``scan_out[3]`` where flat
+timing gives 1.12 ns, and the pad is 0.07 ns faster. A Liberty arc cannot
+carry that, since it depends on the chip's wire. Flat timing meets these
+paths with at least 15 ns of slack. Leave 0.1 ns on an output whose wire to
+its pad is long, or time the top flat. The views are up to 0.057 ns more
+pessimistic than flat timing on the link's outputs, because the chip cannot
+credit the clock path that the forwarded clock and the data share inside the
+block. The clock, scan and ``test_mode`` pins have no data path through them
+in func and are not compared.
 
 Flat timing reads the block's worst setup path 0.246 ns slower than the
 block's own sign-off run (+0.003 ns against +0.249 ns at slow in run
@@ -367,9 +399,9 @@ Every level gives SIGNOFF PASS in run ``release_v1`` and
   worst path, and the block's views read that path as flat timing does.
   Anything the top adds to the block's clock or supply eats into those
   3 ps, so time a changed top flat.
-* The views are up to 1.86 ns optimistic against flat timing on the three
-  reset inputs (*Hand-off*), for a cause not yet traced, and up to 0.62 ns
-  on the bounded outputs.
+* The views are within 0.05 ns of flat timing on every pin but
+  ``scan_out[3]`` and ``scan_out[2]``, which are up to 0.088 ns kinder at
+  slow because of the chip's wire to their pads (*Hand-off*).
 * The sign-off runs leave out the kit's extra DRC rules above 10,000 cells,
   as a release run of the command does. A trial of those rules at the chip
   marked 1,126 minimum-area places (M2.d to M5.d) inside the block (run
