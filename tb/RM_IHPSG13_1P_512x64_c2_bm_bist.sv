@@ -55,6 +55,34 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
 
     assign A_DOUT = read_data;
 
+    // Check that the clock pulses only for an access or in BIST
+    always @(posedge clock) begin
+        if (!A_BIST_EN && !A_MEN)
+            $error("%m: clock pulse with the macro idle");
+    end
+
+    // Count BIST operations, one March C- of ten per address for each run
+    int bist_operations = 0;
+    bit bist_seen = 1'b0;
+
+    // Start and end a run on known levels only, and judge only a run with operations, since a netlist's flops
+    // may start with the enable set until reset clears it
+    always @(A_BIST_EN) begin
+        if (A_BIST_EN === 1'b1 && !bist_seen) begin
+            bist_seen = 1'b1;
+            bist_operations = 0;
+        end else if (A_BIST_EN === 1'b0 && bist_seen) begin
+            if (bist_operations != 0 && bist_operations != 10 * 512)
+                $error("%m: %0d BIST operations in one run, expected %0d", bist_operations, 10 * 512);
+            bist_seen = 1'b0;
+        end
+    end
+
+    always @(posedge clock) begin
+        if (A_BIST_EN && A_BIST_MEN)
+            bist_operations++;
+    end
+
     function automatic bit sgr_sram_fault_selected(input string path);
         string name;
         string clean;

@@ -95,6 +95,43 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     assign A_DOUT = read_data_a;
     assign B_DOUT = read_data_b;
 
+    // Check that the clocks pulse only for an access or in BIST
+    always @(posedge A_CLK) begin
+        if (!A_BIST_EN && !A_MEN && !B_MEN)
+            $error("%m: clock pulse with the macro idle");
+    end
+
+    // Count each port's BIST operations, one March C- of ten per address for each run
+    int bist_operations_a = 0;
+    int bist_operations_b = 0;
+    bit bist_seen = 1'b0;
+
+    // Start and end a run on known levels only, and judge only a run with operations, since a netlist's flops
+    // may start with the enable set until reset clears it
+    always @(A_BIST_EN) begin
+        if (A_BIST_EN === 1'b1 && !bist_seen) begin
+            bist_seen = 1'b1;
+            bist_operations_a = 0;
+            bist_operations_b = 0;
+        end else if (A_BIST_EN === 1'b0 && bist_seen) begin
+            if (bist_operations_a + bist_operations_b != 0 &&
+                (bist_operations_a != 10 * 512 || bist_operations_b != 10 * 512))
+                $error("%m: %0d and %0d BIST operations on ports A and B in one run, expected %0d each",
+                       bist_operations_a, bist_operations_b, 10 * 512);
+            bist_seen = 1'b0;
+        end
+    end
+
+    always @(posedge clock_a) begin
+        if (A_BIST_EN && A_BIST_MEN)
+            bist_operations_a++;
+    end
+
+    always @(posedge clock_b) begin
+        if (B_BIST_EN && B_BIST_MEN)
+            bist_operations_b++;
+    end
+
     function automatic bit sgr_sram_fault_selected(input string path);
         string name;
         string clean;

@@ -746,6 +746,21 @@ module sgr_chip_tb;
         expect_status(ST_HELD, ST_HELD, $sformatf("with hl_irq high %s", what));
     endtask
 
+    // Wait for hl_irq with the link idle
+    // No delay is specified for an event, so the response bound of 40 link cycles stands in.
+    task automatic expect_irq_alone(input string what);
+        int waited;
+        waited = 0;
+        while (hl_irq !== 1'b1 && waited < RESPONSE_LATENCY) begin
+            @(posedge hl_rx_clk);
+            waited++;
+        end
+        if (hl_irq !== 1'b1)
+            fail($sformatf("hl_irq low %0d link cycles after %s, with the link idle", RESPONSE_LATENCY, what));
+        else
+            note($sformatf("hl_irq high %0d link cycles after %s", waited, what));
+    endtask
+
     task automatic wait_cycles(input int count);
         repeat (count) @(posedge clk);
     endtask
@@ -878,7 +893,10 @@ module sgr_chip_tb;
         expect_events(EV_LINK_ERROR, "after a LOAD_SPECTRUM with buffer nibble 0x8");
         expect_status(32'h1FF, 32'h0, "after a LOAD_SPECTRUM with buffer nibble 0x8");
         clear_events();
+        sync_link();
+        check(hl_irq === 1'b0, "hl_irq high before a short WRITE_REG");
         command({12'h0AB, REG_IRQ_ENABLE, CMD_WRITE_REG}, 6);
+        expect_irq_alone("a short WRITE_REG");
         expect_events(EV_LINK_ERROR, "after a short WRITE_REG");
         expect_reg(REG_IRQ_ENABLE, 32'h1F, "IRQ_ENABLE after a short WRITE_REG");
         clear_events();
@@ -937,7 +955,9 @@ module sgr_chip_tb;
         expect_status(32'h1FF, ST_SPEC0, "after loading buffer 0");
         load_full(1, row_spectrum(1));
         expect_status(32'h1FF, ST_SPEC0 | ST_SPEC1, "after loading both buffers");
+        check(hl_irq === 1'b0, "hl_irq high before a short LOAD_SPECTRUM");
         load_spectrum(1, row_spectrum(1), 100, ENTRIES);
+        expect_irq_alone("a short LOAD_SPECTRUM");
         expect_events(EV_LINK_ERROR, "after a short LOAD_SPECTRUM");
         expect_status(32'h1FF, ST_SPEC0, "after a short reload of buffer 1");
         clear_events();
