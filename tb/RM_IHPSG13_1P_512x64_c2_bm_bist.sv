@@ -64,18 +64,20 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     // Count BIST operations, one March C- of ten per address for each run
     int bist_operations = 0;
     bit bist_seen = 1'b0;
+    bit bist_low = 1'b0;
 
-    // Start and end a run on known levels only, and judge only a run with operations, since a netlist's flops
-    // may start with the enable set until reset clears it
+    // Start a run only where the enable rises from a known low, and judge only a run of at least one address. A
+    // netlist's flops can start with the enable set, or set it at a clock edge, until reset clears it.
     always @(A_BIST_EN) begin
-        if (A_BIST_EN === 1'b1 && !bist_seen) begin
+        if (A_BIST_EN === 1'b1 && bist_low && !bist_seen) begin
             bist_seen = 1'b1;
             bist_operations = 0;
         end else if (A_BIST_EN === 1'b0 && bist_seen) begin
-            if (bist_operations != 0 && bist_operations != 10 * 512)
+            if (bist_operations >= 10 && bist_operations != 10 * 512)
                 $error("%m: %0d BIST operations in one run, expected %0d", bist_operations, 10 * 512);
             bist_seen = 1'b0;
         end
+        bist_low = A_BIST_EN === 1'b0;
     end
 
     always @(posedge clock) begin

@@ -105,21 +105,23 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     int bist_operations_a = 0;
     int bist_operations_b = 0;
     bit bist_seen = 1'b0;
+    bit bist_low = 1'b0;
 
-    // Start and end a run on known levels only, and judge only a run with operations, since a netlist's flops
-    // may start with the enable set until reset clears it
+    // Start a run only where the enable rises from a known low, and judge only a run of at least one address. A
+    // netlist's flops can start with the enable set, or set it at a clock edge, until reset clears it.
     always @(A_BIST_EN) begin
-        if (A_BIST_EN === 1'b1 && !bist_seen) begin
+        if (A_BIST_EN === 1'b1 && bist_low && !bist_seen) begin
             bist_seen = 1'b1;
             bist_operations_a = 0;
             bist_operations_b = 0;
         end else if (A_BIST_EN === 1'b0 && bist_seen) begin
-            if (bist_operations_a + bist_operations_b != 0 &&
+            if (bist_operations_a + bist_operations_b >= 10 &&
                 (bist_operations_a != 10 * 512 || bist_operations_b != 10 * 512))
                 $error("%m: %0d and %0d BIST operations on ports A and B in one run, expected %0d each",
                        bist_operations_a, bist_operations_b, 10 * 512);
             bist_seen = 1'b0;
         end
+        bist_low = A_BIST_EN === 1'b0;
     end
 
     always @(posedge clock_a) begin
