@@ -80,6 +80,23 @@ if {$mode eq "shift"} {
         }
     }
     puts "delay chain: $chained delay cells"
+
+    # Drive heavy block pins from a buffer after the chain. The last delay cell in front of scan_en drove the pin's
+    # 413 fF against its 300 fF limit, at 2.6 ns of slew (run release_v1_1).
+    set driven 0
+    foreach cell [get_cells -quiet shift_chain_*] {
+        set output [get_pins -of_objects $cell -filter "direction==output"]
+        set net [get_nets -of_objects $output]
+        set load [expr {1e12 * max([$net capacitance [sta::find_scene slow] max], [$net capacitance [sta::find_scene fast] max])}]
+        if {$load > 0.8 * 0.3} {
+            set box [[sta::sta_to_db_inst $cell] getBBox]
+            puts "delay chain: [get_full_name $cell] drives [format %.3f $load] pF: sg13g2_buf_8 after it"
+            insert_buffer -buffer_cell sg13g2_buf_8 -net $net -buffer_name shift_drive_$driven \
+                -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+            incr driven
+        }
+    }
+    puts "delay chain: $driven drive buffers"
 }
 global_route -start_incremental
 detailed_placement
