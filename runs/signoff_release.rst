@@ -436,3 +436,73 @@ reads any of these: in the release clone fast-forwarded to it, ``make`` of
 the core's ``6_final.odb`` and GDS, ``chip``, ``irq-eco`` and ``chip-eco``
 ran nothing, and ``sgr_chip_eco/6_final.odb`` kept the hash that its release
 run lists.
+
+Surviving mutants after the release
+-----------------------------------
+
+Runs ``mutants_1_1``: ``signoff run --only lock,design,bench,coverage,mutants
+-j 3`` at each level on the release's RTL and the new testbench, each into
+a folder of its own, then ``--only lock,design,bench,gatesim`` at each level
+for the netlists. Each of the seven chip survivors of 1.0 was also run by
+hand through all twelve bench runs, on the sign-off's own mutated netlist
+with ``+signoff_mutant=N``.
+
+Two changes in the testbench catch three of them:
+
+* The ``registers`` run checks that ``hl_irq`` rises, with nothing more
+  sent on the link, after a ``WRITE_REG`` and a ``LOAD_SPECTRUM`` that end
+  early. Mutant 100 never sees an end-of-packet entry, so such a packet sets
+  ``LINK_ERROR`` only when the next packet starts, and a host that sleeps
+  after it is never woken. On the RTL ``hl_irq`` rises 4 and 5 link cycles
+  after the two packets.
+* The SRAM models in ``tb/`` check that a macro's clock pulses only while
+  ``MEN`` (either port's, on the two-port macro) or ``BIST_EN`` is high, and
+  that each BIST run makes one March C- of 5,120 operations on each port.
+  Mutant 23 keeps bank 2's clock running while the bank is idle, and mutant
+  1 runs March C- a second time on both code-store macros. A run starts only
+  where ``BIST_EN`` rises from a known low, and only a run of at least ten
+  operations is judged: gate simulation seeds the flops, and with every
+  flop at one the enable was set for one clock edge before reset cleared it.
+
+=============  ==========================  ==========================
+level          1.0 (``release_v1``)        ``mutants_1_1``
+=============  ==========================  ==========================
+``sgr_chip``   26 of 30, control 17 of 20  28 of 30, control 18 of 20
+``sgr_core``   26 of 30, control 15 of 20  26 of 30, control 16 of 20
+=============  ==========================  ==========================
+
+The core's draw holds none of the seven. Of its own survivors in 1.0,
+control mutant 104 is now caught as well. Gate simulation passes
+24 of 24 at both levels. The mutants check took 528 s at the chip and 507 s
+at the core, against 396 s and 403 s before, with the machine shared by a
+layout run.
+
+Four of the seven survive, and none reaches a pin in legal use, so the
+release record's reading that a bench could observe 14, 90 and 91 does not
+hold:
+
+* 14: ``read_pending[1]`` only gates the read-data register of sample-store
+  macro 1 and the choice of the word last read. The macro's output holds
+  between its reads, so both come out the same, unless a fold read meets a
+  capture write on one macro. A hypothesis starts its fold only after the
+  capture's last write.
+* 90: the stuck test sends a packet with an unknown code to ``FIELDS``
+  instead of ``DROP``. ``execute`` stays the same for every code, and the
+  only change is that the packet's end sets ``LINK_ERROR`` a second time.
+  The packet's first nibble has already set that sticky bit, and no packet
+  can clear it in between.
+* 91: lane 3's ``magnitude_valid`` keeps the peak unit's clock gate open,
+  so it clears at the first clock edge inside the reset, and the entry that
+  it ranks at that edge has already been reset to not valid. A trial that
+  pulsed ``rst_n`` at three points in the last inverse stage and then
+  searched a new capture gave the model's result with and without the
+  mutant. Only a four-state simulation would show the difference.
+* 12: the peak unit's clock runs while the unit is idle. The stall that it
+  could cause needs a merge start while the lanes are busy, which never
+  happens because the start comes in the cycle in which the lanes fall idle.
+  The gate is a kit cell, and the sign-off's design check refuses a bench
+  that binds to or reaches into the design (``bench/inside``), so no check
+  at the gate's pins was written.
+
+The core's own draw leaves 7, 18, 21, 28 and control mutants 93, 98, 103
+and 108; they were not examined in this release.

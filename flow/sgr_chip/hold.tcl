@@ -89,10 +89,10 @@ if {$mode eq "shift"} {
         set net [get_nets -of_objects $output]
         set load [expr {1e12 * max([$net capacitance [sta::find_scene slow] max], [$net capacitance [sta::find_scene fast] max])}]
         if {$load > 0.8 * 0.3} {
-            set box [[sta::sta_to_db_inst $cell] getBBox]
+            lassign [[sta::sta_to_db_inst $cell] getLocation] x y
             puts "delay chain: [get_full_name $cell] drives [format %.3f $load] pF: sg13g2_buf_8 after it"
             insert_buffer -buffer_cell sg13g2_buf_8 -net $net -buffer_name shift_drive_$driven \
-                -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
             incr driven
         }
     }

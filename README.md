@@ -123,6 +123,7 @@ Open, and written in `doc/integration.rst`:
   pin-agreement`, run `pin_agreement`).
 - Thin margins: one SRAM output at 63.82 fF against 64 fF, and the core's
   shift port skew at 1.204 ns against 1.5 ns.
-- Seven mutants survive every test (four in control logic); the mutants
-  check passes at 26 of 30 caught, and each survivor is listed in
-  `runs/signoff_release.rst` without a better test yet.
+- Seven mutants survived every test of the release run (four in control
+  logic); the mutants check passed at 26 of 30 caught. A later check of the
+  `registers` run catches mutant 100, and `runs/signoff_release.rst` gives
+  the reason each of the other six escapes.
