@@ -62,3 +62,9 @@ make_signoff_release,signoff_release.rst,clean clone of 0443b53 fast-forwarded t
 release_v1,signoff_release.rst,clean clone of 758850c (records in 50e336f),make signoff: SIGNOFF PASS at sgr_core sgr_chip sgr_core_eco sgr_chip_eco; project checks pass,0.249,0.00,0.083,0,0,46904,865532,54
 release_v1_release,signoff_release.rst,release_v1 databases at 50e336f,signoff run --release at all four levels: SIGNOFF PASS,0.249,0.00,0.083,0,0,46904,865532,54
 pin_agreement,signoff_release.rst,release_v1 databases and sign-off runs,views against flat timing per u_core pin (largest: +0.252 ns hold on data pins; +1.855 ns setup at rst_n),,,,,,,,
+drc_extra_v1,drc_extra_rules.rst,release_v1 databases,routed core: signoff --only drc with the kit's extra rules (0 markers),,,,,0,,,
+pin_agreement_trace,release_1_1.rst,release_v1 databases with views measured arc by arc,views against flat timing per pin edge and clock (largest kinder: +0.088 ns setup at scan_out[3]),,,,,,,,
+mutants_1_1,signoff_release.rst,release RTL with the 1.1 testbench,bench coverage mutants and gatesim at both levels (chip 28 of 30 caught; core 26 of 30),,,,,,,,
+fix_margin,release_1_1.rst,release_v1 databases from the last-fix stage with setup margin 0.15 ns,routed (sign-off --only timing),0.3705,0.00,0.082,,,,,
+release_v1_1,release_1_1.rst,clean clone of a570789 fast-forwarded to 266b02f,make signoff (chip stages again by their make targets after the shift drive fix): SIGNOFF PASS at sgr_core sgr_chip sgr_core_eco sgr_chip_eco; project checks pass,0.370,0.00,0.082,0,0,46906,865576,54
+release_v1_1_release,release_1_1.rst,release_v1_1 databases,signoff run --release at all four levels: SIGNOFF PASS,0.370,0.00,0.082,0,0,46906,865576,54
