@@ -227,3 +227,7 @@ The release runs took 27.5 minutes at the core, 26 minutes at the chip and
 wrote its 30 files with a manifest on ``266b02f`` (the tree held the new
 ``runs/signoff.csv`` and picture), and ``make pinout`` wrote
 ``doc/pinout.rst`` unchanged.
+
+The clone was then fast-forwarded to the commit that records this run, and
+``make`` of the core's GDS, ``chip``, ``irq-eco`` and ``chip-eco`` ran no
+step, so the release databases stand on that commit.
