@@ -30,6 +30,15 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# Content stamps of committed files, for the rules that name a source file beside their build inputs: a stamp is
+# rewritten only when its file's content changes, so that a new checkout beside an existing build folder reruns
+# only what its changes reach.
+src = $(foreach file,$(1),$(BUILD)/src/$(file).sha256)
+$(BUILD)/src/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 .PHONY: all synth floorplan place cts grt route gds views signoff signoff-core core-checks flat-timing pin-agreement images route-image chip-picture ci clean FORCE
 FORCE:
 
@@ -205,12 +214,13 @@ VIEW_DB = $(if $(filter placed,$(VIEW_STAGE)),$(CORE)/4_place.odb,$(CORE)/6_fina
 # Routed views read sign-off's parasitics of the final core, one SPEF for each corner. Only the SPEFs are used here:
 # the whole sign-off judges the database.
 FINAL_RC := $(CORE)/final_rc
-$(FINAL_RC)/spef.sha256: $(CORE)/6_final.odb $(CORE)/1_synth.v signoff/sgr_core.toml signoff/sgr_core.limits.toml
+$(FINAL_RC)/spef.sha256: $(CORE)/6_final.odb $(CORE)/1_synth.v $(call src,signoff/sgr_core.toml signoff/sgr_core.limits.toml)
 	signoff run signoff/sgr_core.toml --only parasitics -D build=$(BUILD) --out $(FINAL_RC) \
 		> $(CORE)/logs/final_rc.log 2>&1 || tail -n 5 $(CORE)/logs/final_rc.log
 	sha256sum $(FINAL_RC)/parasitics/{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.spef > $@
 
-views: $(VIEW_DB) flow/sgr_core/views.tcl $(if $(filter placed,$(VIEW_STAGE)),,$(FINAL_RC)/spef.sha256)
+VIEW_SOURCES := $(call src,flow/sgr_core/views.tcl flow/sgr_core/func.sdc flow/sgr_core/shift.sdc)
+views: $(VIEW_DB) $(VIEW_SOURCES) $(if $(filter placed,$(VIEW_STAGE)),,$(FINAL_RC)/spef.sha256)
 	for mode in func shift; do \
 		for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
 			IN=$(VIEW_DB) VIEWS=$(VIEWS) CORNER=$$corner MODE=$$mode STAGE=$(VIEW_STAGE) SPEF=$(FINAL_RC)/parasitics/$$corner.spef \

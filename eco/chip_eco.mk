@@ -51,7 +51,7 @@ $(CHIP_ECO)/5_eco.odb: $(CHIP_ECO)/top.stamp $(CHIP_ECO)/sgr_core.lef
 	IN=$(CHIP)/6_final.odb CORE_LEF=$(CHIP_ECO)/sgr_core.lef OUT=$@ \
 		$(CHIP_RUN) openroad -no_init -exit eco/chip_eco.tcl 2>&1 | tee $(CHIP_ECO)/logs/5_eco.log
 
-$(CHIP_ECO)/6_final.odb: $(CHIP_ECO)/5_eco.odb flow/sgr_chip/final.tcl
+$(CHIP_ECO)/6_final.odb: $(CHIP_ECO)/5_eco.odb $(call src,flow/setup.tcl flow/sgr_chip/final.tcl)
 	IN=$< OUT=$@ $(CHIP_RUN) openroad -no_init -exit flow/sgr_chip/final.tcl 2>&1 | tee $(CHIP_ECO)/logs/6_final.log
 
 # Stream as the chip does, with the ECO'd abstract in the technology file and the ECO's GDS for the block
@@ -73,7 +73,7 @@ $(CHIP_ECO)/6_1_merged.gds: $(CHIP_ECO)/gds.stamp
 		2>&1 | tee $(CHIP_ECO)/logs/6_1_merged.log
 
 # Seal ring, metal fill, device fill and the block's metal fill, each step of flow/sgr_chip/finish.py as the chip runs it
-$(CHIP_ECO)/6_2_seal.gds: $(CHIP_ECO)/6_1_merged.gds flow/sgr_chip/finish.py
+$(CHIP_ECO)/6_2_seal.gds: $(CHIP_ECO)/6_1_merged.gds $(call src,flow/sgr_chip/finish.py)
 	$(KLAYOUT_RUN) -r flow/sgr_chip/finish.py -rd step=seal -rd input=$< -rd def_file=$(CHIP_ECO)/6_final.def -rd output=$@ \
 		2>&1 | tee $(CHIP_ECO)/logs/6_2_seal.log
 
@@ -81,12 +81,12 @@ $(CHIP_ECO)/6_3_metal_fill.gds: $(CHIP_ECO)/6_2_seal.gds
 	$(KLAYOUT_RUN) -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py -rd output_file=$@ -rd no_activ $< \
 		2>&1 | tee $(CHIP_ECO)/logs/6_3_metal_fill.log
 
-$(CHIP_ECO)/6_4_device_fill.gds: $(CHIP_ECO)/6_2_seal.gds flow/sgr_chip/finish.py
+$(CHIP_ECO)/6_4_device_fill.gds: $(CHIP_ECO)/6_2_seal.gds $(call src,flow/sgr_chip/finish.py)
 	$(KLAYOUT_RUN) -r flow/sgr_chip/finish.py -rd step=fill -rd input=$< -rd output=$@ 2>&1 | tee $(CHIP_ECO)/logs/6_4_device_fill.log
 
 CHIP_ECO_BLOCK_FILL := $(foreach layer,Metal2 Metal3 Metal4 Metal5,$(CHIP_ECO)/6_5_block_fill_$(layer).gds)
 
-$(CHIP_ECO)/6_5_block_fill.stamp: $(CHIP_ECO)/6_3_metal_fill.gds flow/sgr_chip/finish.py
+$(CHIP_ECO)/6_5_block_fill.stamp: $(CHIP_ECO)/6_3_metal_fill.gds $(call src,flow/sgr_chip/finish.py)
 	for layer in Metal2 Metal3 Metal4 Metal5; do \
 		$(KLAYOUT_RUN) -r flow/sgr_chip/finish.py -rd step=metal -rd block=sgr_core -rd layer=$$layer -rd input=$< \
 			-rd output=$(CHIP_ECO)/6_5_block_fill_$$layer.gds > $(CHIP_ECO)/logs/6_5_block_fill_$$layer.log 2>&1 & \
@@ -97,7 +97,7 @@ $(CHIP_ECO)/6_5_block_fill.stamp: $(CHIP_ECO)/6_3_metal_fill.gds flow/sgr_chip/f
 
 $(CHIP_ECO_BLOCK_FILL): $(CHIP_ECO)/6_5_block_fill.stamp
 
-$(CHIP_ECO)/6_final.gds: $(CHIP_ECO)/6_3_metal_fill.gds $(CHIP_ECO)/6_4_device_fill.gds $(CHIP_ECO_BLOCK_FILL) flow/sgr_chip/finish.py
+$(CHIP_ECO)/6_final.gds: $(CHIP_ECO)/6_3_metal_fill.gds $(CHIP_ECO)/6_4_device_fill.gds $(CHIP_ECO_BLOCK_FILL) $(call src,flow/sgr_chip/finish.py)
 	$(KLAYOUT_RUN) -r flow/sgr_chip/finish.py -rd step=merge -rd input=$< \
 		-rd filled="$(CHIP_ECO)/6_4_device_fill.gds $(CHIP_ECO_BLOCK_FILL)" -rd output=$@ 2>&1 | tee $(CHIP_ECO)/logs/6_final_gds.log
 

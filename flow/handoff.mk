@@ -75,14 +75,14 @@ $(HANDOFF_CORE)/sgr_core.gds: $(HANDOFF_WORK)/block_gds.stamp
 	mkdir -p $(@D)
 	cp $(HANDOFF_BLOCK)/6_final.gds $@
 
-$(HANDOFF_CORE)/sgr_core.v: $(HANDOFF_WORK)/block.stamp flow/handoff/netlist.tcl
+$(HANDOFF_CORE)/sgr_core.v: $(HANDOFF_WORK)/block.stamp $(call src,flow/handoff/netlist.tcl)
 	mkdir -p $(@D) $(HANDOFF_LOGS)
 	IN=$(HANDOFF_BLOCK)/6_final.odb NETLIST=$@ openroad -no_init -exit flow/handoff/netlist.tcl 2>&1 | tee $(HANDOFF_LOGS)/sgr_core_netlist.log
 
 # sgr_core: timing models and abstract as the chip reads them, one openroad session and folder for each mode and
 # corner, since views.tcl writes scratch files of fixed names into its folder
 define handoff_view
-$(HANDOFF_WORK)/views/$(1)_$(2)/$(3)_$(2).lib: $(HANDOFF_WORK)/block.stamp $(HANDOFF_WORK)/block_spef.stamp flow/sgr_core/views.tcl $(4)
+$(HANDOFF_WORK)/views/$(1)_$(2)/$(3)_$(2).lib: $(HANDOFF_WORK)/block.stamp $(HANDOFF_WORK)/block_spef.stamp $(call src,flow/sgr_core/views.tcl $(4))
 	mkdir -p $(HANDOFF_LOGS)
 	rm -rf $$(@D)
 	IN=$(HANDOFF_BLOCK)/6_final.odb VIEWS=$$(@D) CORNER=$(2) MODE=$(1) STAGE=$(HANDOFF_STAGE) SPEF=$(HANDOFF_CORE_RUN)/parasitics/$(2).spef \
@@ -98,16 +98,16 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,shift,$(corner),s
 $(HANDOFF_WORK)/views/func_slow_1p08V_125C/sgr_core.lef: $(HANDOFF_WORK)/views/func_slow_1p08V_125C/sgr_core_slow_1p08V_125C.lib
 
 # The abstract carries antenna figures on its pins, as the copy that the chip is built on does
-$(HANDOFF_CORE)/sgr_core.lef: $(HANDOFF_WORK)/views/func_slow_1p08V_125C/sgr_core.lef flow/sgr_chip/abstract.tcl flow/setup.tcl
+$(HANDOFF_CORE)/sgr_core.lef: $(HANDOFF_WORK)/views/func_slow_1p08V_125C/sgr_core.lef $(call src,flow/sgr_chip/abstract.tcl flow/setup.tcl)
 	mkdir -p $(@D)
 	IN=$(HANDOFF_BLOCK)/6_final.odb VIEW=$< OUT=$@ openroad -no_init -exit flow/sgr_chip/abstract.tcl 2>&1 | tee $(HANDOFF_LOGS)/sgr_core_abstract.log
 
 # Parasitics: the sign-off runs' extractions, checked against the databases that are handed off
-$(HANDOFF_CORE)/spef/sgr_core_%.spef: $(HANDOFF_WORK)/block_spef.stamp $(HANDOFF_WORK)/block.stamp flow/handoff/spef.py
+$(HANDOFF_CORE)/spef/sgr_core_%.spef: $(HANDOFF_WORK)/block_spef.stamp $(HANDOFF_WORK)/block.stamp $(call src,flow/handoff/spef.py)
 	mkdir -p $(@D) $(HANDOFF_WORK)/sources
 	python3 flow/handoff/spef.py $(HANDOFF_CORE_RUN) $* $(HANDOFF_BLOCK)/6_final.odb $@ > $(HANDOFF_WORK)/sources/sgr_core_$*.spef.tsv
 
-$(HANDOFF_TOP)/spef/sgr_chip_%.spef: $(HANDOFF_WORK)/chip_spef.stamp $(HANDOFF_WORK)/chip.stamp flow/handoff/spef.py
+$(HANDOFF_TOP)/spef/sgr_chip_%.spef: $(HANDOFF_WORK)/chip_spef.stamp $(HANDOFF_WORK)/chip.stamp $(call src,flow/handoff/spef.py)
 	mkdir -p $(@D) $(HANDOFF_WORK)/sources
 	python3 flow/handoff/spef.py $(HANDOFF_CHIP_RUN) $* $(HANDOFF_CHIP)/6_final.odb $@ > $(HANDOFF_WORK)/sources/sgr_chip_$*.spef.tsv
 
@@ -123,12 +123,12 @@ $(HANDOFF_TOP)/sdc/source/%.sdc: flow/sgr_chip/%.sdc
 	cp $< $@
 
 HANDOFF_SDC_SPEF := $(if $(filter placed,$(HANDOFF_STAGE)),,$(HANDOFF_CORE)/spef/sgr_core_slow_1p08V_125C.spef)
-$(HANDOFF_CORE)/sdc/sgr_core_%.sdc: $(HANDOFF_WORK)/block.stamp $(HANDOFF_SDC_SPEF) flow/sgr_core/%.sdc flow/sgr_core/func.sdc flow/handoff/sdc.tcl
+$(HANDOFF_CORE)/sdc/sgr_core_%.sdc: $(HANDOFF_WORK)/block.stamp $(HANDOFF_SDC_SPEF) $(call src,flow/sgr_core/%.sdc flow/sgr_core/func.sdc flow/handoff/sdc.tcl)
 	mkdir -p $(@D) $(HANDOFF_LOGS)
 	IN=$(HANDOFF_BLOCK)/6_final.odb LEVEL=sgr_core MODE=$* STAGE=$(HANDOFF_STAGE) SPEF=$(HANDOFF_SDC_SPEF) OUT=$@ \
 		openroad -no_init -exit flow/handoff/sdc.tcl 2>&1 | tee $(HANDOFF_LOGS)/sgr_core_sdc_$*.log
 
-$(HANDOFF_TOP)/sdc/sgr_chip_%.sdc: $(HANDOFF_WORK)/chip.stamp flow/sgr_chip/%.sdc flow/sgr_chip/func.sdc flow/handoff/sdc.tcl
+$(HANDOFF_TOP)/sdc/sgr_chip_%.sdc: $(HANDOFF_WORK)/chip.stamp $(call src,flow/sgr_chip/%.sdc flow/sgr_chip/func.sdc flow/handoff/sdc.tcl)
 	mkdir -p $(@D) $(HANDOFF_LOGS)
 	IN=$(HANDOFF_CHIP)/6_final.odb LEVEL=sgr_chip MODE=$* OUT=$@ \
 		openroad -no_init -exit flow/handoff/sdc.tcl 2>&1 | tee $(HANDOFF_LOGS)/sgr_chip_sdc_$*.log
@@ -140,13 +140,13 @@ $(HANDOFF_TOP)/sgr_chip.gds: $(HANDOFF_WORK)/chip_gds.stamp
 
 $(HANDOFF_TOP)/sgr_chip_supplies.v: $(HANDOFF_TOP)/sgr_chip.v
 
-$(HANDOFF_TOP)/sgr_chip.v: $(HANDOFF_WORK)/chip.stamp flow/handoff/netlist.tcl
+$(HANDOFF_TOP)/sgr_chip.v: $(HANDOFF_WORK)/chip.stamp $(call src,flow/handoff/netlist.tcl)
 	mkdir -p $(@D) $(HANDOFF_LOGS)
 	IN=$(HANDOFF_CHIP)/6_final.odb NETLIST=$@ SUPPLY_NETLIST=$(HANDOFF_TOP)/sgr_chip_supplies.v \
 		openroad -no_init -exit flow/handoff/netlist.tcl 2>&1 | tee $(HANDOFF_LOGS)/sgr_chip_netlist.log
 
 # Manifest: size, hash and source of every file, and the commit that made them
-$(HANDOFF)/MANIFEST.tsv: $(HANDOFF_FILES) flow/handoff/manifest.py
+$(HANDOFF)/MANIFEST.tsv: $(HANDOFF_FILES) $(call src,flow/handoff/manifest.py)
 	python3 flow/handoff/manifest.py $(HANDOFF) $(HANDOFF_WORK)/sources \
 		sgr_core/sgr_core.gds=$(HANDOFF_BLOCK)/6_final.gds \
 		sgr_core/sgr_core.v="$(HANDOFF_BLOCK)/6_final.odb, flow/handoff/netlist.tcl" \

@@ -16,13 +16,13 @@ chip: $(CHIP)/6_final.gds
 chip-floorplan: $(CHIP)/3_pdn.odb
 chip-route: $(CHIP)/6_final.odb
 
-$(VIEWS)/sgr_core.lef: $(VIEW_DB) flow/sgr_core/views.tcl
+$(VIEWS)/sgr_core.lef: $(VIEW_DB) $(VIEW_SOURCES)
 	$(MAKE) views
 
 CHIP_VIEWS := $(foreach view,sgr_core sgr_core_shift,$(VIEWS)/$(view)_slow_1p08V_125C.lib $(VIEWS)/$(view)_fast_1p32V_m40C.lib)
 $(CHIP_VIEWS): $(VIEWS)/sgr_core.lef
 
-$(CHIP_CORE_LEF): $(VIEWS)/sgr_core.lef $(VIEW_DB) flow/setup.tcl flow/sgr_chip/abstract.tcl
+$(CHIP_CORE_LEF): $(VIEWS)/sgr_core.lef $(VIEW_DB) $(call src,flow/setup.tcl flow/sgr_chip/abstract.tcl)
 	mkdir -p $(CHIP)/logs
 	IN=$(VIEW_DB) VIEW=$< OUT=$@ $(CHIP_RUN) openroad -no_init -exit flow/sgr_chip/abstract.tcl 2>&1 | tee $(CHIP)/logs/abstract.log
 
@@ -41,7 +41,7 @@ $(CHIP)/pdn.stamp: $(CHIP)/2_floorplan.odb $(CHIP_COMMON) flow/sgr_chip/pdn.tcl 
 $(CHIP)/3_pdn.odb: $(CHIP)/pdn.stamp
 	IN=$(CHIP)/2_floorplan.odb OUT=$@ $(CHIP_RUN) openroad -no_init -exit flow/sgr_chip/pdn.tcl 2>&1 | tee $(CHIP)/logs/3_pdn.log
 
-# Antenna diodes beside the block's pins
+# Antenna diodes beside the block's pins, and buffers at its outputs that reach a far pad
 $(CHIP)/place.stamp: $(CHIP)/3_pdn.odb $(CHIP_COMMON) flow/sgr_chip/diodes.tcl FORCE
 	$(call stamp)
 
@@ -70,7 +70,7 @@ $(CHIP)/5_route.odb: $(CHIP)/route.stamp
 
 $(CHIP)/5_1_grt.odb: $(CHIP)/5_route.odb
 
-$(CHIP)/6_final.odb: $(CHIP)/5_route.odb flow/sgr_chip/final.tcl
+$(CHIP)/6_final.odb: $(CHIP)/5_route.odb $(call src,flow/setup.tcl flow/sgr_chip/final.tcl)
 	IN=$< OUT=$@ $(CHIP_RUN) openroad -no_init -exit flow/sgr_chip/final.tcl 2>&1 | tee $(CHIP)/logs/6_final.log
 
 # Stream the DEF with every cell's GDS. The technology file's LEF paths count from the DEF's folder, or the vias are lost.
@@ -85,7 +85,7 @@ $(CHIP)/klayout.lyt: $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt $(CHIP_CORE_LE
 # The block's GDS: its own stream, or for a trial on the placed views the placed block with its rows filled
 CHIP_BLOCK_GDS = $(if $(filter placed,$(VIEW_STAGE)),$(CHIP)/sgr_core_placed.gds,$(CORE)/6_final.gds)
 
-$(CHIP)/sgr_core_placed.gds: $(CORE)/4_place.odb flow/setup.tcl flow/sgr_chip/placed_block.tcl
+$(CHIP)/sgr_core_placed.gds: $(CORE)/4_place.odb $(call src,flow/setup.tcl flow/sgr_chip/placed_block.tcl)
 	mkdir -p $(CHIP)/logs
 	IN=$< OUT=$(CHIP)/sgr_core_placed.def $(CHIP_RUN) openroad -no_init -exit flow/sgr_chip/placed_block.tcl 2>&1 | tee $(CHIP)/logs/placed_block.log
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/sg13g2.lyt --output $(CHIP)/sgr_core_placed.lyt \
@@ -104,20 +104,20 @@ $(CHIP)/6_1_merged.gds: $(CHIP)/6_final.odb $(CHIP)/klayout.lyt $(CHIP_BLOCK_GDS
 		2>&1 | tee $(CHIP)/logs/6_1_merged.log
 
 # Seal ring, then the kit's metal fill, and an own Activ and GatPoly fill off the cells, since the kit's is too slow
-$(CHIP)/6_2_seal.gds: $(CHIP)/6_1_merged.gds flow/sgr_chip/finish.py
+$(CHIP)/6_2_seal.gds: $(CHIP)/6_1_merged.gds $(call src,flow/sgr_chip/finish.py)
 	$(KLAYOUT_RUN) -r flow/sgr_chip/finish.py -rd step=seal -rd input=$< -rd def_file=$(CHIP)/6_final.def -rd output=$@ 2>&1 | tee $(CHIP)/logs/6_2_seal.log
 
 $(CHIP)/6_3_metal_fill.gds: $(CHIP)/6_2_seal.gds
 	$(KLAYOUT_RUN) -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py -rd output_file=$@ -rd no_activ $< \
 		2>&1 | tee $(CHIP)/logs/6_3_metal_fill.log
 
-$(CHIP)/6_4_device_fill.gds: $(CHIP)/6_2_seal.gds flow/sgr_chip/finish.py
+$(CHIP)/6_4_device_fill.gds: $(CHIP)/6_2_seal.gds $(call src,flow/sgr_chip/finish.py)
 	$(KLAYOUT_RUN) -r flow/sgr_chip/finish.py -rd step=fill -rd input=$< -rd output=$@ 2>&1 | tee $(CHIP)/logs/6_4_device_fill.log
 
 # Metal fill over the block, one layer a process, where the kit's fill leaves windows under the density limit
 CHIP_BLOCK_FILL := $(foreach layer,Metal2 Metal3 Metal4 Metal5,$(CHIP)/6_5_block_fill_$(layer).gds)
 
-$(CHIP)/6_5_block_fill.stamp: $(CHIP)/6_3_metal_fill.gds flow/sgr_chip/finish.py
+$(CHIP)/6_5_block_fill.stamp: $(CHIP)/6_3_metal_fill.gds $(call src,flow/sgr_chip/finish.py)
 	for layer in Metal2 Metal3 Metal4 Metal5; do \
 		$(KLAYOUT_RUN) -r flow/sgr_chip/finish.py -rd step=metal -rd block=sgr_core -rd layer=$$layer -rd input=$< \
 			-rd output=$(CHIP)/6_5_block_fill_$$layer.gds > $(CHIP)/logs/6_5_block_fill_$$layer.log 2>&1 & \
@@ -128,7 +128,7 @@ $(CHIP)/6_5_block_fill.stamp: $(CHIP)/6_3_metal_fill.gds flow/sgr_chip/finish.py
 
 $(CHIP_BLOCK_FILL): $(CHIP)/6_5_block_fill.stamp
 
-$(CHIP)/6_final.gds: $(CHIP)/6_3_metal_fill.gds $(CHIP)/6_4_device_fill.gds $(CHIP_BLOCK_FILL) flow/sgr_chip/finish.py
+$(CHIP)/6_final.gds: $(CHIP)/6_3_metal_fill.gds $(CHIP)/6_4_device_fill.gds $(CHIP_BLOCK_FILL) $(call src,flow/sgr_chip/finish.py)
 	$(KLAYOUT_RUN) -r flow/sgr_chip/finish.py -rd step=merge -rd input=$< \
 		-rd filled="$(CHIP)/6_4_device_fill.gds $(CHIP_BLOCK_FILL)" -rd output=$@ 2>&1 | tee $(CHIP)/logs/6_final_gds.log
 
