@@ -62,9 +62,11 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     end
 
     // Count BIST operations, one March C- of ten per address for each run
-    int bist_operations = 0;
-    bit bist_seen = 1'b0;
-    bit bist_low = 1'b0;
+    int    bist_operations = 0;
+    bit    bist_seen = 1'b0;
+    bit    bist_low = 1'b0;
+    bit    march_up = 1'b1;
+    string march_error = "";
 
     // Start a run only where the enable rises from a known low, and judge only a run of at least one address. A
     // netlist's flops can start with the enable set, or set it at a clock edge, until reset clears it.
@@ -72,18 +74,71 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
         if (A_BIST_EN === 1'b1 && bist_low && !bist_seen) begin
             bist_seen = 1'b1;
             bist_operations = 0;
+            march_error = "";
         end else if (A_BIST_EN === 1'b0 && bist_seen) begin
             if (bist_operations >= 10 && bist_operations != 10 * 512)
                 $error("%m: %0d BIST operations in one run, expected %0d", bist_operations, 10 * 512);
+            if (bist_operations >= 10 && march_error != "")
+                $error("%m: %s", march_error);
             bist_seen = 1'b0;
         end
         bist_low = A_BIST_EN === 1'b0;
     end
 
     always @(posedge clock) begin
-        if (A_BIST_EN && A_BIST_MEN)
+        if (A_BIST_EN && A_BIST_MEN) begin
+            if (march_error == "")
+                march_error = march_check(bist_operations, A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN);
             bist_operations++;
+        end
     end
+
+    // Compare one BIST operation with March C-: any w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, any r0
+    // The first and last elements may run in either direction, which their first row sets.
+    function automatic string march_check(input int operation, input logic write, input logic read,
+                                          input logic [8:0] row, input logic [63:0] data);
+        int         element;
+        int         step;
+        bit         expect_read;
+        bit         expect_one;
+        logic [8:0] expect_row;
+        string      seen;
+        string      expected;
+        if (operation >= 10 * 512)
+            return $sformatf("BIST operation %0d beyond one March C-", operation);
+        if (operation < 512) begin
+            element = 0;
+            step = operation;
+        end else if (operation < 9 * 512) begin
+            element = 1 + (operation - 512) / 1024;
+            step = (operation - 512) % 1024;
+        end else begin
+            element = 5;
+            step = operation - 9 * 512;
+        end
+
+        // Set the direction of an element that may run either way
+        if ((element == 0 || element == 5) && step == 0)
+            march_up = row !== 9'd511;
+        case (element)
+            0: begin expect_read = 1'b0; expect_one = 1'b0; expect_row = march_up ? 9'(step) : 9'(511 - step); end
+            5: begin expect_read = 1'b1; expect_one = 1'b0; expect_row = march_up ? 9'(step) : 9'(511 - step); end
+            default: begin
+                expect_read = step % 2 == 0;
+                expect_one = (element == 1 || element == 3) ? !expect_read : expect_read;
+                expect_row = element < 3 ? 9'(step / 2) : 9'(511 - step / 2);
+            end
+        endcase
+        seen = read === 1'b1 ? "read" : "write";
+        expected = expect_read ? "read" : "write";
+        if (row !== expect_row || read !== expect_read || write !== !expect_read)
+            return $sformatf("BIST operation %0d of element %0d is a %s at row %0d, March C- expects a %s at row %0d",
+                             operation, element, seen, row, expected, expect_row);
+        if (!expect_read && data !== {64{expect_one}})
+            return $sformatf("BIST operation %0d of element %0d writes 0x%016x, March C- expects all %0d",
+                             operation, element, data, expect_one);
+        return "";
+    endfunction
 
     function automatic bit sgr_sram_fault_selected(input string path);
         string name;

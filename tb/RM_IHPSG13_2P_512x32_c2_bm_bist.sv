@@ -102,10 +102,12 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     end
 
     // Count each port's BIST operations, one March C- of ten per address for each run
-    int bist_operations_a = 0;
-    int bist_operations_b = 0;
-    bit bist_seen = 1'b0;
-    bit bist_low = 1'b0;
+    int    bist_operations_a = 0;
+    int    bist_operations_b = 0;
+    bit    bist_seen = 1'b0;
+    bit    bist_low = 1'b0;
+    bit    march_up [0:1] = '{1'b1, 1'b1};
+    string march_error = "";
 
     // Start a run only where the enable rises from a known low, and judge only a run of at least one address. A
     // netlist's flops can start with the enable set, or set it at a clock edge, until reset clears it.
@@ -114,25 +116,83 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
             bist_seen = 1'b1;
             bist_operations_a = 0;
             bist_operations_b = 0;
+            march_error = "";
         end else if (A_BIST_EN === 1'b0 && bist_seen) begin
             if (bist_operations_a + bist_operations_b >= 10 &&
                 (bist_operations_a != 10 * 512 || bist_operations_b != 10 * 512))
                 $error("%m: %0d and %0d BIST operations on ports A and B in one run, expected %0d each",
                        bist_operations_a, bist_operations_b, 10 * 512);
+            if (bist_operations_a + bist_operations_b >= 10 && march_error != "")
+                $error("%m: %s", march_error);
             bist_seen = 1'b0;
         end
         bist_low = A_BIST_EN === 1'b0;
     end
 
     always @(posedge clock_a) begin
-        if (A_BIST_EN && A_BIST_MEN)
+        if (A_BIST_EN && A_BIST_MEN) begin
+            if (march_error == "")
+                march_error = march_check(0, bist_operations_a, A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN);
             bist_operations_a++;
+        end
     end
 
     always @(posedge clock_b) begin
-        if (B_BIST_EN && B_BIST_MEN)
+        if (B_BIST_EN && B_BIST_MEN) begin
+            if (march_error == "")
+                march_error = march_check(1, bist_operations_b, B_BIST_WEN, B_BIST_REN, B_BIST_ADDR, B_BIST_DIN);
             bist_operations_b++;
+        end
     end
+
+    // Compare one BIST operation of a port with March C-: any w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0,
+    // any r0. The first and last elements may run in either direction, which their first row sets.
+    function automatic string march_check(input int port, input int operation, input logic write, input logic read,
+                                          input logic [8:0] row, input logic [31:0] data);
+        int         element;
+        int         step;
+        bit         expect_read;
+        bit         expect_one;
+        logic [8:0] expect_row;
+        string      seen;
+        string      expected;
+        string      name;
+        name = port == 0 ? "A" : "B";
+        if (operation >= 10 * 512)
+            return $sformatf("port %s BIST operation %0d beyond one March C-", name, operation);
+        if (operation < 512) begin
+            element = 0;
+            step = operation;
+        end else if (operation < 9 * 512) begin
+            element = 1 + (operation - 512) / 1024;
+            step = (operation - 512) % 1024;
+        end else begin
+            element = 5;
+            step = operation - 9 * 512;
+        end
+
+        // Set the direction of an element that may run either way
+        if ((element == 0 || element == 5) && step == 0)
+            march_up[port] = row !== 9'd511;
+        case (element)
+            0: begin expect_read = 1'b0; expect_one = 1'b0; expect_row = march_up[port] ? 9'(step) : 9'(511 - step); end
+            5: begin expect_read = 1'b1; expect_one = 1'b0; expect_row = march_up[port] ? 9'(step) : 9'(511 - step); end
+            default: begin
+                expect_read = step % 2 == 0;
+                expect_one = (element == 1 || element == 3) ? !expect_read : expect_read;
+                expect_row = element < 3 ? 9'(step / 2) : 9'(511 - step / 2);
+            end
+        endcase
+        seen = read === 1'b1 ? "read" : "write";
+        expected = expect_read ? "read" : "write";
+        if (row !== expect_row || read !== expect_read || write !== !expect_read)
+            return $sformatf("port %s BIST operation %0d of element %0d is a %s at row %0d, March C- expects a %s at row %0d",
+                             name, operation, element, seen, row, expected, expect_row);
+        if (!expect_read && data !== {32{expect_one}})
+            return $sformatf("port %s BIST operation %0d of element %0d writes 0x%08x, March C- expects all %0d",
+                             name, operation, element, data, expect_one);
+        return "";
+    endfunction
 
     function automatic bit sgr_sram_fault_selected(input string path);
         string name;
