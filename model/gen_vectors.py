@@ -144,10 +144,12 @@ def main():
              ("a Doppler + half bin", 0, half_bin, scale),
              ("d absent, a Doppler", 3, freq["a"], scale),
              ("b true Doppler, first shift dropped", 1, freq["b"], drop_shifts(scale, 1)),
-             ("d absent, c Doppler + one bin, first three shifts dropped", 3, c_one_bin, drop_shifts(scale, 3))]
+             ("d absent, c Doppler + one bin, first three shifts dropped", 3, c_one_bin, drop_shifts(scale, 3)),
+             ("d absent, +2,226.5625 Hz", 3, model.frequency_word(2226.5625), scale),
+             ("d absent, -1,656.25 Hz", 3, model.frequency_word(-1656.25), scale)]
     print("hypotheses on capture.hex")
     packed, comments = run_rows(words, spectra, rows)
-    for k in (0, 1, 2, 3, 4, 7, 8, 9, 10, 11):
+    for k in (0, 1, 2, 3, 4, 7, 8, 9, 10, 11, 12, 13):
         if (packed[k] >> 176) & 0xFFFF:
             raise SystemExit(f"row {k} saturates")
     if not (packed[5] >> 176) & 0xFFFF:
@@ -160,6 +162,16 @@ def main():
         large = sorted(mag for phase, mag in peaks if phase in lane and mag >= 1 << 23)
         if len(large) < count or large[-1] - large[0] >= 1 << 23:
             raise SystemExit(f"row {k} has no {count} close peaks of lane 3 at or above 2^23")
+
+    # check that row 12's four peaks all come from lane 1, and that row 13's largest entry lies in the last group
+    lane_one = set(int(a) for a in model.inverse_groups(model.STAGES - 1)[:, 1])
+    _, _, _, _, peaks = unpack_row(packed[12])
+    if any(phase not in lane_one for phase, _ in peaks):
+        raise SystemExit("row 12 has a peak outside lane 1")
+    last_group = model.inverse_groups(model.STAGES - 1)[-1]
+    _, _, _, _, peaks = unpack_row(packed[13])
+    if peaks[0][0] != int(last_group[2]):
+        raise SystemExit(f"row 13's largest entry is not {int(last_group[2])}")
     write_hex("hypotheses.hex", 64, packed, comments)
 
     # build the saturation case from a constant +3+3j capture
@@ -168,7 +180,8 @@ def main():
     write_hex("capture_sat.hex", 16, words_sat)
     rows_sat = [("constant, F 0, no shifts", 0, 0, 0),
                 ("constant, F 2^21, no shifts", 0, 1 << 21, 0),
-                ("constant, F 2^21, reset schedule", 0, 1 << 21, model.SCALE_ALL)]
+                ("constant, F 2^21, reset schedule", 0, 1 << 21, model.SCALE_ALL),
+                ("constant, F 2^22, no shifts", 0, 1 << 22, 0)]
     print("hypotheses on capture_sat.hex")
     packed_sat, comments_sat = run_rows(words_sat, spectra, rows_sat)
     write_hex("hypotheses_sat.hex", 64, packed_sat, comments_sat)

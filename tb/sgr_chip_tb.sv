@@ -102,8 +102,8 @@ module sgr_chip_tb;
     localparam int WORDS            = 2048;
     localparam int SAMPLES          = 32768;
     localparam int ENTRIES          = 2048;
-    localparam int ROWS             = 12;
-    localparam int SAT_ROWS         = 3;
+    localparam int ROWS             = 14;
+    localparam int SAT_ROWS         = 4;
     localparam int SAT_CAPTURE      = 32768;
     localparam int RESULT_NIBBLES   = 53;
     localparam int RESPONSE_LATENCY = 40;
@@ -113,7 +113,7 @@ module sgr_chip_tb;
     // Reference vectors
     logic [63:0]  capture_words [0:2*WORDS-1];
     logic [15:0]  spectra [0:4*ENTRIES-1];
-    logic [255:0] hypotheses [0:15];
+    logic [255:0] hypotheses [0:ROWS+SAT_ROWS-1];
 
     // Bench state
     string        test_name = "workload";
@@ -1341,6 +1341,21 @@ module sgr_chip_tb;
         wait_result(30000, "for the hypothesis with four close peaks in one lane");
         expect_result(8'h65, 11, "four close large peaks in one lane");
         ack_result(8'h65);
+
+        // Rank four noise peaks that all come from the second peak lane
+        check(row_spectrum(12) == row_spectrum(9) && row_spectrum(13) == row_spectrum(9),
+              "rows 12 and 13 do not use the spectrum in buffer 1");
+        write_reg(REG_SCALE, row_scale(12));
+        hypothesis_row(8'h66, 1, 12);
+        wait_result(30000, "for the hypothesis with four peaks in the second lane");
+        expect_result(8'h66, 12, "four noise peaks in the second lane");
+        ack_result(8'h66);
+
+        // Peak at entry 1023, which the last butterfly group of the last inverse stage writes
+        hypothesis_row(8'h67, 1, 13);
+        wait_result(30000, "for the hypothesis with its peak in the last group");
+        expect_result(8'h67, 13, "peak in the last group");
+        ack_result(8'h67);
         write_reg(REG_SCALE, row_scale(0));
         expect_reg(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE written before sleeping");
         expect_status(32'h1FF, ST_VALID | ST_SPEC0 | ST_SPEC1, "at the end");
@@ -1860,7 +1875,7 @@ module sgr_chip_tb;
             else
                 $fclose(handle);
         end
-        for (int k = 0; k < 16; k++)
+        for (int k = 0; k < ROWS + SAT_ROWS; k++)
             hypotheses[k] = '1;
         capture_words[WORDS - 1] = '1;
         capture_words[2 * WORDS - 1] = '1;
@@ -1879,7 +1894,7 @@ module sgr_chip_tb;
     // Watchdog
     initial begin
         real limit_us;
-        limit_us = 4500.0;
+        limit_us = 5000.0;
         void'($value$plusargs("watchdog_us=%f", limit_us));
         #(limit_us * 1000.0);
         fail($sformatf("watchdog after %0.0f us", limit_us));
