@@ -68,3 +68,5 @@ mutants_1_1,signoff_release.rst,release RTL with the 1.1 testbench,bench coverag
 fix_margin,release_1_1.rst,release_v1 databases from the last-fix stage with setup margin 0.15 ns,routed (sign-off --only timing),0.3705,0.00,0.082,,,,,
 release_v1_1,release_1_1.rst,clean clone of a570789 fast-forwarded to 266b02f,make signoff (chip stages again by their make targets after the shift drive fix): SIGNOFF PASS at sgr_core sgr_chip sgr_core_eco sgr_chip_eco; project checks pass,0.370,0.00,0.082,0,0,46906,865576,54
 release_v1_1_release,release_1_1.rst,release_v1_1 databases,signoff run --release at all four levels: SIGNOFF PASS,0.370,0.00,0.082,0,0,46906,865576,54
+survivors_base,surviving_mutants.rst,RTL of 5618710 with the 1.1 testbench,bench coverage and mutants at both levels (chip 28 of 30 caught; core 26 of 30),,,,,,,,
+survivors_bench,surviving_mutants.rst,RTL of 5618710 with the March C- check and rows 12 and 13 and constant row 3,bench coverage and mutants at both levels (chip 28 of 30 caught; core 29 of 30); gatesim on the core's synthesized netlist only,,,,,,,,

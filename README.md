@@ -52,7 +52,7 @@ below is from run `release_v1_1` (`runs/release_1_1.rst`).
 | static IR drop at most 2% at 1.25 times peak power | core 0.094% (share 1.0%) at 86.98 mW; chip 0.409% (share 0.6%) at 93.26 mW; 0.50% in all, 0.63% at 1.25 times peak power, taking the drop as proportional to the current | sign-off `ir` at both levels |
 | fill and density, DRC and LVS on the merged GDS | `sgr_core` and `sgr_core_eco`: DRC with the kit's main and extra rules (862 rules), 0 markers. `sgr_chip` and `sgr_chip_eco`: DRC with density and the extra rules, 0 markers; LVS pass at every level. The 1,126 minimum-area markers of an earlier trial lay in the chip run's stand-in for the black-boxed core, not in the layout (`runs/drc_extra_rules.rst`) | sign-off `drc`, `lvs` |
 | metal-only ECO inverting `hl_irq` | through `spare_5_5_inverter`, 0 cells added, moved or resized, 3 nets routed to 0 violations; `sgr_core_eco` and the chip on it (`frozen` 21 of 21, the top unchanged) give SIGNOFF PASS, gate simulation of the patched bench included | `signoff/sgr_core_eco.toml`, `signoff/sgr_chip_eco.toml` |
-| testbench quality: 90% of lines and branches, 26 of 30 mutants | 99.28% of lines, 99.10% of branches; mutants 28 of 30 killed at the chip (93.3%) and 26 of 30 at the core (86.7%) | sign-off `coverage`, `mutants` |
+| testbench quality: 90% of lines and branches, 26 of 30 mutants | 99.28% of lines, 99.10% of branches; mutants 28 of 30 killed at the chip (93.3%) and 29 of 30 at the core (96.7%) with the testbench after 1.1 (run `survivors_bench`) | sign-off `coverage`, `mutants` |
 
 ## Tools
 
@@ -125,10 +125,11 @@ Open, and written in `doc/integration.rst` and `runs/release_1_1.rst`:
   chip to their pads, whose resistance a Liberty arc cannot carry. Flat
   timing meets those paths with more than 15 ns to spare. Only one attempt
   at the residual was made.
-- Four mutants survive at the chip (12, 14, 90, 91). None reaches a pin in
-  legal use, and a check at a clock gate's pins is refused by the sign-off's
-  design check (`runs/signoff_release.rst`). The core's own draw leaves
-  eight survivors that were not examined.
+- Four mutants survive at the chip (12, 14, 90, 91) and four in the core's
+  own draw (18, 93, 108, 112). None reaches a pin in legal use, and a check
+  at a clock gate's pins is refused by the sign-off's design check
+  (`runs/surviving_mutants.rst`). The testbench after 1.1 has not yet been
+  simulated on the final netlists.
 - One pin sits at a limit: `fanout28556/X` drives 8 loads against the
   kit's fanout limit of 8, which the limit allows. No slew or capacitance is
   within 3% of its limit; the shift port skew is 1.204 ns against 1.5 ns.
