@@ -9,7 +9,7 @@ each signal pad, and each port connects to the pad of its name
 2,500.32 x 1,750.14 um start at (4.80, 7.56) um. Coordinates below are in the
 block's frame, with the origin at its south-west corner. The block, the
 block after the metal-only ECO and the chip on each give SIGNOFF PASS in run
-``release_v1_1`` (``runs/release_1_1.rst``), and each figure names the run
+``release_v1_1b`` (``runs/release_1_1.rst``), and each figure names the run
 that measured it.
 
 Ports
@@ -64,9 +64,9 @@ levels add, and the specification's limit files share the 1.6% out.
 =========  ================================  =====  =================================  =========================
 level      limit file                        share  drop at peak power                 run
 =========  ================================  =====  =================================  =========================
-sgr_core   ``signoff/sgr_core.limits.toml``  1.0%   0.094% (VDD), 86.98 mW             ``release_v1_1``
-sgr_chip   ``signoff/sgr_chip.limits.toml``  0.6%   0.409% (VDD), 0.321% (VSS),        ``release_v1_1``
-                                                    93.25 mW
+sgr_core   ``signoff/sgr_core.limits.toml``  1.0%   0.094% (VDD), 86.98 mW             ``release_v1_1b``
+sgr_chip   ``signoff/sgr_chip.limits.toml``  0.6%   0.409% (VDD), 0.321% (VSS),        ``release_v1_1b``
+                                                    93.26 mW
 sum                                          1.6%   0.50%, or 0.63% at 1.25 times      both
 =========  ================================  =====  =================================  =========================
 
@@ -135,7 +135,7 @@ views, and you can list the latencies of a hand-off view with::
        getline; getline; getline; print pin, kind, "rise", rise, "fall", $2}' \
      build/handoff/sgr_core/lib/sgr_core_slow_1p08V_125C.lib
 
-The func views of run ``release_v1_1`` give these latencies, in ns, rising
+The func views of run ``release_v1_1b`` give these latencies, in ns, rising
 edge (the falling edge is 0.02 to 0.08 ns later):
 
 ==============  ==============  ==============  ==============
@@ -197,7 +197,7 @@ straight through, so a shifted 0 cannot reset the chains. ``scan_en`` high
 shifts and low captures. The four chains run from ``scan_in[i]`` to
 ``scan_out[i]`` in placement order, 1,310 flops each, and
 ``scripts/scan_flush`` shifted them with 0 mismatches on the routed block
-(run ``release_v1_1``). The chip's sign-off times every mode with the
+(run ``release_v1_1b``). The chip's sign-off times every mode with the
 func views, which have no scan arcs, so at the top only ``make flat-timing``
 judges the scan ports.
 
@@ -205,7 +205,7 @@ Memory BIST has no pin. The ``BIST`` command over the host link starts it,
 and registers return the results. It takes about 10,300 ``clk`` cycles,
 destroys every macro's contents, and passes and catches a faulty macro on the
 synthesis and routed netlists (sign-off ``gatesim``, run
-``release_v1_1``).
+``release_v1_1b``).
 
 ==================  =========================================  ============================================
 ``sgr_mbist`` port  connected to                               seen at the pins as
@@ -223,7 +223,7 @@ Spare cells and metal-only ECOs
 of the rows, at the nearest row where the square lies on a macro or the
 keep-out. The cells are named ``spare_C_R_ROLE``, with ``C`` counting squares
 from the west and ``R`` from the south. The current block has 117 clusters on
-13 x 9 squares (``scripts/check_spares.tcl``, run ``release_v1_1``).
+13 x 9 squares (``scripts/check_spares.tcl``, run ``release_v1_1b``).
 
 =====================  =====================================  =========================================
 role                   cell                                   inputs
@@ -254,7 +254,7 @@ a script on the routed database, and ``eco/irq_polarity.tcl`` is the model.
 #. Stop on any routing or antenna violation left (a diode would add a cell),
    and on any cell added, removed, moved or resized.
 
-In run ``release_v1_1`` the script found ``hl_irq`` behind ``wire24986``,
+In run ``release_v1_1b`` the script found ``hl_irq`` behind ``wire24986``,
 ``irq_hold28802`` and ``irq_drive28803``, took ``spare_5_5_inverter`` at
 101.7 um from the register, moved its input from ``spare_5_5_tie_low`` to
 ``net24985``, and drove the port's branch from the new net ``irq_inverted``,
@@ -323,8 +323,8 @@ pad, as in the chip. Each input pin gives its capacitance as a range, so that
 hold at the chip loads the pin's driver as flat timing does. The log of each
 session (``views_MODE_CORNER.log``) lists every arc with the writer's value
 and the measured one, and a session takes about 3.5 minutes. The hand-off of
-run ``release_v1`` was written before this change; that of ``release_v1_1``
-carries the measured views.
+run ``release_v1`` was written before this change; those of ``release_v1_1`` and
+``release_v1_1b`` carry the measured views.
 
 ``make pin-agreement`` compares the chip timed on the block's func views
 with flat timing, pin by pin, at slow and fast. For each signal pin of
@@ -338,39 +338,48 @@ that ``test_mode`` at 0 cuts off, where no check is made. An earlier form of
 the comparison took the worst of those against the view's recovery checks,
 which gave the reset inputs' 1.86 ns. The differences below are the view's
 slack minus flat timing's, so a positive one means the view is kinder (run
-``release_v1_1``).
+``release_v1_1b``).
 
 ======================================  ================  ================  ================  ================
 pins                                    setup, slow       hold, slow        setup, fast       hold, fast
 ======================================  ================  ================  ================  ================
-``hl_rx_data[3:0]``, ``hl_rx_valid``    -0.014 to -0.010  +0.019 to +0.023  -0.003 to -0.002  +0.005 to +0.006
-``hl_tx_data[3:0]``, ``hl_tx_valid``    -0.055 to -0.039  -0.054 to -0.038  -0.022 to -0.018  -0.013 to -0.004
+``hl_rx_data[3:0]``, ``hl_rx_valid``    -0.014 to -0.009  +0.019 to +0.022  -0.003 to -0.001  +0.005 to +0.006
+``hl_tx_data[3:0]``, ``hl_tx_valid``    -0.058 to -0.039  -0.054 to -0.035  -0.023 to -0.018  -0.013 to -0.004
 ``fe_i[1:0]``, ``fe_q[1:0]``            -0.031 to -0.003  +0.003 to +0.025  -0.021 to +0.002  -0.001 to +0.019
 ``rst_n``, ``hl_rst_n``, ``fe_rst_n``   -0.042 to +0.014  none timed        -0.018 to +0.007  none timed
-``hl_irq`` (bounded, 20 ns)             -0.005 to +0.024  none timed        +0.002 to +0.027  none timed
-``scan_out[3:0]`` (bounded, 25 ns)      -0.018 to +0.100  none timed        -0.001 to +0.054  none timed
+``hl_irq`` (bounded, 20 ns)             -0.010 to -0.008  none timed        -0.005             none timed
+``scan_out[3:0]`` (bounded, 25 ns)      -0.017 to +0.021  none timed        -0.004 to +0.007  none timed
 ======================================  ================  ================  ================  ================
 
-Every pin is within 0.05 ns except ``scan_out[3]`` (+0.100 ns at slow,
-+0.054 ns at fast) and ``scan_out[2]`` (+0.063 ns at slow), on a rising
-edge. On the views of 1.0 the same comparison found them kinder by up to
-0.617 ns, and the reset inputs by 0.21 ns (run ``pin_agreement_trace``). Each of them leaves the
-block through about 0.34 pF of its own wire and reaches its pad through
-about 0.12 pF and 650 ohm of the chip's wire. The view is exact at the pin,
-but the chip times its own wire from the pin as if the pin's edge were a
-ramp, so at slow the pad saw 0.99 ns of slew on ``scan_out[3]`` where flat
-timing gave 1.12 ns in run ``pin_agreement_trace``, and the pad is 0.07 ns faster. A Liberty arc cannot
-carry that, since it depends on the chip's wire. Flat timing meets these
-paths with at least 15 ns of slack. Leave 0.1 ns on an output whose wire to
-its pad is long, or time the top flat. The views are up to 0.057 ns more
-pessimistic than flat timing on the link's outputs, because the chip cannot
-credit the clock path that the forwarded clock and the data share inside the
-block. The clock, scan and ``test_mode`` pins have no data path through them
-in func and are not compared.
+Every pin is within 0.05 ns. The kindest setup figure is +0.021 ns at
+``scan_out[3]`` at slow, and the kindest hold figure +0.025 ns at
+``fe_i[0]``.
+
+An output whose pad lies far from its pin needs a buffer beside the pin.
+``scan_out[3:0]`` and ``hl_irq`` reach their pads over 749 to 1,430 um of
+the chip's wire. Without a buffer each pin drives about 0.34 pF of the
+block's own wire and about 0.13 pF and 530 to 730 ohm of the chip's. The
+view is exact at the pin, but the chip times its own wire from the pin as
+if the pin's edge were a ramp, so at slow the pad saw 1.05 ns of slew on
+``scan_out[3]`` where flat timing gave 1.20 ns, and the view was kinder by
+0.100 ns (run ``release_v1_1``). A Liberty arc cannot carry that, since it
+depends on the chip's wire. ``flow/sgr_chip/diodes.tcl`` therefore places an
+``sg13g2_buf_4`` beside each block output whose output pad lies more than
+600 um away, so that the pin drives a short net into a cell input, which the
+view's tables do describe. The link's outputs are left without, because
+they are timed against the forwarded clock and their pads lie within
+about 510 um. Do the same at any top that places the block: give a long
+output a buffer at the pin, or time the top flat.
+
+The views are up to 0.058 ns more pessimistic than flat timing on the
+link's outputs, because the chip cannot credit the clock path that the
+forwarded clock and the data share inside the block. The clock, scan and
+``test_mode`` pins have no data path through them in func and are not
+compared.
 
 Flat timing reads the block's worst setup path about 0.18 ns slower than the
 block's own sign-off run (+0.188 ns against +0.370 ns at slow in run
-``release_v1_1``, +0.003 ns against +0.249 ns in ``release_v1``, and
+``release_v1_1b``, +0.003 ns against +0.249 ns in ``release_v1``, and
 +0.014 ns against +0.260 ns in run
 ``make_signoff_estimates``). The cause is the timer, not the hierarchy:
 OpenSTA alone on the block's netlist, SPEF and func constraints reads the
@@ -395,17 +404,13 @@ registers of each chain up to 4.26 ns after the chip's clock pin.
 Open items
 ----------
 
-Every level gives SIGNOFF PASS in run ``release_v1_1`` and
+Every level gives SIGNOFF PASS in run ``release_v1_1b`` and
 ``signoff/pending`` is empty. What stays open for integration:
 
 * Flat timing meets setup with 0.188 ns to spare at slow, on the block's
   own worst path, which the block's last repair left for it. Anything the
   top adds to the block's clock or supply eats into that, so time a changed
   top flat.
-* The views are within 0.05 ns of flat timing on every pin but
-  ``scan_out[3]`` and ``scan_out[2]``, which are up to 0.100 ns kinder at
-  slow because of the chip's wire to their pads (*Hand-off*, run
-  ``release_v1_1``).
 * Near their limits: ``fanout28556/X`` drives 8 loads against the kit's
   limit of 8, and the port skew of ``clk`` in shift is 1.204 ns against
   1.5 ns. The worst SRAM output load is 58.99 fF against 64 fF.

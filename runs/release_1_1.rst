@@ -231,3 +231,126 @@ wrote its 30 files with a manifest on ``266b02f`` (the tree held the new
 The clone was then fast-forwarded to the commit that records this run, and
 ``make`` of the core's GDS, ``chip``, ``irq-eco`` and ``chip-eco`` ran no
 step, so the release databases stand on that commit.
+
+Buffers at the chip's long outputs
+----------------------------------
+
+Run ``release_v1_1`` left ``scan_out[3]`` 0.100 ns kinder in its view than
+in flat timing at slow. At slow the view gave the pad 1.048 ns of slew and
+4.96 ns of delay on that net, where flat timing gave 1.195 ns and 5.04 ns.
+The block's driver, an ``sg13g2_buf_8``, drives 0.308 pF and about
+960 ohm of the block's own wire, and beyond the pin 0.134 pF and 727 ohm of
+the chip's. The chip's wire resistance is 531 to 727 ohm on ``scan_out``,
+528 ohm on ``hl_irq`` and 143 to 341 ohm on the link's outputs. So the
+resistance beyond the pin, which no Liberty arc can hold, sorts the pins
+that disagree.
+
+``flow/sgr_chip/diodes.tcl`` now places an ``sg13g2_buf_4`` beside each
+block output whose output pad lies more than 600 um away, and moves the
+pad's input onto it. The link's outputs are left out, since they are timed
+against the forwarded clock and lie within about 510 um. The chip's build
+placed five:
+
+::
+
+   output buffer: scan_out[0], its pad 892 um from the pin
+   output buffer: scan_out[1], its pad 1071 um from the pin
+   output buffer: scan_out[2], its pad 1251 um from the pin
+   output buffer: scan_out[3], its pad 1430 um from the pin
+   output buffer: hl_irq, its pad 749 um from the pin
+
+This is the second attempt at the residual. The first, scaling the pin's
+transitions, is described above and was not kept.
+
+The release run in one piece
+----------------------------
+
+Run ``release_v1_1`` built and signed off the chip by its own make targets
+after a fix, so it was not one ``make signoff``. Run ``release_v1_1b`` is:
+a clean clone of ``5618710`` beside the lock on a new machine, with an
+empty build folder, ``make signoff THREADS=8`` from 08:02. While the core's
+last antenna repair ran, the clone was fast-forwarded to ``c5cdf8e``, which
+adds the testbench's new cases (``runs/surviving_mutants.rst``). Those
+commits change only ``tb/``, ``tests/``, ``model/gen_vectors.py`` and
+records, and no step had yet read them. The run ended at 12:08, after
+4 h 6 min:
+
+::
+
+   SIGNOFF PASS sgr_core: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS sgr_chip: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS sgr_core_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS sgr_chip_eco: 31 passed; not applicable: rebuilt, faults, record
+   make signoff: every step passed
+
+Every stage of the core gave the figures of ``release_v1_1`` to the last
+digit: setup +0.3705 ns at slow, hold +0.0821 ns at fast, 46,906 placed
+cells and 865,576 um2, DRC with the 862 rules of the main and extra decks at
+0 markers. The ECO again went through ``spare_5_5_inverter`` with ``frozen``
+7 of 7 at the block and 21 of 21 at the chip. Scan flush (4 x 1,310 flops,
+0 mismatches), the reset four-state checks on the RTL and the routed
+netlist, 117 of 117 spare clusters with 138.1% decap, flat timing and the
+floorplan checks (15 of 15) passed inside the run. With the new testbench,
+gate simulation passed 24 of 24 at each level, and mutants were caught 29 of
+30 at the core (control 17 of 20) and 28 of 30 at the chip (control 18 of
+20).
+
+========================  ======================  ======================
+``sgr_chip`` figure       ``release_v1_1``        ``release_v1_1b``
+========================  ======================  ======================
+setup, slow               +1.917 ns               +1.866 ns
+hold, fast                +1.252 ns               +1.251 ns
+shift output setup, hold  +13.058, +3.232 ns      +13.548, +3.259 ns
+``hl_irq``, 20 ns bound   +10.527 ns              +10.394 ns
+placed cells              157                     162
+cell area                 2,346.0 um2             2,418.6 um2
+power                     93.26 mW                93.26 mW
+IR drop, VDD and VSS      0.409%, 0.321%          0.409%, 0.321%
+DRC with the extra rules  0 markers               0 markers
+========================  ======================  ======================
+
+The buffer costs ``hl_irq`` 0.13 ns, and the scan outputs gain 0.49 ns at the
+chip's pins. Flat timing read func and bist setup +0.188 ns at slow and hold
++0.056 ns at fast in every mode, as before, and shift setup +13.556 ns at
+slow (+13.031 ns before).
+
+``make pin-agreement`` then passed at both corners:
+
+::
+
+   == func at slow
+   pin_agreement: view kindest in setup by +0.021 ns at u_core/scan_out[3] fall unclocked
+   pin_agreement: view kindest in hold by +0.025 ns at u_core/fe_i[0] fall clk_fe
+   pin_agreement: PASS, no view kinder than flat timing by more than 0.050 ns
+   == func at fast
+   pin_agreement: view kindest in setup by +0.007 ns at u_core/fe_rst_n rise clk_core
+   pin_agreement: view kindest in hold by +0.019 ns at u_core/fe_i[0] fall clk_fe
+   pin_agreement: PASS, no view kinder than flat timing by more than 0.050 ns
+   make pin-agreement: every pin within 0.05 ns
+
+===============  ==================  ===================
+pin, slow        ``release_v1_1``    ``release_v1_1b``
+===============  ==================  ===================
+``scan_out[3]``  +0.100 ns           +0.021 ns
+``scan_out[2]``  +0.063 ns           -0.010 ns
+``hl_irq``       +0.024 ns           -0.008 ns
+===============  ==================  ===================
+
+``signoff run --release`` on the same clone and databases, each level into a
+folder of its own at 3 jobs, the four side by side from 12:18:
+
+================  ========================  ========================================  =======
+level             verdict                   note                                      time
+================  ========================  ========================================  =======
+``sgr_core``      SIGNOFF PASS, 30 passed   extra DRC rules left out (590 rules,      35 min
+                                            over 10,000 cells), ``record`` 19 of 19
+``sgr_core_eco``  SIGNOFF PASS, 31 passed   as above                                  42 min
+``sgr_chip``      SIGNOFF PASS, 31 passed   863 rules with density, ``record``        24 min
+                                            19 of 19
+``sgr_chip_eco``  SIGNOFF PASS, 32 passed   ``frozen`` 21 of 21, ``record`` 19 of 19  25 min
+================  ========================  ========================================  =======
+
+``make handoff`` then wrote its 30 files with a manifest on ``c5cdf8e``
+(the tree held the new ``runs/signoff.csv`` and picture), ``make
+chip-picture`` drew the picture again with the five buffers, and ``make
+pinout`` wrote ``doc/pinout.rst`` unchanged.

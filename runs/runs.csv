@@ -70,3 +70,6 @@ release_v1_1,release_1_1.rst,clean clone of a570789 fast-forwarded to 266b02f,ma
 release_v1_1_release,release_1_1.rst,release_v1_1 databases,signoff run --release at all four levels: SIGNOFF PASS,0.370,0.00,0.082,0,0,46906,865576,54
 survivors_base,surviving_mutants.rst,RTL of 5618710 with the 1.1 testbench,bench coverage and mutants at both levels (chip 28 of 30 caught; core 26 of 30),,,,,,,,
 survivors_bench,surviving_mutants.rst,RTL of 5618710 with the March C- check and rows 12 and 13 and constant row 3,bench coverage and mutants at both levels (chip 28 of 30 caught; core 29 of 30); gatesim on the core's synthesized netlist only,,,,,,,,
+release_v1_1b,release_1_1.rst,clean clone of 5618710 fast-forwarded to c5cdf8e,make signoff in one piece: SIGNOFF PASS at sgr_core sgr_chip sgr_core_eco sgr_chip_eco; project checks pass,0.370,0.00,0.082,0,0,46906,865576,54
+chip_out_buffer,release_1_1.rst,sgr_chip of release_v1_1b with buffers at scan_out and hl_irq,make pin-agreement at slow and fast: every pin within 0.05 ns (kindest +0.021 ns),1.866,0.00,1.251,0,0,162,8845504,96
+release_v1_1b_release,release_1_1.rst,release_v1_1b databases,signoff run --release at all four levels: SIGNOFF PASS,0.370,0.00,0.082,0,0,46906,865576,54

@@ -171,3 +171,8 @@ starts and from all ones (12 of 13 items). The final netlists were
 not simulated, because this build folder holds no routed database, and the
 chip's gate simulation also needs the core's Liberty views. Both stay to be
 run on the next layout build.
+
+The next layout build, run ``release_v1_1b`` (``runs/release_1_1.rst``),
+ran this testbench on the final netlists: gate simulation passed 24 of 24 at
+``sgr_core``, ``sgr_core_eco``, ``sgr_chip`` and ``sgr_chip_eco``, and the
+mutants check gave the figures above at both levels.

@@ -15,10 +15,10 @@ The picture is the final chip's merged GDS (`make chip-picture`): the pad
 ring, the core with its ten SRAM macros (yellow) and the empty keep-out in
 its north-west corner, and the top's power grid over it.
 
-All four levels gave SIGNOFF PASS in release 1.1 (run `release_v1_1`,
-`runs/release_1_1.rst`), with the project's own checks passing and the
-core's DRC judging the kit's extra rules, and again under `signoff run
---release` on the same databases. Only SIGNOFF PASS from the `signoff`
+All four levels gave SIGNOFF PASS in release 1.1, in one `make signoff` from
+a clean checkout (run `release_v1_1b`, `runs/release_1_1.rst`), with the
+project's own checks passing and the core's DRC judging the kit's extra
+rules, and again under `signoff run --release` on the same databases. Only SIGNOFF PASS from the `signoff`
 command counts as signed off.
 
 ## Releases
@@ -26,22 +26,22 @@ command counts as signed off.
 | version | commit signed off | run | change |
 |---|---|---|---|
 | 1.0 | `c712be3` on the databases of `758850c` | `release_v1`, `release_v1_release` | first signed-off release |
-| 1.1 | the record commit after `266b02f`, on the databases of `266b02f` | `release_v1_1`, `release_v1_1_release` | extra DRC rules judged at the core, setup margin for flat timing, SRAM output buffers, views measured arc by arc, three more mutants caught |
+| 1.1 | the record commit after `c5cdf8e`, on the databases of `c5cdf8e` | `release_v1_1b`, `release_v1_1b_release` | extra DRC rules judged at the core, setup margin for flat timing, SRAM output buffers, views measured arc by arc, buffers at the chip's long outputs, so that the views agree with flat timing within 0.05 ns, seven more mutants caught |
 
 ## Targets
 
 Timing targets hold at the slow corner (1.08 V, 125 C) with 5% OCV and 250 ps
 of setup uncertainty; hold is also checked at the fast corner. Every figure
-below is from run `release_v1_1` (`runs/release_1_1.rst`).
+below is from run `release_v1_1b` (`runs/release_1_1.rst`).
 
 | target | measured | check |
 |---|---|---|
 | at most 21,000 cycles per hypothesis | 19,683 | sign-off `bench` |
 | about 31,000 cells (planned 33,000); two butterflies unless over 38,750 | 33,022 cells after synthesis, two butterflies; 46,906 placed on the routed core | sign-off `size` |
 | core clock 115 MHz (8.695 ns) in func and bist | `sgr_core`: setup +0.370 ns at slow, hold +0.082 ns at fast, in func, bist and shift; clock-pin slew 112 ps against 150 ps | sign-off `slack`, `clocks` |
-| host link 50 MHz, input 9 ns, output 8 ns into 10 pF | `sgr_chip` on the block's views: setup +1.917 ns at slow, hold +1.252 ns at fast; `hl_irq` +10.527 ns inside its 20 ns bound at slow (+10.504 ns flat). Flat timing of both levels: setup +0.188 ns at slow in func and bist, hold +0.056 ns at fast in every mode | sign-off `slack` at `sgr_chip`; `make flat-timing` |
+| host link 50 MHz, input 9 ns, output 8 ns into 10 pF | `sgr_chip` on the block's views: setup +1.866 ns at slow, hold +1.251 ns at fast; `hl_irq` +10.394 ns inside its 20 ns bound at slow (+10.402 ns flat). Flat timing of both levels: setup +0.188 ns at slow in func and bist, hold +0.056 ns at fast in every mode | sign-off `slack` at `sgr_chip`; `make flat-timing` |
 | front end 2.048 MHz, input 200 ns | as above | sign-off `slack` at `sgr_chip` |
-| scan shift 20 MHz on four chains | four chains of 1,310 flops flushed with 0 mismatches on the routed core; shift setup +18.547 ns and hold +0.082 ns at the core, +13.058 and +3.232 ns at the chip's pins | `scripts/scan_flush`, sign-off `slack` |
+| scan shift 20 MHz on four chains | four chains of 1,310 flops flushed with 0 mismatches on the routed core; shift setup +18.547 ns and hold +0.082 ns at the core, +13.548 and +3.259 ns at the chip's pins | `scripts/scan_flush`, sign-off `slack` |
 | memory BIST at 115 MHz, passes and catches a faulty macro | BIST and both faulty-macro runs pass on the synthesis and routed netlists; bist setup +0.370 ns at slow | sign-off `gatesim`, `slack` |
 | core utilisation 53% | 54.13% (865,576 um2 of cells; 2,500.32 x 1,750.14 um, frozen outline) | sign-off `size` figures |
 | keep-out of W/6 at the north-west core corner | 416.72 um square: no rows, no cells, no signal wire, routing blockage on Metal1 to Metal5 | `scripts/check_floorplan.tcl` |
@@ -52,7 +52,7 @@ below is from run `release_v1_1` (`runs/release_1_1.rst`).
 | static IR drop at most 2% at 1.25 times peak power | core 0.094% (share 1.0%) at 86.98 mW; chip 0.409% (share 0.6%) at 93.26 mW; 0.50% in all, 0.63% at 1.25 times peak power, taking the drop as proportional to the current | sign-off `ir` at both levels |
 | fill and density, DRC and LVS on the merged GDS | `sgr_core` and `sgr_core_eco`: DRC with the kit's main and extra rules (862 rules), 0 markers. `sgr_chip` and `sgr_chip_eco`: DRC with density and the extra rules, 0 markers; LVS pass at every level. The 1,126 minimum-area markers of an earlier trial lay in the chip run's stand-in for the black-boxed core, not in the layout (`runs/drc_extra_rules.rst`) | sign-off `drc`, `lvs` |
 | metal-only ECO inverting `hl_irq` | through `spare_5_5_inverter`, 0 cells added, moved or resized, 3 nets routed to 0 violations; `sgr_core_eco` and the chip on it (`frozen` 21 of 21, the top unchanged) give SIGNOFF PASS, gate simulation of the patched bench included | `signoff/sgr_core_eco.toml`, `signoff/sgr_chip_eco.toml` |
-| testbench quality: 90% of lines and branches, 26 of 30 mutants | 99.28% of lines, 99.10% of branches; mutants 28 of 30 killed at the chip (93.3%) and 29 of 30 at the core (96.7%) with the testbench after 1.1 (run `survivors_bench`) | sign-off `coverage`, `mutants` |
+| testbench quality: 90% of lines and branches, 26 of 30 mutants | 99.28% of lines, 99.10% of branches; mutants 28 of 30 killed at the chip (93.3%) and 29 of 30 at the core (96.7%) | sign-off `coverage`, `mutants` |
 
 ## Tools
 
@@ -110,29 +110,21 @@ and `pinout.rst` for the pads. The reference model is `model/sgr_model.py`, and
 
 Closed: `sgr_core`, `sgr_chip`, the metal-only ECO's block `sgr_core_eco`
 and the final chip on it, `sgr_chip_eco`, each give SIGNOFF PASS in run
-`release_v1_1`, and scan flush, reset to known outputs, spares and decap,
-flat timing and the floorplan targets pass in the same run. The core's DRC
-ran the kit's main and extra rules with 0 markers; a `--release` run leaves
-the extra rules out above 10,000 cells, so that run is the one that judged
-them. `signoff/pending` is empty. The hand-off views build with `make
-handoff` and the pinout is `doc/pinout.rst`.
+`release_v1_1b`, one `make signoff` of 4 h 6 min from a clean checkout, and
+scan flush, reset to known outputs, spares and decap, flat timing and the
+floorplan targets pass in the same run. The core's DRC ran the kit's main
+and extra rules with 0 markers; a `--release` run leaves the extra rules out
+above 10,000 cells, so that run is the one that judged them. `make
+pin-agreement` finds no pin whose view is kinder than flat timing by more
+than 0.05 ns, at slow or fast (kindest +0.021 ns, at `scan_out[3]`).
+`signoff/pending` is empty. The hand-off views build with `make handoff` and
+the pinout is `doc/pinout.rst`.
 
-Open, and written in `doc/integration.rst` and `runs/release_1_1.rst`:
+Open, and written in `runs/surviving_mutants.rst` and `runs/release_1_1.rst`:
 
-- `make pin-agreement` fails on two pins: the views are kinder than flat
-  timing by 0.100 ns at `scan_out[3]` and 0.063 ns at `scan_out[2]` at slow,
-  and by 0.054 ns at `scan_out[3]` at fast, against 0.05 ns. These outputs cross a long wire of the
-  chip to their pads, whose resistance a Liberty arc cannot carry. Flat
-  timing meets those paths with more than 15 ns to spare. Only one attempt
-  at the residual was made.
 - Four mutants survive at the chip (12, 14, 90, 91) and four in the core's
   own draw (18, 93, 108, 112). None reaches a pin in legal use, and a check
-  at a clock gate's pins is refused by the sign-off's design check
-  (`runs/surviving_mutants.rst`). The testbench after 1.1 has not yet been
-  simulated on the final netlists.
+  at a clock gate's pins is refused by the sign-off's design check.
 - One pin sits at a limit: `fanout28556/X` drives 8 loads against the
   kit's fanout limit of 8, which the limit allows. No slew or capacitance is
   within 3% of its limit; the shift port skew is 1.204 ns against 1.5 ns.
-- `make signoff` of `release_v1_1` failed once, at the chip's electrical
-  check, and the chip's stages were built and signed off again by their own
-  make targets after the fix (`runs/release_1_1.rst`).
