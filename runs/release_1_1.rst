@@ -354,3 +354,7 @@ level             verdict                   note                                
 (the tree held the new ``runs/signoff.csv`` and picture), ``make
 chip-picture`` drew the picture again with the five buffers, and ``make
 pinout`` wrote ``doc/pinout.rst`` unchanged.
+
+The clone was then fast-forwarded to the commit that records this run, and
+``make`` of the core's GDS, ``chip``, ``irq-eco`` and ``chip-eco`` ran no
+step, so the release databases stand on that commit.
