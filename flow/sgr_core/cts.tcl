@@ -8,12 +8,12 @@ read_sdc $::env(SDC)
 set_routing_layers -signal Metal2-Metal5
 
 # Build the core, link and front-end trees. The kit's fanout limit of 8 binds clock nets too, so a leaf buffer
-# takes 8 sinks at most and the trunk gets a buffer every 100 um. With the clock gates' subtrees counted as
-# insertion delay, the builder strung 138 delay buffers ahead of the shallow gates and clocked the SRAMs 0.8 ns
-# late, so that balancing is left out.
+# takes 8 sinks at most. Trunk buffers stand every 500 um, where the clock wire's own delay (0.5 r c L^2, with 2.49
+# ohm and 0.145 fF per um) reaches 45 ps, a third of a buf_16 stage: at 100 um the registers sat 14 buffers deep.
+# The builder balances each clock gate's subtree as insertion delay.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 100 -repair_clock_nets -no_insertion_delay
+    -sink_clustering_buffer sg13g2_buf_8 -distance_between_buffers 500 -repair_clock_nets
 set_propagated_clock [all_clocks]
 source $::env(FLOW)/sgr_core/pull_off.tcl
 pull_off
