@@ -508,6 +508,11 @@ module sgr_fft #(
     reg [35:0]  write_row;
     reg [127:0] write_data;
 
+    // The last inverse stage writes nothing back. The peak unit takes its results, and the next fold's first period
+    // overwrites every entry before any read, so these writes held port B on for 429 of the window's 11,299 cycles
+    // with no use (period0.B to period3.B in runs/macro_enables.rst).
+    wire scatter_kept = scatter_stage != LAST_STAGE;
+
     always @(posedge fft_clk or negedge rst_n) begin
         if (!rst_n) begin
             write_enable <= 4'd0;
@@ -515,7 +520,7 @@ module sgr_fft #(
             write_data <= 128'd0;
             done_pulse <= 1'b0;
         end else begin
-            write_enable <= {4{pipe_valid[9]}};
+            write_enable <= {4{pipe_valid[9] & scatter_kept}};
             write_row <= next_write_row;
             write_data <= next_write_data;
             done_pulse <= pipe_valid[10] && (stage_at[5*10+4:5*10] == LAST_STAGE) && (group_at[9*10+8:9*10] == 9'd511);
