@@ -28,6 +28,7 @@ module sgr_code_store (
     wire [1:0]   write_select;
     wire [1:0]   read_select;
     wire [17:0]  macro_addr;
+    wire [127:0] macro_din;
     wire [127:0] macro_dout;
     wire         bist_read;
 
@@ -45,6 +46,12 @@ module sgr_code_store (
     assign macro_addr[17:9] = write_select[1] ? wr_addr : rd_addr;
     assign bist_read = bist_en & bist_men & bist_ren;
 
+    // Hold each macro's data pins at zero except in its own write cycle. The loader shifts wr_data at every nibble,
+    // and each change of a data pin costs energy in the macro whether or not it writes: 159,675 changes reached
+    // both macros in the power window for 307 writes (code0.A and code1.A in runs/macro_enables.rst).
+    assign macro_din[63:0] = wr_data & {64{write_select[0]}};
+    assign macro_din[127:64] = wr_data & {64{write_select[1]}};
+
     // Macros
     sgr_sram_sp512x64 u_sram0 (
         .clk       (clk),
@@ -53,7 +60,7 @@ module sgr_code_store (
         .wen       (write_select[0]),
         .ren       (read_select[0]),
         .addr      (macro_addr[8:0]),
-        .din       (wr_data),
+        .din       (macro_din[63:0]),
         .dout      (macro_dout[63:0]),
         .bist_en   (bist_en),
         .bist_men  (bist_men),
@@ -70,7 +77,7 @@ module sgr_code_store (
         .wen       (write_select[1]),
         .ren       (read_select[1]),
         .addr      (macro_addr[17:9]),
-        .din       (wr_data),
+        .din       (macro_din[127:64]),
         .dout      (macro_dout[127:64]),
         .bist_en   (bist_en),
         .bist_men  (bist_men),
