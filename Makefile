@@ -39,7 +39,7 @@ $(BUILD)/src/%.sha256: % FORCE
 	@sha256sum $< > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: all synth floorplan place cts grt route gds views signoff signoff-core core-checks flat-timing pin-agreement images route-image chip-picture ci clean FORCE
+.PHONY: all synth floorplan place cts grt route gds views signoff signoff-core core-checks flat-timing pin-agreement images route-image chip-picture clock-report ci clean FORCE
 FORCE:
 
 all: place
@@ -302,6 +302,35 @@ route-image: $(CORE)/6_final.odb
 	printf 'read_db %s\ngui::show "source flow/route_image.tcl" false\n' $< > $(CORE)/route_image.tcl
 	IMAGE=$(CORE)/images/routed.png xvfb-run -a openroad -no_init -exit $(CORE)/route_image.tcl
 	convert $(CORE)/images/routed.png -colors 64 PNG8:runs/images/sgr_core_routed.png
+
+# Measurements of a built core: clock arrival, spread and skew (scripts/clock_report.tcl) at the tree, global route
+# and the routed core in every mode. The routed stage reads sign-off's slow SPEF, the earlier ones the placement and
+# global-route estimates. MEASURE_FLOW and MEASURE_SIGNOFF point at another build to measure it instead.
+MEASURE_FLOW ?= $(CORE)
+MEASURE_SIGNOFF ?= build/signoff/sgr_core
+MEASURE_OUT ?= $(BUILD)/measure
+MEASURE_THREADS ?= 2
+MEASURE_STAGES := cts:5_cts.odb:placement grt:6_1_grt.odb:global_route routed:6_final.odb:spef
+clock-report:
+	mkdir -p $(MEASURE_OUT)/clock
+	failed=""; \
+	echo "stage,mode,clock,quantity,count,min_ns,mean_ns,max_ns" > $(MEASURE_OUT)/clock/summary.csv; \
+	for entry in $(MEASURE_STAGES); do \
+		IFS=: read -r stage database parasitics <<< "$$entry"; \
+		for mode in func shift bist; do \
+			out=$(MEASURE_OUT)/clock/$$stage/$$mode; \
+			rm -rf $$out; mkdir -p $$out; \
+			echo "== clock report: $$stage, $$mode"; \
+			IN=$(MEASURE_FLOW)/$$database MODE=$$mode PARASITICS=$$parasitics OUT=$$out THREADS=$(MEASURE_THREADS) \
+				SPEF=$(MEASURE_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+				openroad -no_init -exit scripts/clock_report.tcl > $$out/report.txt 2>&1 \
+				|| failed="$$failed $$stage/$$mode"; \
+			grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components' $$out/report.txt || true; \
+			if [ -f $$out/summary.csv ]; then tail -n +2 $$out/summary.csv | sed "s/^/$$stage,/" >> $(MEASURE_OUT)/clock/summary.csv; fi; \
+		done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make clock-report: failed:$$failed"; exit 1; fi; \
+	echo "make clock-report: every stage and mode measured, summary in $(MEASURE_OUT)/clock/summary.csv"
 
 # Landing checks
 ci:
