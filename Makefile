@@ -39,7 +39,7 @@ $(BUILD)/src/%.sha256: % FORCE
 	@sha256sum $< > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: all synth floorplan place cts grt route gds views signoff signoff-core core-checks flat-timing pin-agreement images route-image chip-picture clock-report ci clean FORCE
+.PHONY: all synth floorplan place cts grt route gds views signoff signoff-core core-checks flat-timing pin-agreement images route-image chip-picture clock-report cells-by-function power-split ci clean FORCE
 FORCE:
 
 all: place
@@ -331,6 +331,25 @@ clock-report:
 	done; \
 	if [ -n "$$failed" ]; then echo "make clock-report: failed:$$failed"; exit 1; fi; \
 	echo "make clock-report: every stage and mode measured, summary in $(MEASURE_OUT)/clock/summary.csv"
+
+# Cells by function, by the stage that first holds them and by unit (scripts/cells_by_function.py), beside the
+# synthesised netlist's own count
+cells-by-function:
+	mkdir -p $(MEASURE_OUT)/cells
+	openroad -python -exit scripts/cells_by_function.py $(MEASURE_FLOW) $(MEASURE_OUT)/cells 2>&1 | tee $(MEASURE_OUT)/cells/report.txt
+
+# Power by group on sign-off's workload window (scripts/power_split.tcl): the routed core from sign-off's own power
+# of each instance, the tree and global route from report_power with the workload's activity on those databases
+POWER_INPUTS = MACRO_VIEWS="$(MEASURE_SIGNOFF)/power/macro0.lib $(MEASURE_SIGNOFF)/power/macro1.lib" \
+	PORTS=$(MEASURE_SIGNOFF)/power/ports.sdc ACTIVITY=$(MEASURE_SIGNOFF)/activity/activity.tcl THREADS=$(MEASURE_THREADS)
+power-split:
+	mkdir -p $(MEASURE_OUT)/power/routed $(MEASURE_OUT)/power/cts $(MEASURE_OUT)/power/grt
+	IN=$(MEASURE_FLOW)/6_final.odb SOURCE=table INSTANCES=$(MEASURE_SIGNOFF)/power/instances.tsv OUT=$(MEASURE_OUT)/power/routed \
+		THREADS=$(MEASURE_THREADS) openroad -no_init -exit scripts/power_split.tcl 2>&1 | tee $(MEASURE_OUT)/power/routed/report.txt
+	IN=$(MEASURE_FLOW)/5_cts.odb SOURCE=report_power PARASITICS=placement OUT=$(MEASURE_OUT)/power/cts $(POWER_INPUTS) \
+		openroad -no_init -exit scripts/power_split.tcl 2>&1 | tee $(MEASURE_OUT)/power/cts/report.txt
+	IN=$(MEASURE_FLOW)/6_1_grt.odb SOURCE=report_power PARASITICS=global_route OUT=$(MEASURE_OUT)/power/grt $(POWER_INPUTS) \
+		openroad -no_init -exit scripts/power_split.tcl 2>&1 | tee $(MEASURE_OUT)/power/grt/report.txt
 
 # Landing checks
 ci:
