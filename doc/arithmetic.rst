@@ -103,8 +103,10 @@ bit-reversed order in and natural order out. It has eleven stages, i = 0 to
 5. Entry a receives ``sat16(X)`` and entry b ``sat16(Y)``.
 
 Every entry is therefore multiplied by the conjugate spectrum exactly once, the
-odd entries in forward stage 10 and the even ones in inverse stage 0. After the
-last stage, entry a holds the circular correlation at code phase a, in samples.
+odd entries in forward stage 10 and the even ones in inverse stage 0. Output a
+of the last inverse stage is the circular correlation at code phase a, in
+samples. The peak lanes take it from the butterflies, and the stage writes
+nothing back, since the next fold overwrites every entry before reading it.
 
 Saturation
 ----------

@@ -198,8 +198,12 @@ shifts and low captures. The four chains run from ``scan_in[i]`` to
 ``scan_out[i]`` in placement order, 1,310 flops each, and
 ``scripts/scan_flush`` shifted them with 0 mismatches on the routed block
 (run ``release_v1_1b``). The chip's sign-off times every mode with the
-func views, which have no scan arcs, so at the top only ``make flat-timing``
-judges the scan ports.
+func views. These carry the clock-to-output arc of each ``scan_out`` pin, which
+is the last flop's output in every mode, but no setup or hold arc at
+``scan_in`` or ``scan_en``, which case analysis holds off in func. The chip's
+shift mode therefore times the scan outputs, and at the top only
+``make flat-timing`` judges the scan inputs. The shift views
+(``lib/sgr_core_shift_*.lib``) carry both.
 
 Memory BIST has no pin. The ``BIST`` command over the host link starts it,
 and registers return the results. It takes about 10,300 ``clk`` cycles,

@@ -119,7 +119,8 @@ fold               32,768 samples / 4 + 8   8,200  one store read every 4 cycles
                                                    on port A and written on port B 4 cycles later
 forward transform  11 stages x (512 + 12)   5,764  every bank read and written each cycle
 spectrum multiply  merged into two stages       0  one code-store word per group in each stage
-inverse transform  11 stages x (512 + 12)   5,764  as forward, peak lanes watch the last stage
+inverse transform  11 stages x (512 + 12)   5,764  as forward, but the last stage only feeds
+                                                   the peak lanes and writes nothing back
 peak merge         16 candidates, serial       30
 total                                      19,758
 =================  ======================  ======  ==============================================
