@@ -95,7 +95,10 @@ foreach inst [[ord::get_db_block] getInsts] {
         lappend locked $inst
     }
 }
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+# The incremental reroutes above may leave an edge over (one on store_wr_data[17] in run recovery_v1_2a), which
+# detailed routing clears. Without -allow_congestion, antenna repair then dropped every global route, and the stage
+# stopped at EST-0005.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -allow_congestion
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
