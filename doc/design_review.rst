@@ -4,8 +4,10 @@ Design review
 The plan was reviewed against the statement of work before design work
 started. Every finding below was shown with a concrete failing case, and the
 fix is now part of *Design plan*, *asolo-sgr interface* or *Search
-arithmetic*. Findings R1 to R14 come from the review of the first plan, and
-R15 to R20 from a second reading of the plan against the interface.
+arithmetic*. Findings R1 to R14 come from the review of the first plan,
+R15 to R20 from a second reading of the plan against the interface, and R21
+to R25 from the review of the plan for release 1.2, which recovers area and
+power on the function of 1.1.
 
 The last column names the test or run that shows each fix. Testbench runs
 are named by their ``+test`` argument, and sign-off runs by their record in
@@ -209,6 +211,59 @@ are named by their ``+test`` argument, and sign-off runs by their record in
        ``hl_rst_n`` leaves it held. The result carries the tag.
      - testbench ``reset_link`` (``hl_rst_n`` inside a result response,
        then ``READ_RESULT`` returns the same set)
+   * - R21
+     - The testbench counts the power window back from the interrupt. A
+       recovered unit that raised ``hl_irq`` a cycle later would slide the
+       window off the transforms, and power and IR drop would be judged
+       below peak.
+     - serious
+     - Every result and interrupt stays at its 1.1 cycle. The peak unit keeps
+       its place in the schedule, and the last inverse stage only stops
+       writing back results that nothing reads.
+     - testbench ``workload``: ``peak_begin_ns`` 2,214,217 and
+       ``peak_end_ns`` 2,312,471 as in 1.1, and every bench log equal to
+       1.1's line for line (``runs/macro_enables.rst``)
+   * - R22
+     - The bench and vectors are locked for the release, while rewritten RTL
+       draws new mutants. A survivor could then only be listed, never
+       caught.
+     - moderate
+     - Mutants run at both levels on every RTL change before layout. Each new
+       survivor is traced and, where a bench case would catch it, the case is
+       written out for a later release.
+     - ``signoff run --only lock,design,bench,mutants`` at both levels
+       (``runs/macro_enables.rst``: 29 of 30 and 28 of 30; survivor 103
+       undecided)
+   * - R23
+     - A tree balanced by delay buffers on its shallow branches lowers the
+       spread but raises the latency and the clock power, and in 1.0 it
+       clocked the SRAMs 0.8 ns late. Gates moved to the leaves keep the
+       whole tree above them running.
+     - serious
+     - The trunk is buffered every 500 um from the clock wire's RC, and the
+       builder balances each gate's subtree. The SRAM gates are tapped early
+       and the clock muxes' test inputs are taken off the builder's delay
+       chains.
+     - ``make clock-report`` at the tree and global route
+       (``runs/release_1_2.rst``); clock power on the routed core is open
+   * - R24
+     - Cells counted by the stage that first holds them hide buffering that
+       moves into synthesis or into a duplicated register, which would show
+       as a gain.
+     - moderate
+     - Cells are also counted by their master's function at every stage,
+       synthesis included, and placement buffers are traced to the net's
+       own driver.
+     - ``make cells-by-function``, ``scripts/repair_buffers.py``
+       (``runs/release_1_2_baseline.rst``, ``runs/ties_and_buffers.rst``)
+   * - R25
+     - After recovery the routed core falls below the 53% utilisation of
+       the statement of work on the 1.0 outline.
+     - moderate
+     - The outline is derived again from the recovered netlist by the rule
+       of *Outline at RTL freeze*, once the recovery is complete.
+     - open (``runs/release_1_2.rst``)
+
 
 The review also checked and found sound: the bank map over all eleven stages,
 the fold's 4-cycle loop, the merged multiply against a floating-point

@@ -176,3 +176,23 @@ The next layout build, run ``release_v1_1b`` (``runs/release_1_1.rst``),
 ran this testbench on the final netlists: gate simulation passed 24 of 24 at
 ``sgr_core``, ``sgr_core_eco``, ``sgr_chip`` and ``sgr_chip_eco``, and the
 mutants check gave the figures above at both levels.
+
+Release 1.2 work
+----------------
+
+On the RTL with the code store's data pins held between writes and no write
+back from the last inverse stage (``runs/macro_enables.rst``), ``signoff run
+--only lock,design,bench,mutants`` drew the same chip mutants, with the same
+verdicts (28 of 30, control 18 of 20). The core's draw kept 29 of 30, control
+17 of 20, but control mutant 103 (``rtl/sgr_packet.v:248``) moved from proved
+equivalent to survivor, since its proof reached the limit on timeframes
+without a verdict. The trace in ``runs/macro_enables.rst`` shows that it
+inverts bit 1 of the load address sixteen times between two writes, so every
+spectrum word still lands on its own row. No bench case can catch it, and
+none is written out.
+
+The recovered peak unit (``runs/peak_area.rst``, not yet laid out) drew the
+same survivors under new numbers at both levels. Its core draw caught 16 of 20
+control mutants, one fewer than 1.1, because the same load-address mutant,
+drawn there as 101, again ended undecided. No mutant survives inside
+``sgr_peak``.

@@ -26,7 +26,7 @@ command counts as signed off.
 | version | commit signed off | run | change |
 |---|---|---|---|
 | 1.0 | `c712be3` on the databases of `758850c` | `release_v1`, `release_v1_release` | first signed-off release |
-| 1.1 | the record commit after `c5cdf8e`, on the databases of `c5cdf8e` | `release_v1_1b`, `release_v1_1b_release` | extra DRC rules judged at the core, setup margin for flat timing, SRAM output buffers, views measured arc by arc, buffers at the chip's long outputs, so that the views agree with flat timing within 0.05 ns, seven more mutants caught |
+| 1.1 | `49f0f25`, on the databases of `c5cdf8e` | `release_v1_1b`, `release_v1_1b_release` | extra DRC rules judged at the core, setup margin for flat timing, SRAM output buffers, views measured arc by arc, buffers at the chip's long outputs, so that the views agree with flat timing within 0.05 ns, seven more mutants caught |
 
 ## Targets
 
