@@ -32,7 +32,9 @@ command counts as signed off.
 
 Timing targets hold at the slow corner (1.08 V, 125 C) with 5% OCV and 250 ps
 of setup uncertainty; hold is also checked at the fast corner. Every figure
-below is from run `release_v1_1b` (`runs/release_1_1.rst`).
+below is from run `release_v1_1b` (`runs/release_1_1.rst`), on the RTL and
+flow of release 1.1. Since then, main carries the release 1.2 work, which has
+run only to global route (see Status).
 
 | target | measured | check |
 |---|---|---|
@@ -105,8 +107,21 @@ review of the plan, `integration.rst` for the block's integration at the top,
 and `pinout.rst` for the pads. The reference model is `model/sgr_model.py`, and
 `model/gen_vectors.py` writes the testbench's vectors in `tests/cases/`.
 `runs/` holds the run table and a record of each run that decided something.
+`make clock-report`, `make cells-by-function` and `make power-split` measure
+a build's clock arrivals and skew, its cells by stage, function and unit, and
+its power by group (`runs/release_1_2_baseline.rst`).
 
 ## Status
+
+Release 1.2 is in progress. The 1.2 changes on main are the clock tree
+(trunk buffers every 500 um, balanced gated subtrees, clock muxes off the
+builder's delay chains), scan chains kept by clock gate, shared ties, fanout
+trees before placement repair, and two SRAM enable fixes in the RTL. They have
+run to global route and into detailed routing in run `recovery_v1_2a`
+(`runs/release_1_2.rst`): clock mean 2.27 ns and spread 1.35 ns at global
+route, against 3.95 and 2.72 ns in 1.1, 1,108 delay cells against 2,296, and
+42,340 cells against 46,389. No level of the 1.2 flow is signed off yet. The
+paragraphs below describe release 1.1.
 
 Closed: `sgr_core`, `sgr_chip`, the metal-only ECO's block `sgr_core_eco`
 and the final chip on it, `sgr_chip_eco`, each give SIGNOFF PASS in run
