@@ -3,7 +3,7 @@ Release 1.2, first recovery run
 
 Release 1.2 recovers area and power on the function of 1.1. This record
 gives the figures of its first run, ``recovery_v1_2a``, beside those of 1.1
-at the same stages. The run reached the routed core's antenna rounds. No level
+at the same stages. The run reached the repair of the routed core. No level
 has been signed off on the 1.2 flow yet, so the README's targets and status
 still come from run ``release_v1_1b``.
 
@@ -26,12 +26,23 @@ build folder.
 3. The clone moved to ``57f57f0``. Antenna repair now allows the one
    congested edge that the incremental reroutes leave, so it keeps the
    global routes. ``make signoff`` reran from global route, and detailed
-   routing finished with 0 violations.
+   routing finished with 0 violations. Three antenna rounds followed, each
+   with a detailed route (1.1 needed one).
 
-The run was stopped in the antenna rounds of the routed core when the
-session's time was up. Extraction, the last repairs, the GDS, the views, the
-chip and every sign-off step were not reached. So sign-off power, clock-pin
-slew, IR drop, DRC and LVS have no 1.2 figure yet.
+On sign-off's extraction of the routed core (``signoff run --only
+parasitics``, the stage ``6_4_eco``), the repair's log reads:
+
+==========================================  ================  ================
+figure, ns                                  1.1               1.2
+==========================================  ================  ================
+extracted: setup slow / hold fast           -0.067 / -0.092   -0.378 / -0.082
+repaired, before legalising: same           +0.119 / +0.081   +0.140 / +0.082
+==========================================  ================  ================
+
+The run was stopped in that stage, while the repaired cells were routed,
+when the session's time was up. The last repairs, the GDS, the views, the
+chip and every sign-off step were not reached. So sign-off timing and power,
+clock-pin slew, IR drop, DRC and LVS have no 1.2 figure yet.
 
 Measures (item 0)
 -----------------
@@ -189,7 +200,7 @@ by unit and class wait for the routed core.
 Not run
 -------
 
-Detailed-route repair, the last fixes, the views, the chip, the ECO, every
-sign-off step and the project's checks on the routed core. The leaf-level
+The end of the routed repair, the last fixes, the views, the chip, the ECO,
+every sign-off step and the project's checks on the routed core. The leaf-level
 balance of the tree, the peak rewrite's timing fix and the outline were not
 done.
