@@ -86,6 +86,13 @@ SRAM clock pins: mean                2.825    2.107    3.108    1.915
 shift: registers max                 4.996    3.263    5.197    3.110
 ===================================  =======  =======  =======  =======
 
+The new tree breaks the fanout limit of 8, which 1.1's tree met. Sixteen
+root nets of gated subtrees drive 16 to 32 ``buf_16`` each, for example
+``clknet_0_u_peak.result_clk`` with 32, on the tree and routed databases of
+``recovery_v1_2a`` (counted by odb over every clock net). Sign-off's
+electrical check would fail on them, so the tree must split them before 1.2
+can be signed off.
+
 The mean latency fell by 1.3 to 1.7 ns. The spread halved but is 1.35 ns
 against the target of 0.5 ns, so that target is not met. The SRAMs are
 clocked 0.21 ns (tree) and 0.35 ns (global route) ahead of the registers'
