@@ -6,6 +6,7 @@
     "rtl/sgr_capture.v",
     "rtl/sgr_capture_fe.v",
     "rtl/sgr_carry_save.v",
+    "rtl/sgr_clear_sync.v",
     "rtl/sgr_clock_gate.v",
     "rtl/sgr_clock_mux.v",
     "rtl/sgr_code_store.v",

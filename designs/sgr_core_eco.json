@@ -6,6 +6,7 @@
     "build/eco/rtl/sgr_capture.v",
     "build/eco/rtl/sgr_capture_fe.v",
     "build/eco/rtl/sgr_carry_save.v",
+    "build/eco/rtl/sgr_clear_sync.v",
     "build/eco/rtl/sgr_clock_gate.v",
     "build/eco/rtl/sgr_clock_mux.v",
     "build/eco/rtl/sgr_code_store.v",

@@ -7,6 +7,7 @@ module sgr_async_fifo #(
 
     input  wire             write_clk,
     input  wire             write_rst_n,
+    input  wire             entry_rst_n,
     input  wire             write_clear_n,
     input  wire             write_enable,
     input  wire [WIDTH-1:0] write_data,
@@ -60,6 +61,8 @@ module sgr_async_fifo #(
     end
 
     // Store entries
+    // Entries have their own reset, so that a write-side clear of the pointers leaves the data of an entry that the
+    // read side may still take.
     generate
         for (index = 0; index < DEPTH; index = index + 1) begin : g_entry
             wire            entry_clk;
@@ -72,8 +75,8 @@ module sgr_async_fifo #(
                 .gated_clk   (entry_clk)
             );
 
-            always @(posedge entry_clk or negedge write_rst_n) begin
-                if (!write_rst_n) begin
+            always @(posedge entry_clk or negedge entry_rst_n) begin
+                if (!entry_rst_n) begin
                     entry <= {WIDTH{1'b0}};
                 end else begin
                     entry <= write_data;

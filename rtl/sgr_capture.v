@@ -53,7 +53,7 @@ module sgr_capture (
 
     assign arrival = toggle_synced ^ toggle_previous;
     assign timeout = started & (&idle_cycles);
-    assign take = arrival & running & ~abort & ~timeout;
+    assign take = arrival & running & ~abort & fe_clear_n & ~timeout;
     assign stop_failed = running & (abort | ~fe_clear_n | timeout);
     assign stop_done = running & wr_en & (word_count == 12'd2047);
     assign wr_addr = word_count[10:0];

@@ -30,6 +30,7 @@ module sgr_core (
     wire         fe_domain_rst_n;
     wire         link_clear_n;
     wire         fe_clear_n;
+    wire         hl_entry_rst_n;
 
     wire [63:0]  fe_word;
     wire         fe_toggle;
@@ -166,19 +167,30 @@ module sgr_core (
         .rst_n_out (fe_domain_rst_n)
     );
 
-    // Bring the link and front-end resets to the core as synchronous clears
-    sgr_reset_sync u_link_clear_sync (
-        .clk       (clk),
-        .rst_n     (hl_rst_n),
+    // Reset the link's receive entries only with rst_n, so that an entry that the core may still read keeps its data
+    // while hl_rst_n clears the pointers
+    sgr_reset_sync u_hl_entry_reset_sync (
+        .clk       (clk_hl),
+        .rst_n     (rst_n),
         .test_mode (test_mode),
-        .rst_n_out (link_clear_n)
+        .rst_n_out (hl_entry_rst_n)
     );
 
-    sgr_reset_sync u_fe_clear_sync (
-        .clk       (clk),
-        .rst_n     (fe_rst_n),
-        .test_mode (test_mode),
-        .rst_n_out (fe_clear_n)
+    // Bring the link and front-end resets to the core as clears that change only at a clk edge
+    sgr_clear_sync u_link_clear_sync (
+        .clk         (clk),
+        .rst_n       (core_rst_n),
+        .clear_n     (rst_n & hl_rst_n),
+        .test_mode   (test_mode),
+        .clear_n_out (link_clear_n)
+    );
+
+    sgr_clear_sync u_fe_clear_sync (
+        .clk         (clk),
+        .rst_n       (core_rst_n),
+        .clear_n     (rst_n & fe_rst_n),
+        .test_mode   (test_mode),
+        .clear_n_out (fe_clear_n)
     );
 
     // Leave the scan chains to the flow
@@ -349,6 +361,7 @@ module sgr_core (
         .link_clear_n (link_clear_n),
         .hl_clk       (clk_hl),
         .hl_rst_n     (hl_domain_rst_n),
+        .hl_entry_rst_n (hl_entry_rst_n),
         .scan_en      (scan_en),
         .hl_rx_valid  (hl_rx_valid),
         .hl_rx_data   (hl_rx_data),

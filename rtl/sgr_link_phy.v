@@ -5,6 +5,7 @@ module sgr_link_phy (
     input  wire       link_clear_n,
     input  wire       hl_clk,
     input  wire       hl_rst_n,
+    input  wire       hl_entry_rst_n,
     input  wire       scan_en,
 
     input  wire       hl_rx_valid,
@@ -61,6 +62,7 @@ module sgr_link_phy (
         .scan_en       (scan_en),
         .write_clk     (hl_clk),
         .write_rst_n   (hl_rst_n),
+        .entry_rst_n   (hl_entry_rst_n),
         .write_clear_n (1'b1),
         .write_enable  (packet_start | packet_continue | packet_end),
         .write_data    ({packet_start, packet_end, pin_data}),
@@ -82,6 +84,7 @@ module sgr_link_phy (
         .scan_en       (scan_en),
         .write_clk     (clk),
         .write_rst_n   (rst_n),
+        .entry_rst_n   (rst_n),
         .write_clear_n (link_clear_n),
         .write_enable  (tx_write),
         .write_data    (tx_entry),

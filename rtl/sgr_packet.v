@@ -18,7 +18,7 @@ module sgr_packet (
     output wire [63:0]  load_wr_data,
 
     output reg          capture_start,
-    output reg          capture_abort,
+    output wire         capture_abort,
     input  wire         capture_running,
     input  wire         store_valid,
     input  wire [11:0]  capture_words,
@@ -122,6 +122,8 @@ module sgr_packet (
     reg          pending_valid;
     reg          pending_result;
     reg  [7:0]   pending_address;
+    reg  [31:0]  pending_value;
+    wire         pending_clk;
 
     wire         entry_first;
     wire         entry_end;
@@ -163,6 +165,7 @@ module sgr_packet (
     wire [4:0]   event_clear;
     wire         generator_idle_next;
     wire         generator_start;
+    wire         pending_take;
     wire         start_result;
     wire [7:0]   start_address;
     wire         generator_step;
@@ -404,16 +407,17 @@ module sgr_packet (
     assign refused = (reason != 4'd0) | (buffer_nibble & load_refused);
 
     // Issue commands to the units
+    // An abort acts in the cycle that accepts it, so that a capture that ends in that cycle ends failed.
+    assign capture_abort = accept_abort;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             capture_start <= 1'b0;
-            capture_abort <= 1'b0;
             hypothesis_push <= 1'b0;
             result_release <= 1'b0;
             bist_request <= 1'b0;
         end else begin
             capture_start <= accept_capture;
-            capture_abort <= accept_abort;
             hypothesis_push <= accept_hypothesis;
             result_release <= accept_release;
             bist_request <= accept_bist;
@@ -460,8 +464,9 @@ module sgr_packet (
     assign status_word = {loading, loaded, bist_running, result_held, hypothesis_waiting,
                           hypothesis_running, store_valid, capture_running};
 
+    // A read takes the register's value in the cycle it takes effect; a read that waits keeps that value.
     always @(*) begin
-        case (start_address)
+        case (read_address)
             8'h00:   register_value = IDENTIFICATION;
             8'h01:   register_value = {23'd0, status_word};
             8'h02:   register_value = {27'd0, events};
@@ -477,7 +482,7 @@ module sgr_packet (
     // Build the responses
     assign held_status = result_held ? result_status : 4'd0;
     assign peaks_valid = result_held & result_status[1];
-    assign register_snapshot = {168'd0, register_value, start_address, READ_REG};
+    assign register_snapshot = {168'd0, pending_valid ? pending_value : register_value, start_address, READ_REG};
     assign result_snapshot = {
         peaks_valid ? peak_mag[127:96] : 32'd0, 1'b0, peaks_valid ? peak_phase[43:33] : 11'd0,
         peaks_valid ? peak_mag[95:64]  : 32'd0, 1'b0, peaks_valid ? peak_phase[32:22] : 11'd0,
@@ -492,6 +497,7 @@ module sgr_packet (
     // Queue requests
     // One response is generated while one more request waits, so a third is refused.
     assign generator_start = ~generator_active & (pending_valid | accept_request);
+    assign pending_take = accept_request & (generator_active | pending_valid);
     assign start_result = pending_valid ? pending_result : (code == READ_RESULT);
     assign start_address = pending_valid ? pending_address : read_address;
     assign generator_step = generator_active & ~tx_full;
@@ -508,7 +514,7 @@ module sgr_packet (
             pending_valid <= 1'b0;
             generator_active <= 1'b0;
         end else begin
-            if (accept_request & (generator_active | pending_valid)) begin
+            if (pending_take) begin
                 pending_valid <= 1'b1;
                 pending_result <= (code == READ_RESULT);
                 pending_address <= read_address;
@@ -524,6 +530,22 @@ module sgr_packet (
                     generator_active <= 1'b0;
                 end
             end
+        end
+    end
+
+    // Keep the value of a read that waits
+    sgr_clock_gate u_pending_gate (
+        .clk         (clk),
+        .enable      (pending_take & (code == READ_REG)),
+        .test_enable (scan_en),
+        .gated_clk   (pending_clk)
+    );
+
+    always @(posedge pending_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pending_value <= 32'd0;
+        end else begin
+            pending_value <= register_value;
         end
     end
 

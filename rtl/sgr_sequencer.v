@@ -61,6 +61,7 @@ module sgr_sequencer (
     reg         running_buffer;
     reg  [31:0] running_freq;
     reg  [21:0] running_scale;
+    wire        active;
     wire        promote;
     wire        store_search;
     wire        store_invalid;
@@ -68,13 +69,15 @@ module sgr_sequencer (
     wire        running_clk;
     wire        held_clk;
 
-    assign running = (phase != IDLE);
-    assign waiting = waiting_valid;
-    assign promote = (phase == IDLE) & waiting_valid;
+    // A hypothesis that takes the empty running place counts as running from the cycle it is promoted
+    assign active = (phase != IDLE);
+    assign running = active | waiting_valid;
+    assign waiting = active & waiting_valid;
+    assign promote = ~active & waiting_valid;
     assign store_search = (phase == MERGE) & merge_done;
     assign store_invalid = (phase == INVALID_WAIT) & ~held;
-    assign buffer_in_use[0] = (running & ~running_buffer) | (waiting_valid & ~waiting_buffer);
-    assign buffer_in_use[1] = (running & running_buffer) | (waiting_valid & waiting_buffer);
+    assign buffer_in_use[0] = (active & ~running_buffer) | (waiting_valid & ~waiting_buffer);
+    assign buffer_in_use[1] = (active & running_buffer) | (waiting_valid & waiting_buffer);
     assign fold_freq = running_freq;
     assign fft_scale = running_scale;
     assign fft_buffer = running_buffer;

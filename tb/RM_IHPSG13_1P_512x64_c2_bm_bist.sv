@@ -66,17 +66,20 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     bit    bist_seen = 1'b0;
     bit    bist_low = 1'b0;
     bit    march_up = 1'b1;
+    bit    operation_at_edge = 1'b0;
     string march_error = "";
 
     // Start a run only where the enable rises from a known low, and judge only a run of at least one address. A
     // netlist's flops can start with the enable set, or set it at a clock edge, until reset clears it.
+    // Count only a run that ends as the macro requires, with no operation at its last edge. A reset ends a run in the
+    // middle of an operation, and such a run is judged by the order of its operations alone.
     always @(A_BIST_EN) begin
         if (A_BIST_EN === 1'b1 && bist_low && !bist_seen) begin
             bist_seen = 1'b1;
             bist_operations = 0;
             march_error = "";
         end else if (A_BIST_EN === 1'b0 && bist_seen) begin
-            if (bist_operations >= 10 && bist_operations != 10 * 512)
+            if (bist_operations >= 10 && bist_operations != 10 * 512 && !operation_at_edge)
                 $error("%m: %0d BIST operations in one run, expected %0d", bist_operations, 10 * 512);
             if (bist_operations >= 10 && march_error != "")
                 $error("%m: %s", march_error);
@@ -86,6 +89,7 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     end
 
     always @(posedge clock) begin
+        operation_at_edge = A_BIST_EN && A_BIST_MEN;
         if (A_BIST_EN && A_BIST_MEN) begin
             if (march_error == "")
                 march_error = march_check(bist_operations, A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN);

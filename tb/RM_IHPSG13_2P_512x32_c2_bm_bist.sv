@@ -107,10 +107,14 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     bit    bist_seen = 1'b0;
     bit    bist_low = 1'b0;
     bit    march_up [0:1] = '{1'b1, 1'b1};
+    bit    operation_at_edge_a = 1'b0;
+    bit    operation_at_edge_b = 1'b0;
     string march_error = "";
 
     // Start a run only where the enable rises from a known low, and judge only a run of at least one address. A
     // netlist's flops can start with the enable set, or set it at a clock edge, until reset clears it.
+    // Count only a run that ends as the macro requires, with no operation at its last edge. A reset ends a run in the
+    // middle of an operation, and such a run is judged by the order of its operations alone.
     always @(A_BIST_EN) begin
         if (A_BIST_EN === 1'b1 && bist_low && !bist_seen) begin
             bist_seen = 1'b1;
@@ -118,7 +122,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
             bist_operations_b = 0;
             march_error = "";
         end else if (A_BIST_EN === 1'b0 && bist_seen) begin
-            if (bist_operations_a + bist_operations_b >= 10 &&
+            if (bist_operations_a + bist_operations_b >= 10 && !operation_at_edge_a && !operation_at_edge_b &&
                 (bist_operations_a != 10 * 512 || bist_operations_b != 10 * 512))
                 $error("%m: %0d and %0d BIST operations on ports A and B in one run, expected %0d each",
                        bist_operations_a, bist_operations_b, 10 * 512);
@@ -130,6 +134,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     end
 
     always @(posedge clock_a) begin
+        operation_at_edge_a = A_BIST_EN && A_BIST_MEN;
         if (A_BIST_EN && A_BIST_MEN) begin
             if (march_error == "")
                 march_error = march_check(0, bist_operations_a, A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN);
@@ -138,6 +143,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     end
 
     always @(posedge clock_b) begin
+        operation_at_edge_b = B_BIST_EN && B_BIST_MEN;
         if (B_BIST_EN && B_BIST_MEN) begin
             if (march_error == "")
                 march_error = march_check(1, bist_operations_b, B_BIST_WEN, B_BIST_REN, B_BIST_ADDR, B_BIST_DIN);
