@@ -8,41 +8,13 @@ read_sdc $::env(SDC)
 set_routing_layers -signal Metal2-Metal5
 
 # Build the core, link and front-end trees. The kit's fanout limit of 8 binds clock nets too, so a leaf buffer
-# takes 8 sinks at most. Trunk buffers stand every 500 um, where the clock wire's own delay (0.5 r c L^2, with 2.49
-# ohm and 0.145 fF per um) reaches 45 ps, a third of a buf_16 stage: at 100 um the registers sat 14 buffers deep.
-# The builder balances each clock gate's subtree as insertion delay.
+# takes 8 sinks at most and the trunk gets a buffer every 100 um. With the clock gates' subtrees counted as
+# insertion delay, the builder strung 138 delay buffers ahead of the shallow gates and clocked the SRAMs 0.8 ns
+# late, so that balancing is left out.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -sink_clustering_buffer sg13g2_buf_8 -distance_between_buffers 500 -repair_clock_nets
+    -distance_between_buffers 100 -repair_clock_nets -no_insertion_delay
 set_propagated_clock [all_clocks]
-# Take the clock muxes' test inputs off the builder's delay chains. The builder balanced each mux input as a sink
-# and strung 25 delay buffers ahead of the front-end mux, so that in shift its registers were clocked at 5.4 to 5.8 ns
-# against the core's mean of 2.4 ns, and shift hold took 198 buffers.
-proc strip_delay_chain {pin} {
-    set iterm [sta::sta_to_db_pin [get_pins $pin]]
-    set removed 0
-    while {1} {
-        set net [$iterm getNet]
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} {
-            return $removed
-        }
-        set buffer [$driver getInst]
-        $iterm disconnect
-        $iterm connect [[$buffer findITerm A] getNet]
-        if {[llength [$net getITerms]] == 1} {
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $net
-            incr removed
-        }
-    }
-}
-foreach mux [get_cells {u_fe_clock_mux.u_cell u_hl_clock_mux.u_cell}] {
-    foreach pin [get_pins -of_objects $mux -filter "direction==input"] {
-        set removed [strip_delay_chain [get_full_name $pin]]
-        puts "clock mux: [get_full_name $pin] taken off $removed delay buffers"
-    }
-}
 source $::env(FLOW)/sgr_core/pull_off.tcl
 pull_off
 detailed_placement

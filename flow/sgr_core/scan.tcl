@@ -22,25 +22,6 @@ proc clock_source {net} {
     }
 }
 
-# Name the clock gate nearest above a clock net, or the empty string for an ungated register
-proc clock_gate {net} {
-    while {1} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match sg13g2_slgcp_* $master]} {
-            return [$inst getName]
-        } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
-            set net [[$inst findITerm A] getNet]
-        } else {
-            return ""
-        }
-    }
-}
-
 proc is_scan_flop {inst} {
     string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]
 }
@@ -71,38 +52,25 @@ foreach inst [concat {*}[dict values $domains]] {
 }
 set seconds [dict values $followers]
 
-# Order each tree's flops by clock gate, the gates from west to east, and each gate's flops along horizontal bands,
-# alternating direction. A shift path between two gates' registers crosses their clock skew and needs hold delay,
-# so the chain keeps each gate's registers together (ordered by place alone, 207 shift paths needed hold buffers).
+# Order each tree's flops along horizontal bands, alternating direction, and the trees from west to east
 set units {}
 set trees {}
 dict for {source insts} $domains {
-    set groups {}
+    set keyed {}
+    set x_sum 0
     foreach inst $insts {
         if {$inst in $seconds} continue
         lassign [$inst getLocation] x y
         set band [expr {$y / $band_height}]
         set along [expr {$band % 2 ? 10000000 - $x : $x}]
         set unit [expr {[dict exists $followers $inst] ? [list $inst [dict get $followers $inst]] : [list $inst]}]
-        dict lappend groups [clock_gate [[$inst findITerm CLK] getNet]] [list [expr {$band * 10000000 + $along}] $x $unit]
+        lappend keyed [list [expr {$band * 10000000 + $along}] $unit]
+        incr x_sum $x
     }
-    set ordered {}
-    dict for {gate keyed} $groups {
-        set x_sum 0
-        foreach entry $keyed {
-            incr x_sum [lindex $entry 1]
-        }
-        lappend ordered [list [expr {$x_sum / [llength $keyed]}] [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 2}]]
-    }
-    set tree_units [concat {*}[lmap group [lsort -integer -index 0 $ordered] {lindex $group 1}]]
-    set x_sum 0
-    foreach inst $insts {
-        incr x_sum [lindex [$inst getLocation] 0]
-    }
-    lappend trees [list [expr {$x_sum / [llength $insts]}] $source $tree_units [dict size $groups]]
+    lappend trees [list [expr {$x_sum / [llength $insts]}] $source [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]]
 }
 foreach tree [lsort -integer -index 0 $trees] {
-    puts "scan: [llength [lindex $tree 2]] units under [lindex $tree 3] clock gates, clocked from [lindex $tree 1]"
+    puts "scan: [llength [lindex $tree 2]] units clocked from [lindex $tree 1]"
     lappend units {*}[lindex $tree 2]
 }
 
