@@ -87,7 +87,7 @@ $(CORE)/3_pdn.odb: $(CORE)/pdn.stamp
 # Placement of sgr_core, and its timing in the functional mode
 place: $(CORE)/reports/worst_paths.csv
 
-$(CORE)/place.stamp: $(CORE)/3_pdn.odb $(COMMON) flow/sgr_core/place.tcl flow/sgr_core/guide.tcl flow/sgr_core/pull_off.tcl flow/sgr_core/scan.tcl flow/sgr_core/ties.tcl flow/sgr_core/spares.tcl $(CORE_SDC) flow/sgr_core/func.sdc FORCE
+$(CORE)/place.stamp: $(CORE)/3_pdn.odb $(COMMON) flow/sgr_core/place.tcl flow/sgr_core/guide.tcl flow/sgr_core/pull_off.tcl flow/sgr_core/scan.tcl flow/sgr_core/spares.tcl $(CORE_SDC) flow/sgr_core/func.sdc FORCE
 	$(call stamp)
 
 $(CORE)/4_place.odb: $(CORE)/place.stamp
