@@ -51,8 +51,9 @@ every clock in every mode.
 The design is timed in three modes.
 
 * ``func`` is normal operation with ``test_mode`` and ``scan_en`` at 0.
-* ``bist`` is ``func`` with the BIST controller's select held at 1 by case
-  analysis, so the paths through the macros' BIST pins are timed at 115 MHz.
+* ``bist`` is ``func`` with the BIST controller's select left free, so the
+  paths through the macros' BIST pins and the select's own paths, as it rises
+  and falls at the start and end of a run, are timed at 115 MHz.
 * ``shift`` sets ``test_mode`` to 1 by case analysis. The clock muxes
   (``sgr_clock_mux``) then put the link and front-end trees on ``clk``, and
   one 50 ns clock drives every flop. The three reset pins are held inactive by

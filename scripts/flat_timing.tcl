@@ -178,6 +178,7 @@ proc inside_commands {sdc} {
             continue
         } elseif {[regexp {^set\s+\w+\s+\[get_pins} $line]
                   || [regexp {^set_case_analysis\s} $line]
+                  || [regexp {^unset_case_analysis\s} $line]
                   || [regexp {^set_clock_groups\s} $line]
                   || [regexp {^set_disable_timing\s} $line]
                   || [regexp {^set_(max_delay|min_delay|false_path|multicycle_path)\s.*get_clocks} $line]} {

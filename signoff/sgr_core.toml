@@ -160,8 +160,9 @@ reason = "a FIFO entry is read only behind the synchronised write pointer, and t
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "hl_rst_n", "fe_rst_n"]
+to = ["u_core_reset_sync.stage*_reg", "u_hl_reset_sync.stage*_reg", "u_fe_reset_sync.stage*_reg", "u_hl_entry_reset_sync.stage*_reg", "u_link_clear_sync.stage1_reg", "u_fe_clear_sync.stage1_reg"]
 modes = ["func", "bist"]
-reason = "outside pins, each released through sgr_reset_sync in every domain that it clears"
+reason = "outside pins, into the synchronisers' own flops only: released through sgr_reset_sync in every domain that they reset, and brought to core logic as clears through sgr_clear_sync, whose first stage alone the pin clears"
 
 [[crossing]]
 scheme = "static"
