@@ -161,15 +161,19 @@ Resets
 ============  ===========================================  ==================================================
 pin           resets                                       synchronisers
 ============  ===========================================  ==================================================
-``rst_n``     every domain                                 ``u_core_reset_sync``, and the two below
+``rst_n``     every domain                                 ``u_core_reset_sync``, ``u_hl_entry_reset_sync`` on
+                                                           ``clk_hl`` for the link's receive entries, and the
+                                                           two below
 ``hl_rst_n``  the link domain, and as a synchronous clear  ``u_hl_reset_sync`` on ``clk_hl``,
               the core logic that faces it                 ``u_link_clear_sync`` on ``clk``
 ``fe_rst_n``  the front-end domain, and as a synchronous   ``u_fe_reset_sync`` on ``clk_fe``,
               clear the core's capture side                ``u_fe_clear_sync`` on ``clk``
 ============  ===========================================  ==================================================
 
-Each reset is asserted asynchronously and released after two edges of its
-domain's clock, so that clock must run while you release it. The link and
+Each reset is asserted asynchronously and released at the second edge of
+its domain's clock after the pin rises, so you may release it with that clock
+stopped. In the core, ``hl_rst_n`` and ``fe_rst_n`` act as clears that change
+only at a ``clk`` edge, the first or second after the pin falls. The link and
 front-end synchronisers take ``rst_n`` together with their own pin, so you
 may release the three pins in any order. What each reset alone clears, and
 the first transfer that the chip takes after it, are in *asolo-sgr
@@ -187,8 +191,10 @@ bist   0              0            in use     ``flow/sgr_core/bist.sdc``   ``flo
 shift  1              free         held high  ``flow/sgr_core/shift.sdc``  ``flow/sgr_chip/shift.sdc``
 =====  =============  ===========  =========  ===========================  ===========================
 
-``bist`` is ``func`` with the BIST select (``u_mbist.bist_en_reg/Q``) held
-at 1, which times the macros' BIST pins at 115 MHz. The chip times it as func.
+``bist`` is ``func`` with the BIST select (``u_mbist.bist_en_reg/Q``) left
+free, which times the macros' BIST pins at 115 MHz together with the select's
+own paths as it rises and falls. The chip times it as func, since the block's
+views carry no path through the select; flat timing leaves it free.
 
 For scan, set ``test_mode`` to 1, hold the reset pins high and ``hl_rx_clk``
 and ``fe_clk`` low, and clock ``clk`` at up to 20 MHz. The clock muxes then

@@ -78,8 +78,8 @@ Responses come back the same way on ``hl_tx_data`` and ``hl_tx_valid``,
 launched on the rising edge of ``hl_tx_clk``. ``hl_tx_clk`` is ``hl_rx_clk``
 passed through the chip. Response nibbles are contiguous, and ``hl_tx_valid``
 is low for at least two cycles between responses. Responses come in the order
-of their requests, and the first one starts at most 40 ``hl_rx_clk`` cycles
-after the last nibble of its request.
+of their requests. Each response starts at most 40 ``hl_rx_clk`` cycles after
+the later of its request's last nibble and the end of the response before it.
 
 The link has no flow control, so the chip never stalls on a command. A command
 that it cannot carry out is refused: it sets ``REFUSED`` in ``EVENTS`` and
@@ -109,10 +109,13 @@ code  command             fields after the code (nibbles)       nibbles
 ====  ==================  ====================================  =======
 
 The buffer nibble selects spectrum buffer 0 or 1 by its bit 0, and its other
-bits must be 0. A command takes effect at its last nibble. A packet with
-another code, a buffer nibble whose bits [3:1] are not 0, a packet that ends
-early and the extra nibbles of a packet that runs long are dropped and set
-``LINK_ERROR``. The command of a long packet still takes effect. A refused
+bits must be 0. A command takes effect within 12 ``clk`` cycles of the
+``hl_rx_clk`` edge that samples its last nibble, in the order of the
+commands. A packet with another code, a buffer nibble whose bits [3:1] are
+not 0, a packet that ends early and the extra nibbles of a packet that runs
+long are dropped and set ``LINK_ERROR``. A malformed packet sets
+``LINK_ERROR`` and is never refused. The command of a long packet still takes
+effect. A refused
 ``LOAD_SPECTRUM`` is refused at its buffer nibble and the rest of its packet
 is ignored without ``LINK_ERROR``.
 
@@ -120,7 +123,8 @@ is ignored without ``LINK_ERROR``.
 refused.
 
 ``READ_REG`` answers with ``0x2``, the address (2) and the data (8), 11
-nibbles. An unknown address reads as 0.
+nibbles. The data is the register's value when the command takes effect, also
+when the answer waits behind another. An unknown address reads as 0.
 
 ``LOAD_SPECTRUM`` loads a code spectrum into one buffer. Entry b is the
 complex value ``G[b]`` that multiplies transform entry b (see *Search
@@ -138,7 +142,8 @@ run and one can wait. It is refused when one is already waiting, when the
 buffer is not loaded or is being loaded, and during BIST. A hypothesis that
 arrives during a capture takes the running place (``STATUS`` bit 2) but starts
 only when the capture ends, and a second one can wait behind it. A hypothesis on a store
-that is not valid runs no search and produces a result with ``HELD`` and
+that is not valid runs no search. Its result is stored within 20 ``clk``
+cycles of the moment it may start with no set held, with ``HELD`` and
 ``STORE_INVALID`` set, ``DONE`` clear, and a saturation count and peaks of 0.
 A completed search sets ``DONE``.
 
@@ -159,7 +164,7 @@ field                       nibbles  content
 ==========================  =======  ==============================================
 code                        1        0x7
 tag                         2        the hypothesis's tag
-status                      2        bit 0 ``HELD``, bit 1 ``DONE``, bit 2 ``STORE_INVALID``, bit 3 ``SATURATED``
+status                      2        bit 0 ``HELD``, bit 1 ``DONE``, bit 2 ``STORE_INVALID``, bit 3 ``SATURATED`` (saturation count not 0)
 saturation count            4        see *Search arithmetic*
 peak 0 to 3, each:          11       largest first
   code phase                3        entry index, bits [10:0]
@@ -167,7 +172,8 @@ peak 0 to 3, each:          11       largest first
 ==========================  =======  ==============================================
 
 With no set held, every field after the code is 0. The response copies the set
-that is held when the chip starts to answer the request, so a ``READ_RESULT``
+that is held when the chip starts to answer the request, up to 20
+``hl_rx_clk`` cycles before its first nibble, so a ``READ_RESULT``
 that follows an accepted ``ACK_RESULT`` gets zeros until the next result is
 stored. Reading does not release the set, so you can read it again.
 
@@ -179,7 +185,9 @@ lost or overwritten while you sleep.
 ``clk`` cycles, and sets ``BIST_DONE`` with the result in ``BIST_FAIL``. It is
 refused while a capture or a hypothesis runs or waits. BIST destroys every
 macro's contents: afterwards the store is not valid and neither spectrum is
-loaded. During BIST every command other than ``READ_REG`` is refused.
+loaded. A held result set is kept. BIST clears ``BIST_FAIL`` when it starts,
+and bits 9 to 0 are final once bit 31 is set. During BIST every command other
+than ``READ_REG`` is refused.
 
 ``ACK_EVENTS`` clears the bits of ``EVENTS`` that are set in its mask.
 
@@ -214,7 +222,7 @@ banks 0 to 3, 8 and 9 spectrum buffers 0 and 1.
 ``REFUSAL`` reasons: 1 busy, 2 a hypothesis already waiting, 3 spectrum buffer
 in use, 4 spectrum buffer not loaded, 5 no held set with that tag, 6 BIST
 running, 7 read-only or unknown register, 8 no capture running, 9 front end in
-reset.
+reset. Where several apply, ``REFUSAL`` gives 6, else the lowest.
 
 ``SCALE`` bit f (0 to 10) shifts forward stage f and bit 11 + i shifts inverse
 stage i. The reset value shifts every stage, which cannot saturate but keeps
@@ -226,7 +234,8 @@ Interrupt
 ``hl_irq`` is high while a result set is held, or while any event bit is set
 whose ``IRQ_ENABLE`` bit is set. Releasing a result or clearing an event never
 clears the indication of another, so one wake-up can serve several
-completions.
+completions. While a waiting result is stored after ``ACK_RESULT``, for up to
+20 ``clk`` cycles, ``hl_irq`` can be low.
 
 Normal operation
 ----------------
@@ -256,7 +265,7 @@ hypothesis during a capture                   waits for the capture's end, then 
 capture or BIST during a hypothesis           refused, reason 1
 any command but ``READ_REG`` during BIST      refused, reason 6
 second waiting hypothesis                     refused, reason 2
-result ready while a set is held              waits, unmerged, until ``ACK_RESULT``
+result ready while a set is held              waits, unmerged, until ``ACK_RESULT``, and keeps the running place and its spectrum buffer until its result is stored
 ``READ_RESULT`` while a result merges         gets the set held at its start
 two requests in flight                        answered in order; a third, while one is answered and one waits, is refused, reason 1
 ``ACK_RESULT`` during its own response        the response completes from its copy
@@ -305,9 +314,10 @@ rising edge after the pin goes high being edge 1.
        ``hl_rx_valid`` low at edge 3.
    * - ``fe_rst_n``
      - the packer and its word toggle.
-     - a running capture fails with ``CAPTURE_FAILED``, and ``CAPTURE`` is
-       refused (reason 9) while the pin is low and for 2 ``clk`` cycles after
-       it rises. The link sees nothing.
+     - a running capture fails with ``CAPTURE_FAILED``. ``CAPTURE`` is
+       refused (reason 9) when it takes effect from the first or second
+       ``clk`` edge after the pin falls until the second after it rises, or
+       the third where the rise meets an edge. The link sees nothing.
      - the sample taken at ``fe_clk`` edge 3 is sample 0 of a word, and word
        k is complete at edge 18 + 16k.
 
