@@ -39,7 +39,7 @@ $(BUILD)/src/%.sha256: % FORCE
 	@sha256sum $< > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: all synth floorplan place cts grt route gds views signoff signoff-core core-checks flat-timing pin-agreement images route-image chip-picture clock-report cells-by-function power-split ci clean FORCE
+.PHONY: all synth floorplan place cts grt route gds views signoff signoff-core core-checks keepout-selftest flat-timing pin-agreement images route-image chip-picture clock-report cells-by-function power-split ci clean FORCE
 FORCE:
 
 all: place
@@ -257,6 +257,9 @@ signoff:
 	tail -n 20 $(CORE)/logs/chip_eco_signoff.log; \
 	$(MAKE) flat-timing || failed="$$failed flat-timing"; \
 	FLOW=flow IN=$(CORE)/4_place.odb openroad -no_init -exit scripts/check_floorplan.tcl || failed="$$failed check_floorplan"; \
+	for routed in $(CORE)/6_final.odb $(ECO)/6_final.odb; do \
+		CHECKS=keepout FLOW=flow IN=$$routed openroad -no_init -exit scripts/check_floorplan.tcl || failed="$$failed keepout:$$routed"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
@@ -266,6 +269,10 @@ CORE_CHECKS = { scripts/scan_flush $(CORE)/6_final.odb && scripts/reset_xcheck r
 	FLOW=flow IN=$(CORE)/6_final.odb openroad -no_init -exit scripts/check_spares.tcl; }
 core-checks: $(CORE)/6_final.odb
 	$(CORE_CHECKS)
+
+# Keep-out checks against copies of the placed core with a cell, a wire, a via or a patch in the square
+keepout-selftest: $(CORE)/4_place.odb
+	FLOW=flow IN=$(CORE)/4_place.odb OUT=$(BUILD)/keepout_selftest openroad -no_init -exit scripts/check_floorplan_selftest.tcl
 
 # Flat timing of sgr_chip with sgr_core, from both levels' sign-off runs
 flat-timing:

@@ -88,8 +88,9 @@ through via stacks to their own rails, and the straps stay in place. Their
 current is in neither IR figure above, so check both levels' drop again.
 ``sgr_core`` has no port for them and all 52 pads are in use, so their
 connections are made at ``sgr_chip`` across the square's north or west edge.
-``scripts/check_floorplan.tcl`` fails on any instance, row or signal wire in
-the square of the block's database, so keep the additions out of ``sgr_core``.
+``scripts/check_floorplan.tcl`` with ``CHECKS=keepout`` fails on any
+instance, row or signal wire in the square of the block's routed database, so
+keep the additions out of ``sgr_core``.
 
 The abstract is written with ``write_abstract_lef -bloat_occupied_layers``,
 which covers each layer that the block uses with one obstruction over the

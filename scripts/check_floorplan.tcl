@@ -7,6 +7,13 @@ set core [$block getCoreArea]
 set passed 0
 set failed 0
 
+# The placed core gets every group; CHECKS=keepout reads a routed database for the keep-out group alone
+set checks [expr {[info exists ::env(CHECKS)] ? $::env(CHECKS) : "placed"}]
+if {$checks ni {placed keepout}} {
+    puts "FAIL checks: unknown group '$checks', expected placed or keepout"
+    exit 1
+}
+
 proc verdict {name ok detail} {
     global passed failed
     if {$ok} {
@@ -22,16 +29,27 @@ proc um {dbu} {
     format %.2f [ord::dbu_to_microns $dbu]
 }
 
-# Utilisation: cells and macros over the core; placed, it lies below the final 53% that the tree and repairs reach
-set area 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] ni {CORE_SPACER CORE_ANTENNACELL} && ![string match *fill* [$master getName]]} {
-        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+proc finish {} {
+    global passed failed
+    puts "$passed passed, $failed failed"
+    if {$failed} {
+        exit 1
     }
+    exit 0
 }
-set utilisation [expr {100.0 * $area / [$core area]}]
-verdict utilisation [expr {$utilisation >= 45.0 && $utilisation <= 53.0}] [format "%.1f%% of the core, placed" $utilisation]
+
+# Utilisation: cells and macros over the core; placed, it lies below the final 53% that the tree and repairs reach
+if {$checks eq "placed"} {
+    set area 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ni {CORE_SPACER CORE_ANTENNACELL} && ![string match *fill* [$master getName]]} {
+            set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+        }
+    }
+    set utilisation [expr {100.0 * $area / [$core area]}]
+    verdict utilisation [expr {$utilisation >= 45.0 && $utilisation <= 53.0}] [format "%.1f%% of the core, placed" $utilisation]
+}
 
 # Keep-out: a square of a sixth of the core width at the northwest corner
 set side [expr {[$core dx] / 6}]
@@ -39,6 +57,13 @@ set x0 [$core xMin]
 set y1 [$core yMax]
 set y0 [expr {$y1 - $side}]
 set x1 [expr {$x0 + $side}]
+
+# Take another square from KEEPOUT (x0 y0 x1 y1 in um) only to try the checks on a design without this floorplan
+if {[info exists ::env(KEEPOUT)]} {
+    lassign [lmap value $::env(KEEPOUT) {ord::microns_to_dbu $value}] x0 y0 x1 y1
+    set side [expr {$x1 - $x0}]
+    puts "KEEPOUT: square ([um $x0] [um $y0]) to ([um $x1] [um $y1]) um instead of the floorplan's"
+}
 set inside {}
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
@@ -46,7 +71,7 @@ foreach inst [$block getInsts] {
         lappend inside [$inst getName]
     }
 }
-verdict keepout_cells [expr {![llength $inside]}] "[llength $inside] instances inside the [um $side] um square"
+verdict keepout_cells [expr {![llength $inside]}] "[llength $inside] instances inside the [um $side] um square[expr {[llength $inside] ? " ([lrange $inside 0 4])" : ""}]"
 set rows 0
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -69,15 +94,119 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     }
 }
 verdict keepout_wiring [expr {![llength $missing]}] "routing blockage over it on [lsort -unique $covered]; missing: [expr {[llength $missing] ? $missing : {none}}]"
-set wired {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    set box [[$net getWire] getBBox]
-    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-        lappend wired [$net getName]
-    }
+
+# Signal wiring is there only once the core is routed, so its check belongs to the routed group
+if {$checks eq "placed"} {
+    puts "keepout_signals: judged on the routed core and its ECO (CHECKS=keepout)"
 }
-verdict keepout_signals [expr {![llength $wired]}] "[llength $wired] signal nets with wiring over it"
+
+# Boxes of one wire: its segments and vias as the database widens and extends them, then its patches. The path
+# iterator skips patches (RECT), and the decoder cannot hand their offsets to Tcl, so the offsets are read from the
+# wire's raw operands, in order, and placed at the decoder's point before each patch.
+proc wire_boxes {wire} {
+    global paths path path_shape decoder
+    set boxes {}
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+
+    set origins {}
+    set point {}
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $::odb::dbWireDecoder_POINT} {
+            set point [$decoder getPoint]
+        } elseif {$opcode == $::odb::dbWireDecoder_POINT_EXT} {
+            set point [lrange [$decoder getPoint_ext] 0 1]
+        } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
+            if {![llength $point]} {
+                error "[[$wire getNet] getName]: a patch before any point"
+            }
+            lappend origins $point
+        }
+    }
+    if {![llength $origins]} {
+        return $boxes
+    }
+
+    # Read each patch's offsets: odb's RECT opcode (14) carries the first, three OPERAND opcodes (11) the rest
+    set offsets {}
+    set length [$wire length]
+    for {set index 0} {$index < $length} {incr index} {
+        if {([$wire getOpcode $index] & 0x1f) != 14} continue
+        if {$index + 3 >= $length || [lsort -unique [lmap step {1 2 3} {expr {[$wire getOpcode [expr {$index + $step}]] & 0x1f}}]] ne "11"} {
+            error "[[$wire getNet] getName]: a patch at operand $index without its four offsets"
+        }
+        lappend offsets [lmap step {0 1 2 3} {$wire getData [expr {$index + $step}]}]
+        incr index 3
+    }
+    if {[llength $offsets] != [llength $origins]} {
+        error "[[$wire getNet] getName]: [llength $origins] patches decoded, [llength $offsets] in the operands"
+    }
+    foreach origin $origins offset $offsets {
+        lassign $origin x y
+        lassign $offset left bottom right top
+        lappend boxes [list [expr {$x + min($left, $right)}] [expr {$y + min($bottom, $top)}] \
+                           [expr {$x + max($left, $right)}] [expr {$y + max($bottom, $top)}]]
+    }
+    return $boxes
+}
+
+# Signal wiring: every box of every signal net tested against the square, special wiring included
+if {$checks eq "keepout"} {
+    set wired {}
+    set routed 0
+    set unrouted {}
+    set tested 0
+    set failure [catch {
+        set paths [odb::dbWirePathItr]
+        set path [odb::dbWirePath]
+        set path_shape [odb::dbWirePathShape]
+        set decoder [odb::dbWireDecoder]
+        foreach net [$block getNets] {
+            if {[$net getSigType] in {POWER GROUND}} continue
+            set boxes {}
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                incr routed
+                set boxes [wire_boxes $wire]
+            } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                lappend unrouted [$net getName]
+            }
+            foreach swire [$net getSWires] {
+                foreach box [$swire getWires] {
+                    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+            incr tested [llength $boxes]
+            foreach box $boxes {
+                lassign $box left bottom right top
+                if {$left < $x1 && $right > $x0 && $bottom < $y1 && $top > $y0} {
+                    lappend wired [$net getName]
+                    break
+                }
+            }
+        }
+    } message]
+    if {$failure} {
+        verdict keepout_signals 0 "could not read the wiring: $message"
+    } else {
+        set detail "[llength $wired] signal nets with wiring over it[expr {[llength $wired] ? " ([lrange $wired 0 4])" : ""}]"
+        append detail ", $tested boxes of $routed routed nets tested"
+        if {!$routed} {
+            append detail ", no routed signal net in the database"
+        }
+        if {[llength $unrouted]} {
+            append detail ", [llength $unrouted] nets of two or more pins without wiring ([lrange $unrouted 0 4])"
+        }
+        verdict keepout_signals [expr {![llength $wired] && $routed && ![llength $unrouted]}] $detail
+    }
+    finish
+}
 
 # Pin sides: clock and reset north, front end west, host link east, test south
 set sides {clk north rst_n north fe_* west hl_* east test_mode south scan_* south}
@@ -262,7 +391,4 @@ foreach script [glob $::env(FLOW)/sgr_core/*.tcl] {
 }
 verdict flow_layers [expr {[llength $flow_layers] && [lsort -unique $flow_layers] eq "Metal2-Metal5"}] "set_routing_layers -signal [lsort -unique $flow_layers]"
 
-puts "$passed passed, $failed failed"
-if {$failed} {
-    exit 1
-}
+finish
