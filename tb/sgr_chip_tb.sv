@@ -815,6 +815,58 @@ module sgr_chip_tb;
         clear_events();
     endtask
 
+    // Registers read behind another answer: each read gives the value of the cycle at its last nibble
+    task automatic reads_behind_answers();
+        longint last_edge;
+        logic [31:0] value;
+        note("register reads queued behind a result response");
+
+        // Queue a read of EVENTS behind READ_RESULT, with ACK_EVENTS right after it
+        write_reg(REG_ID, 32'h0);
+        command({124'h0, 4'hE}, 1);
+        expect_events(EV_REFUSED | EV_LINK_ERROR, "before the queued reads");
+        send_packet({124'h0, CMD_READ_RESULT}, 1, 0, last_edge);
+        send_packet({116'h0, REG_EVENTS, CMD_READ_REG}, 3, 0, last_edge);
+        send_packet({116'h0, 8'h1F, CMD_ACK_EVENTS}, 3, 0, last_edge);
+        wait_response("READ_RESULT ahead of a READ_REG of EVENTS");
+        check(result_empty(), "READ_RESULT with no set held did not answer zeros");
+        wait_response("READ_REG of EVENTS behind READ_RESULT");
+        check_value(parse_read_reg(REG_EVENTS), EV_REFUSED | EV_LINK_ERROR,
+                    "EVENTS read behind READ_RESULT and cleared after the read");
+        expect_events(32'h0, "after the ACK_EVENTS that followed the queued read");
+
+        // Queue a read of STATUS behind READ_RESULT, with CAPTURE right after it
+        send_packet({124'h0, CMD_READ_RESULT}, 1, 0, last_edge);
+        send_packet({116'h0, REG_STATUS, CMD_READ_REG}, 3, 0, last_edge);
+        send_packet({124'h0, CMD_CAPTURE}, 1, 0, last_edge);
+        wait_response("READ_RESULT ahead of a READ_REG of STATUS");
+        wait_response("READ_REG of STATUS behind READ_RESULT");
+        check_value(parse_read_reg(REG_STATUS), 32'h0, "STATUS read behind READ_RESULT, before CAPTURE");
+        expect_status(32'h1FF, ST_CAPTURE, "after the CAPTURE that followed the queued read");
+
+        // Queue a read of CAPTURE_WORDS behind READ_RESULT, with words arriving after it
+        fe_align(0);
+        send_packet({124'h0, CMD_READ_RESULT}, 1, 0, last_edge);
+        send_packet({116'h0, REG_CAPTURE_WORDS, CMD_READ_REG}, 3, 0, last_edge);
+        fe_start(16 * 4, 1'b0, 0);
+        wait_response("READ_RESULT ahead of a READ_REG of CAPTURE_WORDS");
+        wait_response("READ_REG of CAPTURE_WORDS behind READ_RESULT");
+        check_value(parse_read_reg(REG_CAPTURE_WORDS), 32'h0, "CAPTURE_WORDS read behind READ_RESULT, before any word");
+        fe_wait();
+        wait_cycles(50);
+        expect_reg(REG_CAPTURE_WORDS, 32'h4, "CAPTURE_WORDS after four words");
+        command({124'h0, CMD_ABORT}, 1);
+        expect_events(EV_CAPTURE_FAILED, "after ABORT of the capture read behind an answer");
+
+        // Leave no word counted, as a capture aborted before its first word does
+        command({124'h0, CMD_CAPTURE}, 1);
+        command({124'h0, CMD_ABORT}, 1);
+        expect_reg(REG_CAPTURE_WORDS, 32'h0, "CAPTURE_WORDS after ABORT before the first word");
+        clear_events();
+        read_reg(REG_STATUS, value);
+        check_value(value, 32'h0, "STATUS after the queued reads");
+    endtask
+
     // Runs
     task automatic run_registers();
         logic [31:0] reset_values [0:7];
@@ -931,6 +983,7 @@ module sgr_chip_tb;
 
         // Requests in flight
         requests_in_flight();
+        reads_behind_answers();
 
         // Refusals without a capture
         command({124'h0, CMD_ABORT}, 1);
@@ -1368,6 +1421,9 @@ module sgr_chip_tb;
         longint rise_cycle;
         int rise;
         logic [31:0] value;
+        real abort_leads [0:3];
+
+        abort_leads = '{4.6, 3.8, 3.0, 2.2};
 
         power_up();
         write_reg(REG_SCALE, row_scale(0));
@@ -1459,10 +1515,78 @@ module sgr_chip_tb;
         expect_events(EV_CAPTURE_FAILED, "after ABORT before the first word");
         expect_reg(REG_CAPTURE_WORDS, 32'h0, "CAPTURE_WORDS after ABORT before the first word");
         clear_events();
+
+        // ABORT against the last word, across the window in which the two meet
+        note("ABORT timed against the last word of a capture");
+        foreach (abort_leads[k])
+            abort_at_last_word(abort_leads[k]);
         sync_link();
         expect_events(32'h0, "at the end");
         check(hl_irq === 1'b0, "hl_irq high at the end");
     endtask
+
+    // ABORT sampled a given number of core cycles before the edge that completes the last word of its capture
+    task automatic abort_at_last_word(input real lead_cycles);
+        longint      last_edge;
+        longint      abort_edge;
+        real         abort_time;
+        logic [31:0] events;
+        logic [31:0] status;
+        logic [31:0] words;
+        logic [31:0] refusal;
+        bit          aborted;
+        bit          completed;
+
+        // Leave a REFUSAL that an ABORT refusal would overwrite
+        write_reg(REG_ID, 32'h0);
+        clear_events();
+        start_capture(0);
+        fe_run(SAMPLES - 1, 1'b1, 0);
+        {fe_i, fe_q} = capture_sample(SAMPLES - 1);
+
+        // Restart the link clock so that ABORT is sampled half a core cycle after a clk edge, which keeps the
+        // sweep's steps below one cycle at the core
+        link_on = 1'b0;
+        #25;
+        @(posedge clk);
+        abort_time = $realtime + 5.5 * clk_period;
+        #(abort_time - 40.0 - $realtime);
+        link_on = 1'b1;
+        #1;
+        abort_edge = link_edge + 2;
+
+        // Play the last sample by hand, timed from the edge that samples ABORT
+        fork
+            send_packet({124'h0, CMD_ABORT}, 1, abort_edge, last_edge);
+            begin
+                #(abort_time + lead_cycles * clk_period - $realtime);
+                fe_edge = fe_edge + 1;
+                fe_clk = 1'b1;
+                #(fe_half);
+                fe_clk = 1'b0;
+            end
+        join
+        wait_cycles(100);
+
+        // Either the abort or the last word came first
+        read_reg(REG_EVENTS, events);
+        read_reg(REG_STATUS, status);
+        read_reg(REG_CAPTURE_WORDS, words);
+        read_reg(REG_REFUSAL, refusal);
+        aborted = events == EV_CAPTURE_FAILED && (status & (ST_CAPTURE | ST_VALID)) == 0 &&
+                  refusal == {24'h0, 4'(REASON_READ_ONLY), CMD_WRITE_REG} && (words == WORDS - 1 || words == WORDS);
+        completed = events == (EV_CAPTURE_DONE | EV_REFUSED) && (status & (ST_CAPTURE | ST_VALID)) == ST_VALID &&
+                    refusal == {24'h0, 4'(REASON_NO_CAPTURE), CMD_ABORT} && words == WORDS;
+        if (aborted)
+            note($sformatf("ABORT %0.1f cycles before the last word: capture aborted", lead_cycles));
+        else if (completed)
+            note($sformatf("ABORT %0.1f cycles before the last word: capture done, ABORT refused", lead_cycles));
+        else
+            fail($sformatf("ABORT %0.1f cycles before the last word: EVENTS 0x%02x, STATUS 0x%03x, CAPTURE_WORDS %0d, REFUSAL 0x%02x",
+                           lead_cycles, events, status, words, refusal));
+        clear_events();
+    endtask
+
 
     task automatic run_reset_core();
         longint release_edge;
@@ -1588,6 +1712,7 @@ module sgr_chip_tb;
         send_packet({32'h0000_001B, REG_IRQ_ENABLE, CMD_WRITE_REG}, 11, release_edge + 4, last_edge);
         expect_reg(REG_IRQ_ENABLE, 32'h1B, "IRQ_ENABLE after a WRITE_REG at the 4th edge after hl_rst_n");
         clear_events();
+        link_reset_offsets();
 
         // Both hypotheses complete; the second waits unmerged
         wait_result(40000, "for the first hypothesis");
@@ -1671,8 +1796,142 @@ module sgr_chip_tb;
         wait_result(30000, "for the hypothesis after fe_rst_n");
         expect_result(8'hB2, 1, "capture started at the 3rd edge after fe_rst_n");
         ack_result(8'hB2);
+        status_at_promotion();
+        fe_reset_offsets();
         sync_link();
         check(hl_irq === 1'b0, "hl_irq high at the end");
+    endtask
+
+    // Send READ_REG of STATUS so that its last nibble is sampled at a given time; the link clock is restarted so
+    // that its edges fall at any fraction of a core cycle
+    task automatic read_status_at(input real sample_time, output logic [31:0] value);
+        longint last_edge;
+        repeat (4) @(posedge hl_rx_clk);
+        link_on = 1'b0;
+        #(sample_time - 80.0 - $realtime);
+        link_on = 1'b1;
+        #1;
+        send_packet({116'h0, REG_STATUS, CMD_READ_REG}, 3, link_edge + 2, last_edge);
+        wait_response("READ_REG of STATUS at a set time");
+        value = parse_read_reg(REG_STATUS);
+    endtask
+
+    // Read STATUS while a waiting hypothesis takes the place of the one that completes
+    task automatic status_at_promotion();
+        real         leads [0:5];
+        real         period;
+        real         expected_rise;
+        logic [31:0] value;
+        logic [31:0] status_before;
+        logic [31:0] status_after;
+        int          rise;
+        longint      last_edge;
+
+        leads = '{5.8, 6.5, 6.9, 7.2, 7.5, 8.2};
+        status_before = ST_VALID | ST_SPEC0 | ST_SPEC1 | ST_RUNNING | ST_WAITING;
+        status_after = ST_VALID | ST_SPEC0 | ST_SPEC1 | ST_RUNNING | ST_HELD;
+        note("STATUS read around the promotion of a waiting hypothesis");
+        expect_status(32'h1FF, ST_VALID | ST_SPEC0 | ST_SPEC1, "before the promotion sweep");
+
+        // Time two searches back to back
+        rise = irq_rises;
+        hypothesis_row(8'hF0, 0, 1);
+        hypothesis_row(8'hF1, 1, 1);
+        wait_rises(rise + 1, 40000, "for the first search of the promotion sweep");
+        ack_result(8'hF0);
+        hypothesis_row(8'hF2, 0, 1);
+        wait_rises(rise + 2, 40000, "for the second search of the promotion sweep");
+        period = irq_rise_time[rise + 1] - irq_rise_time[rise];
+        note($sformatf("searches complete every %0d cycles", irq_rise_cycle[rise + 1] - irq_rise_cycle[rise]));
+
+        // Read STATUS a set number of cycles before each later completion
+        for (int k = 0; k < 6; k++) begin
+            ack_result(8'(8'hF1 + k));
+            hypothesis_row(8'(8'hF3 + k), k % 2, 1);
+            expected_rise = irq_rise_time[rise + k + 1] + period;
+            read_status_at(expected_rise - leads[k] * clk_period, value);
+            wait_rises(rise + k + 3, 40000, "for a search of the promotion sweep");
+            check(irq_rise_time[rise + k + 2] > expected_rise - 0.01 && irq_rise_time[rise + k + 2] < expected_rise + 0.01,
+                  $sformatf("search completed %0.3f ns from its expected time",
+                            irq_rise_time[rise + k + 2] - expected_rise));
+            if (value == status_before || value == status_after)
+                note($sformatf("STATUS 0x%03x %0.1f cycles before hl_irq rose", value, leads[k]));
+            else
+                fail($sformatf("STATUS 0x%03x %0.1f cycles before hl_irq rose, expected 0x%03x or 0x%03x",
+                               value, leads[k], status_before, status_after));
+        end
+        ack_result(8'hF7);
+        wait_result(40000, "for the last search of the promotion sweep");
+        ack_result(8'hF8);
+
+        // A HYPOTHESIS that takes the empty running place shows as running at the first read that can follow it
+        send_packet({hypotheses[1][223:192], 4'h0, 8'hF9, CMD_HYPOTHESIS}, 12, 0, last_edge);
+        send_packet({116'h0, REG_STATUS, CMD_READ_REG}, 3, 0, last_edge);
+        wait_response("READ_REG of STATUS right after HYPOTHESIS");
+        check_value(parse_read_reg(REG_STATUS), ST_VALID | ST_SPEC0 | ST_SPEC1 | ST_RUNNING,
+                    "STATUS right after a HYPOTHESIS with none running");
+        wait_result(40000, "for the hypothesis on the empty running place");
+        ack_result(8'hF9);
+        sync_link();
+        check(hl_irq === 1'b0, "hl_irq high after the promotion sweep");
+    endtask
+
+    // Drop fe_rst_n at points around the crossing of a word, while a capture runs, and raise it off the clk edges
+    task automatic fe_reset_offsets();
+        real         delays [0:5];
+        logic [31:0] value;
+        longint      word_edge;
+
+        delays = '{2.0, 7.5, 13.0, 18.5, 24.0, 29.5};
+        note("fe_rst_n at points inside the core cycle");
+        foreach (delays[k]) begin
+            start_capture(0);
+            word_edge = fe_edge + 16 * 21;
+            fe_start(16 * 24, 1'b0, 0);
+            while (fe_edge < word_edge)
+                @(posedge fe_clk);
+            #(delays[k]);
+            fe_rst_n = 1'b0;
+            fe_wait();
+            expect_status(ST_CAPTURE | ST_VALID, 32'h0, $sformatf("after fe_rst_n %0.1f ns after word 21", delays[k]));
+            expect_events(EV_CAPTURE_FAILED, $sformatf("after fe_rst_n %0.1f ns after word 21", delays[k]));
+            check(hl_irq === 1'b1, "hl_irq low after CAPTURE_FAILED");
+            read_reg(REG_CAPTURE_WORDS, value);
+            check(value == 20 || value == 21,
+                  $sformatf("CAPTURE_WORDS %0d after fe_rst_n %0.1f ns after word 21", value, delays[k]));
+            clear_events();
+            command({124'h0, CMD_CAPTURE}, 1);
+            expect_refusal(CMD_CAPTURE, REASON_FE_RESET, "CAPTURE with fe_rst_n low");
+            @(posedge clk);
+            #((0.15 * k + 0.1) * clk_period);
+            fe_rst_n = 1'b1;
+            fe_edge = 0;
+            wait_cycles(10);
+        end
+        expect_events(32'h0, "after the fe_rst_n sweep");
+    endtask
+
+    // Drop and raise hl_rst_n at points inside the core cycle, with the link idle
+    task automatic link_reset_offsets();
+        logic [31:0] value;
+        note("hl_rst_n at points inside the core cycle");
+        write_reg(REG_IRQ_ENABLE, 32'h1B);
+        for (int k = 0; k < 5; k++) begin
+            @(posedge clk);
+            #((0.19 * k + 0.07) * clk_period);
+            hl_rst_n = 1'b0;
+            repeat (2) @(posedge hl_rx_clk);
+            @(posedge clk);
+            #((0.88 - 0.19 * k) * clk_period);
+            hl_rst_n = 1'b1;
+            repeat (6) @(posedge hl_rx_clk);
+            expect_reg(REG_IRQ_ENABLE, 32'h1B, "IRQ_ENABLE after hl_rst_n");
+            expect_reg(REG_SCALE, row_scale(0), "SCALE after hl_rst_n");
+            read_reg(REG_STATUS, value);
+            check((value & (ST_RUNNING | ST_VALID | ST_SPEC0)) == (ST_RUNNING | ST_VALID | ST_SPEC0),
+                  $sformatf("STATUS 0x%03x after hl_rst_n with a hypothesis running", value));
+            expect_events(32'h0, "after hl_rst_n");
+        end
     endtask
 
     // The faulty macro is named by +sram_fault, which only the bench's macro models read
@@ -1781,8 +2040,35 @@ module sgr_chip_tb;
         write_reg(REG_IRQ_ENABLE, 32'h1F);
         hypothesis(8'hC3, 0, 32'h0);
         expect_refusal(CMD_HYPOTHESIS, REASON_NOT_LOADED, "HYPOTHESIS on a buffer after BIST");
+        bist_cut_by_reset(expected_fail);
         sync_link();
         check(hl_irq === 1'b0, "hl_irq high at the end");
+    endtask
+
+    // Cut BIST with rst_n at points through its run, then run it whole
+    task automatic bist_cut_by_reset(input logic [31:0] expected_fail);
+        int cuts [0:4];
+        cuts = '{3, 1500, 4444, 7001, 9800};
+        foreach (cuts[k]) begin
+            command({124'h0, CMD_BIST}, 1);
+            wait_until_cycle(host_last_cycle + cuts[k]);
+            #(0.3 * clk_period);
+            rst_n = 1'b0;
+            #100;
+            rst_n = 1'b1;
+            fe_edge = 0;
+            note($sformatf("rst_n for 100 ns %0d cycles into BIST", cuts[k]));
+            repeat (6) @(posedge hl_rx_clk);
+            expect_reg(REG_STATUS, 32'h0, "STATUS after rst_n during BIST");
+            expect_reg(REG_BIST_FAIL, 32'h0, "BIST_FAIL after rst_n during BIST");
+            expect_events(32'h0, "after rst_n during BIST");
+        end
+        command({124'h0, CMD_BIST}, 1);
+        wait_irq(1'b1, 30000, "for BIST_DONE after the cut runs");
+        expect_events(EV_BIST_DONE, "after BIST that follows the cut runs");
+        expect_reg(REG_BIST_FAIL, 32'h8000_0000 | expected_fail, "BIST_FAIL after the cut runs");
+        expect_status(32'h1FF, 32'h0, "after BIST that follows the cut runs");
+        clear_events();
     endtask
 
     task automatic run_real_fe_clock();
@@ -1894,7 +2180,14 @@ module sgr_chip_tb;
     // Watchdog
     initial begin
         real limit_us;
+        string name;
         limit_us = 5000.0;
+
+        // Allow for the four full captures of the capture run and the six searches of the promotion sweep
+        if ($value$plusargs("test=%s", name) && name == "capture")
+            limit_us = 16000.0;
+        if ($value$plusargs("test=%s", name) && name == "reset_fe")
+            limit_us = 8000.0;
         void'($value$plusargs("watchdog_us=%f", limit_us));
         #(limit_us * 1000.0);
         fail($sformatf("watchdog after %0.0f us", limit_us));

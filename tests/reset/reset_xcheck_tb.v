@@ -98,6 +98,41 @@ module reset_xcheck_tb;
         end
     endfunction
 
+    // Watch the core's link and front-end clears, which may change only just after a clk rise
+    real last_rise;
+    integer clear_changes;
+    integer clear_faults;
+    reg watching_clears;
+
+    initial begin
+        last_rise = -100.0;
+        clear_changes = 0;
+        clear_faults = 0;
+        watching_clears = 1'b0;
+    end
+
+    always @(posedge clk) last_rise = $realtime;
+
+`ifdef LINK_CLEAR
+    task check_clear;
+        input [8*10-1:0] name;
+        input value;
+        begin
+            if (watching_clears) begin
+                clear_changes = clear_changes + 1;
+                if ($realtime - last_rise > 1.0) begin
+                    clear_faults = clear_faults + 1;
+                    $display("reset: the %0s clear went to %b %0.3f ns after a clk rise, at %0.3f ns",
+                             name, value, $realtime - last_rise, $realtime);
+                end
+            end
+        end
+    endtask
+
+    always @(`LINK_CLEAR) check_clear("link", `LINK_CLEAR);
+    always @(`FE_CLEAR) check_clear("front end", `FE_CLEAR);
+`endif
+
     // Assert all resets from X, release them together, and run on
     initial begin
         checking = 1'b0;
@@ -127,8 +162,39 @@ module reset_xcheck_tb;
         $display("reset: outputs at %0d ns: hl_irq %b hl_tx_clk %b hl_tx_valid %b hl_tx_data %b scan_out %b",
                  $time, hl_irq, hl_tx_clk, hl_tx_valid, hl_tx_data, scan_out);
 
-        // Report every output that was unknown
+        // Drop and raise the link and front-end resets between clk edges
+        watching_clears = 1'b1;
+        @(posedge clk);
+        #3.0;
+        hl_rst_n = 1'b0;
+        fe_rst_n = 1'b0;
+        $display("reset: hl_rst_n and fe_rst_n low at %0.3f ns, 3 ns after a clk rise", $realtime);
+        #1000;
+        @(posedge clk);
+        #5.5;
+        hl_rst_n = 1'b1;
+        fe_rst_n = 1'b1;
+        $display("reset: hl_rst_n and fe_rst_n high at %0.3f ns, 5.5 ns after a clk rise", $realtime);
+        #1000;
+        watching_clears = 1'b0;
+
+        // Report every output that was unknown, and every clear that changed off a clk edge
         failed = 0;
+`ifdef LINK_CLEAR
+        if (clear_changes < 4) begin
+            $display("reset: the core clears changed %0d times, expected a fall and a rise of each", clear_changes);
+            failed = 1;
+        end
+        if (clear_faults != 0) begin
+            $display("reset: %0d of %0d clear changes off a clk edge", clear_faults, clear_changes);
+            failed = 1;
+        end else begin
+            $display("reset: the core clears changed %0d times, each within 1 ns of a clk rise", clear_changes);
+        end
+`else
+        $display("reset: the core clears were not named, so they were not watched");
+        failed = 1;
+`endif
         for (bit = 10; bit >= 0; bit = bit - 1) begin
             if (unknown[bit] != 0) begin
                 $display("reset: %0s was X or Z at %0d output events, first at %0d ns", output_name(bit), unknown[bit], first_unknown[bit]);
