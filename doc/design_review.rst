@@ -6,8 +6,9 @@ started. Every finding below was shown with a concrete failing case, and the
 fix is now part of *Design plan*, *asolo-sgr interface* or *Search
 arithmetic*. Findings R1 to R14 come from the review of the first plan,
 R15 to R20 from a second reading of the plan against the interface, and R21
-to R25 from the review of the plan for release 1.2, which recovers area and
-power on the function of 1.1.
+to R25 from the review of the plan for the area and power recovery on the
+function of 1.1. Of that recovery only the SRAM enable fixes (R21) are in
+release 1.2, so R23 and R25 stay open.
 
 The last column names the test or run that shows each fix. Testbench runs
 are named by their ``+test`` argument, and sign-off runs by their record in
@@ -244,8 +245,9 @@ are named by their ``+test`` argument, and sign-off runs by their record in
        builder balances each gate's subtree. The SRAM gates are tapped early
        and the clock muxes' test inputs are taken off the builder's delay
        chains.
-     - ``make clock-report`` at the tree and global route
-       (``runs/release_1_2.rst``); clock power on the routed core is open
+     - ``make clock-report`` at the tree and global route of the recovery
+       flow (``runs/recovery_1_2.rst``), which release 1.2 does not use;
+       open
    * - R24
      - Cells counted by the stage that first holds them hide buffering that
        moves into synthesis or into a duplicated register, which would show
@@ -255,14 +257,14 @@ are named by their ``+test`` argument, and sign-off runs by their record in
        synthesis included, and placement buffers are traced to the net's
        own driver.
      - ``make cells-by-function``, ``scripts/repair_buffers.py``
-       (``runs/release_1_2_baseline.rst``, ``runs/ties_and_buffers.rst``)
+       (``runs/recovery_1_2_baseline.rst``, ``runs/ties_and_buffers.rst``)
    * - R25
      - After recovery the routed core falls below the 53% utilisation of
        the statement of work on the 1.0 outline.
      - moderate
      - The outline is derived again from the recovered netlist by the rule
        of *Outline at RTL freeze*, once the recovery is complete.
-     - open (``runs/release_1_2.rst``)
+     - open (``runs/recovery_1_2.rst``)
 
 
 The review also checked and found sound: the bank map over all eleven stages,

@@ -75,5 +75,5 @@ chip_out_buffer,release_1_1.rst,sgr_chip of release_v1_1b with buffers at scan_o
 release_v1_1b_release,release_1_1.rst,release_v1_1b databases,signoff run --release at all four levels: SIGNOFF PASS,0.370,0.00,0.082,0,0,46906,865576,54
 peak_place_crash,peak_place.rst,sgr_core RTL of the peak unit rewrite with the flow of 8708299,global placement: RSZ-2008 at _30014_/Y (31 loads stacked at the fence's corner),,,,,,,,
 peak_grt,peak_place.rst,sgr_core RTL of the peak unit rewrite with the flow of 57f57f0,global route after antenna repair (6_1_grt.odb),-1.092,-3.534,0.046,5,,40527,,
-recovery_v1_2a_cts,release_1_2.rst,clean clone of 8708299,clock tree and shift hold (5_cts.odb): 366 and 51 hold buffers,0.024,0.00,0.050,,,41795,,
-recovery_v1_2a_grt,release_1_2.rst,clean clone of 57f57f0,global route after antenna repair (6_1_grt.odb),0.043,0.00,-0.427,1,,42340,,
+recovery_v1_2a_cts,recovery_1_2.rst,clean clone of 8708299,clock tree and shift hold (5_cts.odb): 366 and 51 hold buffers,0.024,0.00,0.050,,,41795,,
+recovery_v1_2a_grt,recovery_1_2.rst,clean clone of 57f57f0,global route after antenna repair (6_1_grt.odb),0.043,0.00,-0.427,1,,42340,,

@@ -196,3 +196,33 @@ same survivors under new numbers at both levels. Its core draw caught 16 of 20
 control mutants, one fewer than 1.1, because the same load-address mutant,
 drawn there as 101, again ended undecided. No mutant survives inside
 ``sgr_peak``.
+
+Release 1.2
+-----------
+
+On the RTL of ``3b176b5`` with the testbench of ``3de15c1`` (clear
+synchronisers, the queued read's value, the abort in its own cycle, the
+promoted hypothesis shown as running), ``signoff run --only
+lock,design,bench,mutants -j 3`` gave:
+
+=====================  ==============  ==================  ===================
+level                  all             control             survivors
+=====================  ==============  ==================  ===================
+``sgr_chip``           27 of 30 (90%)  18 of 20 (90%)      12, 14, 22; 90, 91
+``sgr_core``           29 of 30        18 of 20 (90%)      18; 93, 105
+=====================  ==============  ==================  ===================
+
+Chip 12, 14, 90 and 91 and core 18 and 93 are the survivors above. Core 105
+(``rtl/sgr_packet.v:251``) is the load-address mutant traced above as 103.
+One survivor is new:
+
+* Chip 22 (``rtl/sgr_core.v:191``, ``rst_n`` stuck at 1 in ``rst_n &
+  fe_rst_n`` at the front-end clear synchroniser). The first stage is then
+  cleared by ``fe_rst_n`` alone. Its second stage is held at 0 by the core
+  reset, which is released two ``clk`` edges after ``rst_n`` rises and
+  samples the first stage from the third, by which time the first stage
+  holds 1 with or without the mutant. Only the first stage's value while
+  ``rst_n`` is low differs, and nothing reads it then. ``rst_n`` is kept in
+  the clear so that it resets every flop, which matters from an unknown
+  power-up state and not in a two-state run.
+

@@ -1,7 +1,7 @@
-Release 1.1 measured for release 1.2
-====================================
+Release 1.1 measured for the recovery work
+==========================================
 
-Release 1.2 is judged against release 1.1 at the same stages: the clock tree
+The recovery work is judged against release 1.1 at the same stages: the clock tree
 (``5_cts.odb``), global route (``6_1_grt.odb``) and the routed core
 (``6_final.odb``, the database that sign-off read in run ``release_v1_1b``).
 Three make targets measure a build. Each reads the flow folder named by

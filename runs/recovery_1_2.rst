@@ -1,11 +1,12 @@
-Release 1.2, first recovery run
-===============================
+Area and power recovery, first run
+==================================
 
-Release 1.2 recovers area and power on the function of 1.1. This record
-gives the figures of its first run, ``recovery_v1_2a``, beside those of 1.1
-at the same stages. The run reached the repair of the routed core. No level
-has been signed off on the 1.2 flow yet, so the README's targets and status
-still come from run ``release_v1_1b``.
+The recovery work aimed to cut area and power on the function of 1.1. This
+record gives the figures of its first run, ``recovery_v1_2a``, beside those
+of 1.1 at the same stages. The run reached the repair of the routed core. No
+level was signed off on the recovery flow, and release 1.2 is built with
+1.1's tree, scan-order and placement scripts (``runs/release_1_2.rst``).
+Only the two SRAM enable fixes of the RTL went into release 1.2.
 
 Run ``recovery_v1_2a``
 ----------------------
@@ -48,7 +49,7 @@ Measures (item 0)
 -----------------
 
 The baseline of 1.1 at the tree, global route and the routed core is in
-``runs/release_1_2_baseline.rst``. It uses ``make clock-report``, ``make
+``runs/recovery_1_2_baseline.rst``. It uses ``make clock-report``, ``make
 cells-by-function`` and ``make power-split``. ``scripts/repair_buffers.py``
 counts buffers, delay cells, inverters and ties by their Liberty function at
 every stage, and traces each placement buffer back to its net's driver

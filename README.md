@@ -109,7 +109,7 @@ and `pinout.rst` for the pads. The reference model is `model/sgr_model.py`, and
 `runs/` holds the run table and a record of each run that decided something.
 `make clock-report`, `make cells-by-function` and `make power-split` measure
 a build's clock arrivals and skew, its cells by stage, function and unit, and
-its power by group (`runs/release_1_2_baseline.rst`).
+its power by group (`runs/recovery_1_2_baseline.rst`).
 
 ## Status
 
@@ -118,7 +118,7 @@ Release 1.2 is in progress. The 1.2 changes on main are the clock tree
 builder's delay chains), scan chains kept by clock gate, shared ties, fanout
 trees before placement repair, and two SRAM enable fixes in the RTL. They have
 run to global route and into detailed routing in run `recovery_v1_2a`
-(`runs/release_1_2.rst`): clock mean 2.27 ns and spread 1.35 ns at global
+(`runs/recovery_1_2.rst`): clock mean 2.27 ns and spread 1.35 ns at global
 route, against 3.95 and 2.72 ns in 1.1, 1,108 delay cells against 2,296, and
 42,340 cells against 46,389. No level of the 1.2 flow is signed off yet. The
 paragraphs below describe release 1.1.
