@@ -133,6 +133,7 @@ foreach name $pins {
 }
 set upsized 0
 set buffered 0
+set upsizes {}
 foreach name [lsort -unique $drivers] {
     set pin [get_pins $name]
     set cell [get_cells -of_objects $pin]
@@ -148,7 +149,7 @@ foreach name [lsort -unique $drivers] {
     }
     if {[regexp {^sg13g2_buf_(1|2|4)$} $master]} {
         puts "fix: $name: $master to sg13g2_buf_8"
-        replace_cell $cell sg13g2_buf_8
+        lappend upsizes $cell
         incr upsized
     } else {
         set net [get_nets -of_objects $pin]
@@ -210,6 +211,12 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 fix_time "$near_cap SRAM outputs within 3% of their capacitance limit buffered"
+
+# Upsize only after every insertion: insert_buffer after replace_cell stopped at EST-0104 (inconsistent parasitics
+# state) on sign-off's parasitics in run release_v1_2
+foreach cell $upsizes {
+    replace_cell $cell sg13g2_buf_8
+}
 
 # Repair setup to 0.15 ns. Flat timing of the chip reads pin capacitance at the top of the Liberty range, as this
 # timer does, and read +0.003 ns on release_v1 where this stage began at +0.014 ns.

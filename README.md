@@ -33,8 +33,10 @@ command counts as signed off.
 Timing targets hold at the slow corner (1.08 V, 125 C) with 5% OCV and 250 ps
 of setup uncertainty; hold is also checked at the fast corner. Every figure
 below is from run `release_v1_1b` (`runs/release_1_1.rst`), on the RTL and
-flow of release 1.1. Since then, main carries the release 1.2 work, which has
-run only to global route (see Status).
+flow of release 1.1. Main now carries release 1.2, whose layout is not yet
+signed off (see Status). Two rows describe less than their 1.1 figures seem
+to say: the bist mode held the BIST select at 1, so its own paths were not
+timed, and the keep-out's signal-wire check read no wire on the placed core.
 
 | target | measured | check |
 |---|---|---|
@@ -44,9 +46,9 @@ run only to global route (see Status).
 | host link 50 MHz, input 9 ns, output 8 ns into 10 pF | `sgr_chip` on the block's views: setup +1.866 ns at slow, hold +1.251 ns at fast; `hl_irq` +10.394 ns inside its 20 ns bound at slow (+10.402 ns flat). Flat timing of both levels: setup +0.188 ns at slow in func and bist, hold +0.056 ns at fast in every mode | sign-off `slack` at `sgr_chip`; `make flat-timing` |
 | front end 2.048 MHz, input 200 ns | as above | sign-off `slack` at `sgr_chip` |
 | scan shift 20 MHz on four chains | four chains of 1,310 flops flushed with 0 mismatches on the routed core; shift setup +18.547 ns and hold +0.082 ns at the core, +13.548 and +3.259 ns at the chip's pins | `scripts/scan_flush`, sign-off `slack` |
-| memory BIST at 115 MHz, passes and catches a faulty macro | BIST and both faulty-macro runs pass on the synthesis and routed netlists; bist setup +0.370 ns at slow | sign-off `gatesim`, `slack` |
+| memory BIST at 115 MHz, passes and catches a faulty macro | BIST and both faulty-macro runs pass on the synthesis and routed netlists; bist setup +0.370 ns at slow with the BIST select held at 1 (1.2 leaves it free) | sign-off `gatesim`, `slack` |
 | core utilisation 53% | 54.13% (865,576 um2 of cells; 2,500.32 x 1,750.14 um, frozen outline) | sign-off `size` figures |
-| keep-out of W/6 at the north-west core corner | 416.72 um square: no rows, no cells, no signal wire, routing blockage on Metal1 to Metal5 | `scripts/check_floorplan.tcl` |
+| keep-out of W/6 at the north-west core corner | 416.72 um square on the placed core: no rows, no cells, routing blockage on Metal1 to Metal5. The signal-wire check of 1.1 could not fail; on 1.2's routed core before repair (`6_2_route.odb`, run `release_v1_2`) no cell and no signal wire lies in it, 746,836 boxes of 45,486 routed nets tested | `scripts/check_floorplan.tcl`, with `CHECKS=keepout` on a routed database |
 | pins on their planned sides, macros R0 or MX | pass | `scripts/check_floorplan.tcl` |
 | routing on Metal1 to Metal5, antenna clean, DRC and LVS | `sgr_core`: 0 router violations, antenna, DRC and LVS pass; no pin over its slew, capacitance or fanout limit (closest: 58.99 fF against 64 fF at an SRAM output, and one buffer at the fanout limit of 8) | sign-off `routing`, `antenna`, `drc`, `lvs`, `electrical` |
 | decap at least 5% of cell area, one spare cluster per 200 um square | 138.1% decap, 117 clusters (at least 110) | `scripts/check_spares.tcl` |
@@ -71,14 +73,19 @@ Run the checks of every landing with
 
 This runs the model checks, the testbench at both levels with coverage and
 mutants at the chip level, synthesis, the floorplan and global placement of `sgr_core`, the
-floorplan-target script and `signoff run --early` at both levels, and ends
-with a line `N passed, N failed`.
+floorplan-target script, the keep-out check's self-test
+(`scripts/check_floorplan_selftest.tcl`, which writes copies of the placed
+core with a cell, a wire, a via or a patch in the keep-out and expects each
+to fail) and `signoff run --early` at both levels, and ends with a line
+`N passed, N failed`.
 
 Past CI, `make signoff` builds both levels from the RTL to GDS, runs the
 whole sign-off of `sgr_core` and then of `sgr_chip` (each writes its figures
 to `runs/signoff.csv`), and runs the project's own checks: scan flush, reset
-to known outputs, spares and decap, flat timing across both levels, and the
-floorplan targets. Once the core is routed, the chip's build, the core's
+to known outputs, with the core's link and front-end clears watched for any
+change off a `clk` edge (`scripts/reset_xcheck`), spares and decap, flat
+timing across both levels, the floorplan targets on the placed core, and the
+keep-out on the routed core and its ECO (`CHECKS=keepout`). Once the core is routed, the chip's build, the core's
 sign-off and the ECO with its sign-off run side by side, then the chip's
 sign-off beside the core checks. Single
 stages are `make route`, `make gds`, `make views`, `make chip`,
@@ -113,15 +120,21 @@ its power by group (`runs/recovery_1_2_baseline.rst`).
 
 ## Status
 
-Release 1.2 is in progress. The 1.2 changes on main are the clock tree
-(trunk buffers every 500 um, balanced gated subtrees, clock muxes off the
-builder's delay chains), scan chains kept by clock gate, shared ties, fanout
-trees before placement repair, and two SRAM enable fixes in the RTL. They have
-run to global route and into detailed routing in run `recovery_v1_2a`
-(`runs/recovery_1_2.rst`): clock mean 2.27 ns and spread 1.35 ns at global
-route, against 3.95 and 2.72 ns in 1.1, 1,108 delay cells against 2,296, and
-42,340 cells against 46,389. No level of the 1.2 flow is signed off yet. The
-paragraphs below describe release 1.1.
+Release 1.2 is on main and not yet signed off. Against 1.1 it mends four
+faults at the pins (a `READ_REG` queued behind another answer now reports the
+registers at its own last nibble, an `ABORT` that meets a capture's last word
+is carried out or refused, `STATUS` never shows a waiting hypothesis with none
+running, and the SRAM models accept a BIST cut by `rst_n`). It brings the
+assertion of `hl_rst_n` and `fe_rst_n` into the core through
+`sgr_clear_sync`, so that core logic sees each clear only at a `clk` edge,
+and resets the link's receive entries with `rst_n` alone. The bist mode and
+flat timing leave the BIST select free, the reset crossing entry lists the
+synchronisers' own flops, and `CHECKS=keepout` checks the keep-out on the
+routed core and its ECO. It also keeps the two SRAM enable fixes of the
+recovery work; the recovery's clock tree, ties and placement trees are not in
+the flow (`runs/recovery_1_2.rst`). The bench at both levels, coverage and
+mutants pass on its RTL, and its layout run is recorded in
+`runs/release_1_2.rst`. The paragraphs below describe release 1.1.
 
 Closed: `sgr_core`, `sgr_chip`, the metal-only ECO's block `sgr_core_eco`
 and the final chip on it, `sgr_chip_eco`, each give SIGNOFF PASS in run
