@@ -77,3 +77,7 @@ peak_place_crash,peak_place.rst,sgr_core RTL of the peak unit rewrite with the f
 peak_grt,peak_place.rst,sgr_core RTL of the peak unit rewrite with the flow of 57f57f0,global route after antenna repair (6_1_grt.odb),-1.092,-3.534,0.046,5,,40527,,
 recovery_v1_2a_cts,recovery_1_2.rst,clean clone of 8708299,clock tree and shift hold (5_cts.odb): 366 and 51 hold buffers,0.024,0.00,0.050,,,41795,,
 recovery_v1_2a_grt,recovery_1_2.rst,clean clone of 57f57f0,global route after antenna repair (6_1_grt.odb),0.043,0.00,-0.427,1,,42340,,
+release_v1_2_grt,release_1_2.rst,clean clone of bc24f87,global route after antenna repair (6_1_grt.odb),0.043,0.00,0.028,,,,,
+release_v1_2_route,release_1_2.rst,clean clone of e0eb54f,detailed route (6_2_route.odb) on sign-off's extraction before repair,-0.161,-0.450,-0.089,,0,,,
+release_v1_2_eco,release_1_2.rst,clean clone of 3de15c1,repair of the routed core (6_4_eco.odb) on sign-off's extraction,0.073,0.00,0.052,,0,,,
+release_v1_2_fix,release_1_2.rst,clean clone of 3de15c1 with fix.tcl of 36e1116,last fixes: EST-0104 at the first insert_buffer after replace_cell; rerun past it,0.153,0.00,0.052,,,,,

@@ -1,0 +1,127 @@
+Release 1.2
+===========
+
+Release 1.2 mends four faults that a user sees at the pins, brings the
+assertion of ``hl_rst_n`` and ``fe_rst_n`` into the core through a
+synchroniser, times the BIST select free in the bist mode and checks the
+keep-out on the routed layout. It is one new layout, built with 1.1's flow
+scripts, with the metal-only ``hl_irq`` ECO redone on it. It also carries the
+two SRAM enable fixes of the recovery work (``runs/macro_enables.rst``).
+
+Changes
+-------
+
+=========================================  ==========================================================
+fault                                      mend
+=========================================  ==========================================================
+``READ_REG`` behind another answer read    a read that waits keeps the value of its own execution
+the registers as the answer started        cycle (``pending_value``, 32 flops behind a clock gate)
+``hl_rst_n`` and ``fe_rst_n`` reached      ``sgr_clear_sync``: the pin clears the first stage, the
+core data flops between clk edges          second takes it at the next edge; the link's receive
+                                           entries are reset by ``rst_n`` alone
+``ABORT`` meeting the last word was        the abort acts in the cycle that accepts it
+neither carried out nor refused
+``STATUS`` showed a hypothesis waiting     a promoted hypothesis counts as running from its
+and none running for a cycle               promotion cycle
+the SRAM models stopped a run when         models copied from the lock
+``rst_n`` cut a BIST
+the BIST select was a constant in every    ``flow/sgr_core/bist.sdc`` and flat timing leave it free
+sign-off mode
+the keep-out check could not fail where    ``CHECKS=keepout`` reads every wire shape and cell of the
+it ran                                     routed core and of its ECO
+=========================================  ==========================================================
+
+Checks of the mends
+-------------------
+
+Each mend was shown by a check that fails on the RTL before it
+(``adf599e``) and passes after it (``3b176b5``):
+
+==============================  =============================================  ==========================
+check                           before                                         after
+==============================  =============================================  ==========================
+bench ``registers``             ``EVENTS`` read behind ``READ_RESULT`` and     pass
+                                cleared after the read: 0x00000000, expected
+                                0x00000018
+bench ``capture``               ``ABORT`` 3.0 cycles before the last word:     pass: aborted at 4.6, 3.8
+                                ``EVENTS`` 0x01, ``CAPTURE_WORDS`` 2048,       and 3.0 cycles, capture
+                                ``REFUSAL`` unchanged                          done and ``ABORT`` refused
+                                                                               (0x86) at 2.2
+bench ``reset_fe``              ``STATUS`` 0x0da 6.5 to 7.2 cycles before a    pass: 0x0d6 or 0x0ce
+                                completion
+bench ``bist`` runs             the SRAM models of ``adf599e`` stop the run    pass, later BIST gives
+                                (1,491 BIST operations in one run, expected    0x80000000
+                                5,120)
+``scripts/reset_xcheck``        both clears changed 3.000 ns after a clk rise  4 changes, each at a clk
+                                                                               rise, on the RTL at both
+                                                                               tops and on the placed
+                                                                               netlist
+sign-off ``crossings``          fail: ``hl_rst_n`` and ``fe_rst_n`` reach      pass, 10 of 10
+(``3_pdn.odb``)                 ``u_link_clear_sync.stage2_reg`` and
+                                ``u_fe_clear_sync.stage2_reg``
+keep-out self-test              the script of ``adf599e``: 0 of 6 on a routed  6 of 6 on the placed core
+                                trial design
+==============================  =============================================  ==========================
+
+The bench may not reach inside the design, so the clears are watched by the
+project's reset check, which drops ``hl_rst_n`` and ``fe_rst_n`` 3 ns after a
+clk rise and raises them 5.5 ns after one. The bench's twelve runs now take
+51 s together, against 35 s in 1.1; the capture run's four full captures
+for the ``ABORT`` sweep take most of the rise.
+
+Mutants of the new RTL (``runs/surviving_mutants.rst``): 27 of 30 at the
+chip, control 18 of 20, and 29 of 30 at the core, control 18 of 20. Coverage
+99.29% of lines and 99.11% of branches. CI (``.ci/run`` on a clean clone of
+``2b8e649`` with an empty HOME) passed 9 of 9.
+
+Run ``release_v1_2``
+--------------------
+
+``make gds THREADS=8`` then ``make views THREADS=8`` in a clean clone of
+``bc24f87``, with an empty build folder, from 06:14; the clone was
+fast-forwarded before each stage that read the changed files (constraints,
+sign-off configuration, checks and bench, none of them inputs of a stage
+already run).
+
+=====================================  =========================================
+stage                                  figures
+=====================================  =========================================
+tree (``5_cts.odb``)                   repaired slow setup +0.235 ns, fast hold
+                                       +0.050 ns
+global route (``6_1_grt.odb``)         setup +0.043 ns at slow, hold +0.028 ns
+                                       at fast after antenna repair
+detailed route (``6_2_route.odb``)     0 violations, then three antenna rounds
+                                       with a detailed route each
+sign-off extraction of that core       setup -0.161 ns at slow, hold -0.089 ns at
+                                       fast
+repair (``6_4_eco.odb``)               setup +0.148 ns, hold +0.080 ns before
+                                       legalising; 329 cells placed or moved, 771 nets
+                                       routed again, three antenna rounds
+sign-off extraction of the repair      setup +0.073 ns at slow, hold +0.052 ns at
+                                       fast
+last fixes (``6_9_fix.odb``)           12 pins over a slew or capacitance limit
+                                       (7 SRAM inputs within 3%): 3 buffers
+                                       upsized, 7 inserted, 1 SRAM output
+                                       buffered; setup +0.153 ns before
+                                       legalising
+=====================================  =========================================
+
+The keep-out check (``CHECKS=keepout``) on a copy of ``6_2_route.odb`` passed
+4 of 4: no cell, no row and no signal wire in the 416.72 um square, 746,836
+boxes of 45,486 routed nets tested, in 22 s.
+
+The last-fix stage first stopped at ``EST-0104`` (inconsistent parasitics
+state). On sign-off's parasitics it had upsized three buffers with
+``replace_cell`` and then called ``insert_buffer`` behind ``hold28619``, a
+delay cell driving an over-limit net. In 1.1 no such insertion followed an
+upsize. The upsizes now wait until every insertion is made, and the stage
+ran from there on ``36e1116``.
+
+Not reached
+-----------
+
+The session's time ran out during the last-fix stage's detailed route, so
+``6_final.odb``, the GDS, the views, the chip, the ECO and every sign-off run
+of release 1.2 are still to come. The BIST select's own paths, now timed in
+the bist mode, have no sign-off figure yet; the flow's own SDC has always
+left the select free, so the repairs above already timed them.
