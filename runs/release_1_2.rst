@@ -120,8 +120,11 @@ ran from there on ``36e1116``.
 Not reached
 -----------
 
-The session's time ran out during the last-fix stage's detailed route, so
-``6_final.odb``, the GDS, the views, the chip, the ECO and every sign-off run
-of release 1.2 are still to come. The BIST select's own paths, now timed in
+The last-fix stage's detailed route ended with 0 violations and every net
+of two or more pins wired, and its antenna rounds were running (one net left
+after the first) when the session's time ran out. ``6_final.odb``, the GDS,
+the views, the chip, the ECO and every sign-off run of release 1.2 are still
+to come: ``make signoff THREADS=8`` in the same build folder resumes from the
+stamps. The BIST select's own paths, now timed in
 the bist mode, have no sign-off figure yet; the flow's own SDC has always
 left the select free, so the repairs above already timed them.
