@@ -186,8 +186,27 @@ $(CORE)/6_9_fix.odb: $(CORE)/fix.stamp
 $(CORE)/antenna_buffer.stamp: $(CORE)/6_9_fix.odb $(COMMON) flow/sgr_core/antenna_buffer.tcl flow/sgr_core/pull_off.tcl FORCE
 	$(call stamp)
 
-$(CORE)/6_final.odb: $(CORE)/antenna_buffer.stamp
+$(CORE)/6_10_antenna_buffer.odb: $(CORE)/antenna_buffer.stamp
 	IN=$(CORE)/6_9_fix.odb OUT=$@ openroad -no_init -exit flow/sgr_core/antenna_buffer.tcl 2>&1 | tee $(CORE)/logs/6_10_antenna_buffer.log
+
+# A buffer part-way along any clock wire that leaves a clock pin over the clock slew limit, judged on sign-off's
+# parasitics of the core so far, as a stage of its own
+SLEW_RC := $(CORE)/slew_rc
+SLEW_SPEF := $(SLEW_RC)/parasitics/slow_1p08V_125C.spef
+$(CORE)/slew_rc.stamp: $(CORE)/6_10_antenna_buffer.odb $(CORE)/1_synth.v signoff/sgr_core.toml signoff/sgr_core.limits.toml FORCE
+	$(call stamp)
+
+$(SLEW_RC)/spef.sha256: $(CORE)/slew_rc.stamp
+	signoff run signoff/sgr_core.toml --only parasitics -D build=$(BUILD) -D stage=6_10_antenna_buffer --out $(SLEW_RC) \
+		> $(CORE)/logs/6_11_slew_rc.log 2>&1 || tail -n 5 $(CORE)/logs/6_11_slew_rc.log
+	sha256sum $(SLEW_SPEF) > $@
+
+$(CORE)/clock_slew.stamp: $(CORE)/6_10_antenna_buffer.odb $(SLEW_RC)/spef.sha256 $(COMMON) flow/sgr_core/clock_slew.tcl flow/sgr_core/pull_off.tcl $(CORE_SDC) FORCE
+	$(call stamp)
+
+$(CORE)/6_final.odb: $(CORE)/clock_slew.stamp
+	IN=$(CORE)/6_10_antenna_buffer.odb OUT=$@ SDC=$(CORE_SDC) SPEF_SLOW=$(SLEW_SPEF) \
+		openroad -no_init -exit flow/sgr_core/clock_slew.tcl 2>&1 | tee $(CORE)/logs/6_12_clock_slew.log
 
 # Stream the routed core with the kit's cells and macros; the technology file finds its LEFs relative to the DEF
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
