@@ -80,6 +80,29 @@ proc over_limit {limit} {
     return [lsort -real -decreasing -index 0 $over]
 }
 
+# The point on the line from a net's driver to a pin that lies nearest to halfway and at least 50 um from every macro
+# and outside every hard blockage, so that pull_off, which clears a halo of 40 um round the macros, leaves the cell
+# there; of two equally near, the one on the pin's side, since a buffer there gives the pin a short wire however long
+# the rest. In run release_v1_2 the halfway point of net26165 lay over u_period_buffer.u_sram2, and pull_off took the
+# buffer back beside the driver (238 ps at slow); a point 2.3 um outside the halo, where the cell overlapped it, went
+# the same way.
+proc place_on_line {driver iterm areas} {
+    set x0 [[$driver getBBox] xCenter]
+    set y0 [[$driver getBBox] yCenter]
+    set x1 [[$iterm getBBox] xCenter]
+    set y1 [[$iterm getBBox] yCenter]
+    for {set k 0} {$k <= 50} {incr k} {
+        foreach t [list [expr {0.5 + 0.01 * $k}] [expr {0.5 - 0.01 * $k}]] {
+            set x [expr {round($x0 + $t * ($x1 - $x0))}]
+            set y [expr {round($y0 + $t * ($y1 - $y0))}]
+            if {![pull_off_inside $x $y $areas]} {
+                return [list $x $y]
+            }
+        }
+    }
+    return [list $x1 $y1]
+}
+
 # First the routed core as it stands, on sign-off's parasitics. Where a pin is over, the fillers come out and the
 # incremental global route opens before the placement estimate, which the new and changed nets keep, as in fix.tcl,
 # and sign-off's parasitics are read again for the rest.
@@ -93,6 +116,8 @@ if {[llength $over]} {
     read_spef -corner slow $::env(SPEF_SLOW)
     set over [over_limit $limit]
     set before [pull_off_snapshot]
+    set areas [pull_off_areas 50.0]
+    set planned [dict create]
     for {set round 1} {$round <= 4 && [llength $over]} {incr round} {
         set done {}
         foreach entry $over {
@@ -113,8 +138,9 @@ if {[llength $over]} {
             if {$driver eq ""} {
                 error "clock_slew: $netname has no driving cell pin"
             }
-            set x [expr {([[$driver getBBox] xCenter] + [[$iterm getBBox] xCenter]) / 2}]
-            set y [expr {([[$driver getBBox] yCenter] + [[$iterm getBBox] yCenter]) / 2}]
+            set x [place_on_line $driver $iterm $areas]
+            set y [lindex $x 1]
+            set x [lindex $x 0]
             set kept [[$iterm getInst] isDoNotTouch]
             [$iterm getInst] setDoNotTouch 0
             insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $name] \
@@ -130,6 +156,7 @@ if {[llength $over]} {
                 error "clock_slew: no new buffer in front of $name"
             }
             [$iterm getNet] setSigType CLOCK
+            dict set planned [$new getName] [list $x $y]
             puts "clock_slew: [$new getName] in front of $name, driven by [[$driver getInst] getName], at\
                 ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
             incr buffered
@@ -143,6 +170,18 @@ if {[llength $over]} {
     pull_off
     pull_off_legalise $before
     check_placement
+    # Each buffer stays within 60 um of its planned point, or the stage stops: the timer's estimate does not follow
+    # a cell that legalising moves
+    dict for {name point} $planned {
+        set inst [[ord::get_db_block] findInst $name]
+        lassign [$inst getLocation] x y
+        set moved [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+        puts "clock_slew: $name at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) after legalising,\
+            [ord::dbu_to_microns $moved] um from its planned point"
+        if {$moved > [ord::microns_to_dbu 60.0]} {
+            error "clock_slew: legalising moved $name [ord::dbu_to_microns $moved] um"
+        }
+    }
 
     # Every net of a new or moved cell loses its wires and is taken by the incremental route
     set touched [dict create]
