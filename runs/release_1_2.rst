@@ -104,6 +104,10 @@ last fixes (``6_9_fix.odb``)           12 pins over a slew or capacitance limit
                                        upsized, 7 inserted, 1 SRAM output
                                        buffered; setup +0.153 ns before
                                        legalising
+last fixes' antenna rounds             4 nets, then 1, then none; the second
+                                       session found none
+last antenna repair                    no gate left over its ratio, no buffer
+(``6_10_antenna_buffer.odb``)
 =====================================  =========================================
 
 The keep-out check (``CHECKS=keepout``) on a copy of ``6_2_route.odb`` passed
@@ -117,6 +121,74 @@ delay cell driving an over-limit net. In 1.1 no such insertion followed an
 upsize. The upsizes now wait until every insertion is made, and the stage
 ran from there on ``36e1116``.
 
+First sign-off of the core
+--------------------------
+
+``make signoff THREADS=8`` then resumed in the same folder on ``fc27881``.
+The last-fix stage's database had been written before its two antenna
+sessions were cut off, so make took the stage as done; those two sessions
+were run by hand with the stage's own commands first (4 nets, then 1, then
+none). The views, the chip's build, the core's sign-off (signoff 1.6d) and
+the ECO followed.
+
+``sgr_core`` passed 28 checks and failed one, ``clocks``:
+``u_fft.period_wr_data[99]_reg/CLK`` read 176.73 ps at typical against
+150 ps, in every mode, 1 of 5,500 clock pins. The rest of that run:
+
+==========================  =================================================
+figure                      value
+==========================  =================================================
+setup, slow                 +0.315 ns in func and bist, +18.183 ns in shift
+hold, fast                  +0.074 ns in func, bist and shift
+BIST select's own paths     worst from ``u_mbist.bist_en_reg``: setup
+(bist mode, select free)    +3.117 ns at slow, to the period buffer's clock
+                            gate; hold +0.215 ns at fast
+electrical                  0 pins over; closest slew 0.524 ns against
+                            0.595 ns at ``u_code_store.u_sram1`` ``A_REN``,
+                            capacitance 296.7 fF against 300 fF at
+                            ``hold28645/X``, fanout 7 of 8
+IR drop                     0.096% (VDD), 0.166% (VSS) at 84.38 mW
+DRC, LVS                    0 markers with the extra rules; LVS pass
+mutants, coverage           29 of 30, control 18 of 20; 99.29% of lines,
+                            99.11% of branches
+==========================  =================================================
+
+The chip's sign-off on that core passed 29 checks and failed only
+``levels``, since the core below it had failed.
+
+Cause: the tree left ``u_fft.period_wr_data[99]_reg`` on the net of
+``clock_slew_626167``, an ``sg13g2_buf_8`` 318 um away on the far side of
+``u_period_buffer.u_sram2``, whose only other load,
+``u_fft.result_valid_reg``, stands 30 um from it (109 ps at typical). No
+other clock pin read over 106 ps at slow.
+
+Mend: ``flow/sgr_core/clock_slew.tcl``, a stage after the last antenna
+repair, times the registers' and macros' clock pins at slow on sign-off's
+extraction of ``6_10_antenna_buffer.odb`` and puts an ``sg13g2_buf_8`` on
+the line from the driver to each pin over 150 ps. In its first form
+(``aec96a9``) the buffer went halfway, over the SRAM's halo, and
+legalisation took it back beside the driver: the pin read 238 ps at slow and
+185 ps at typical on sign-off's extraction. Now (``ed5f8df``) the buffer
+goes to the point nearest halfway that is at least 50 um from every macro,
+and the stage stops if legalising moves it more than 60 um. It stood
+37.8 um from that point, 22 um from the flop, and the detailed route ended
+with 0 violations. On sign-off's extraction of the new ``6_final.odb`` the
+worst clock pin reads 90.5 ps at typical and 164.7 ps at slow
+(``u_fft.result_valid_reg``).
+
+Sign-off of the final layout
+----------------------------
+
+The build folder was copied to a second clone of ``aec96a9``, pulled to
+``ed5f8df``, where the last antenna repair's database was renamed
+``6_10_antenna_buffer.odb`` (the same content), and the run went on from the
+new stage. To fit in the session, make signoff's steps ran by hand in the
+same commands but more of them side by side: the core's sign-off, the ECO
+and the core checks from the GDS on, the six view sessions together, then
+the chip's build and its sign-off, then the chip on the ECO. The core's
+sign-off was started a second time, three minutes in, after a stray stop.
+
+@@RESULTS@@
 Not reached
 -----------
 

@@ -97,9 +97,12 @@ extraction (`signoff run --only parasitics`): a repair of the routed core
 (`6_4_eco.odb`), and the last fixes on the repaired core, which mend hold
 in scan shift, give a stronger driver to every slew or capacitance
 violation, buffer any input port that joins more than 8 pins, and route
-again the nets that the extraction reads partly (`6_9_fix.odb`), and a
+again the nets that the extraction reads partly (`6_9_fix.odb`), a
 last antenna repair that puts a buffer in front of any gate that the diode
-rounds leave over its ratio (`6_final.odb`).
+rounds leave over its ratio (`6_10_antenna_buffer.odb`), and a stage that,
+on sign-off's extraction of that core, puts a buffer halfway along any clock
+wire that leaves a register's or macro's clock pin over 150 ps at the slow
+corner (`flow/sgr_core/clock_slew.tcl`, `6_final.odb`).
 `make irq-eco` applies the metal-only ECO to the routed core and
 `make irq-eco-signoff` signs it off. `make chip-eco` builds the chip on the
 ECO'd block with the routed top unchanged, and `make chip-eco-signoff`
