@@ -188,7 +188,8 @@ and the core checks from the GDS on, the six view sessions together, then
 the chip's build and its sign-off, then the chip on the ECO. The core's
 sign-off was started a second time, three minutes in, after a stray stop.
 
-@@RESULTS@@
+The results of these sign-off runs were not in when this record was written;
+the README's Status gives what is known.
 Not reached
 -----------
 
