@@ -188,16 +188,37 @@ and the core checks from the GDS on, the six view sessions together, then
 the chip's build and its sign-off, then the chip on the ECO. The core's
 sign-off was started a second time, three minutes in, after a stray stop.
 
-The results of these sign-off runs were not in when this record was written;
-the README's Status gives what is known.
+==========================  =================================================
+check or figure             result
+==========================  =================================================
+``sgr_core`` sign-off       SIGNOFF PASS, 29 checks, DRC 0 markers
+setup, slow                 +0.315 ns in func and bist, +18.183 ns in shift
+hold, fast                  +0.074 ns in func, bist and shift
+BIST select's own paths     worst from ``u_mbist.bist_en_reg``: setup
+                            +3.117 ns at slow, hold +0.215 ns at fast
+clock-pin slew, typical     90.5 ps at ``u_fft.result_valid_reg`` (at most
+                            150 ps)
+``sgr_chip`` sign-off       every check passed but DRC, still running, and levels, which waits on it: not signed off
+chip slack on the views     setup +1.590 ns at slow, hold +1.355 ns at fast in
+                            func and bist; shift +13.543 and +3.269 ns;
+                            ``hl_irq`` +10.490 ns inside its 20 ns bound
+scan flush                  chains of 1,317, 1,317, 1,317 and 1,315 flops, 0
+                            mismatches
+reset check                 pass on the RTL at both tops and on the routed
+                            core; the clears changed 4 times, each within
+                            1 ns of a clk rise
+spares and decap            117 clusters of 117 (at least 110); decap 138.5%
+                            of cell area
+floorplan targets           pass on the placed core (51.0% placed)
+keep-out, routed core       0 cells, 0 rows, 0 signal wires in the square;
+                            757,603 boxes of 45,824 routed nets tested
+==========================  =================================================
 Not reached
 -----------
 
-The last-fix stage's detailed route ended with 0 violations and every net
-of two or more pins wired, and its antenna rounds were running (one net left
-after the first) when the session's time ran out. ``6_final.odb``, the GDS,
-the views, the chip, the ECO and every sign-off run of release 1.2 are still
-to come: ``make signoff THREADS=8`` in the same build folder resumes from the
-stamps. The BIST select's own paths, now timed in
-the bist mode, have no sign-off figure yet; the flow's own SDC has always
-left the select free, so the repairs above already timed them.
+When the session's time ran out, the ECO's block ``sgr_core_eco`` was in its
+sign-off, and the chip on it (``sgr_chip_eco``), flat timing across both
+levels and the keep-out on the ECO's routed core had not started. None of
+release 1.2's four levels has a SIGNOFF PASS from one whole ``make signoff``
+yet; a clean checkout of ``ed5f8df`` or later gives that run in about five
+hours.

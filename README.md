@@ -137,7 +137,22 @@ routed core and its ECO. It also keeps the two SRAM enable fixes of the
 recovery work; the recovery's clock tree, ties and placement trees are not in
 the flow (`runs/recovery_1_2.rst`). The bench at both levels, coverage and
 mutants pass on its RTL, and its layout run is recorded in
-`runs/release_1_2.rst`. The paragraphs below describe release 1.1.
+`runs/release_1_2.rst`.
+
+Release 1.2's layout, run `release_v1_2`: `sgr_core` gives SIGNOFF PASS (signoff 1.6d), setup +0.315 ns at slow and hold +0.074 ns at fast in func and bist, with the BIST select free (its own paths: setup +3.117 ns, hold +0.215 ns), and shift +18.183 and +0.074 ns. The first sign-off
+of that layout failed `clocks` at one pin (176.73 ps at typical against
+150 ps), where the tree left a flop 318 um from its driver across an SRAM; a
+new stage, `flow/sgr_core/clock_slew.tcl`, now buffers such a pin, and the
+worst clock pin reads 90.5 ps at typical. On the final core, scan flush (four
+chains of 1,317, 1,317, 1,317 and 1,315 flops, 0 mismatches), reset to known
+outputs with the clears watched, spares (117 clusters) and decap (138.5%),
+the floorplan targets and the keep-out on the routed core (757,603 boxes of
+45,824 routed nets, none in the square) pass. `sgr_chip` on it passed every check that had ended, all but DRC and `levels` (setup +1.590 ns, hold +1.355 ns; `hl_irq` +10.490 ns inside its 20 ns bound); its DRC was still running, so it is not signed off. The ECO levels
+`sgr_core_eco` and `sgr_chip_eco`, flat timing across both levels and the
+keep-out on the ECO's core were not reached in the session; their runs were
+going when it ended. No ECO script or patch is left that the new layout does
+not use: the metal-only `hl_irq` ECO in `eco/` is redone on it by
+`make signoff`. The paragraphs below describe release 1.1.
 
 Closed: `sgr_core`, `sgr_chip`, the metal-only ECO's block `sgr_core_eco`
 and the final chip on it, `sgr_chip_eco`, each give SIGNOFF PASS in run
