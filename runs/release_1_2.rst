@@ -198,7 +198,8 @@ BIST select's own paths     worst from ``u_mbist.bist_en_reg``: setup
                             +3.117 ns at slow, hold +0.215 ns at fast
 clock-pin slew, typical     90.5 ps at ``u_fft.result_valid_reg`` (at most
                             150 ps)
-``sgr_chip`` sign-off       every check passed but DRC, still running, and levels, which waits on it: not signed off
+``sgr_chip`` sign-off       every check passed but DRC, still running at the
+                            session's end, and levels: not signed off
 chip slack on the views     setup +1.590 ns at slow, hold +1.355 ns at fast in
                             func and bist; shift +13.543 and +3.269 ns;
                             ``hl_irq`` +10.490 ns inside its 20 ns bound
@@ -213,10 +214,12 @@ floorplan targets           pass on the placed core (51.0% placed)
 keep-out, routed core       0 cells, 0 rows, 0 signal wires in the square;
                             757,603 boxes of 45,824 routed nets tested
 ==========================  =================================================
+
 Not reached
 -----------
 
-When the session's time ran out, the ECO's block ``sgr_core_eco`` was in its
+When the session's time ran out, the chip's DRC was still running, the ECO's
+block ``sgr_core_eco`` was in its
 sign-off, and the chip on it (``sgr_chip_eco``), flat timing across both
 levels and the keep-out on the ECO's routed core had not started. None of
 release 1.2's four levels has a SIGNOFF PASS from one whole ``make signoff``
