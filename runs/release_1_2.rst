@@ -215,13 +215,57 @@ keep-out, routed core       0 cells, 0 rows, 0 signal wires in the square;
                             757,603 boxes of 45,824 routed nets tested
 ==========================  =================================================
 
-Not reached
------------
+Sign-off of every level
+-----------------------
 
-When the session's time ran out, the chip's DRC was still running, the ECO's
-block ``sgr_core_eco`` was in its
-sign-off, and the chip on it (``sgr_chip_eco``), flat timing across both
-levels and the keep-out on the ECO's routed core had not started. None of
-release 1.2's four levels has a SIGNOFF PASS from one whole ``make signoff``
-yet; a clean checkout of ``ed5f8df`` or later gives that run in about five
-hours.
+Run ``release_v1_2_levels`` went on in the same build folder, from a clone of
+``67fd87b`` (whose flow, constraints, checks and bench are those of
+``ed5f8df``), with the commands of ``make signoff``'s steps: the chip's
+sign-off (at 4 threads) beside ``make irq-eco-signoff THREADS=4``, then
+``make chip-eco-signoff``, ``make flat-timing`` and ``CHECKS=keepout`` on both
+routed cores, and after them ``make pin-agreement``, ``make pinout``, ``make
+handoff`` and ``make chip-picture``. Make rebuilt nothing that the earlier
+run had built, since every stage's stamp matched; it built the chip on the
+ECO'd block (the block's views, the top's ECO, fill and merge), which that
+run had not reached. The ECO, built in the earlier run, took
+``spare_4_5_inverter``, 147.54 um from ``u_packet.hl_irq_reg``, moved its
+input from ``spare_4_5_tie_low`` to ``net25202`` ahead of ``wire25204``, and
+routed its three nets to 0 violations in 56 minutes, with 0 cells added,
+moved or resized and 0 antenna violations.
+
+==========================  =================================================
+check or figure             result
+==========================  =================================================
+``sgr_chip`` sign-off       SIGNOFF PASS, 30 checks, DRC 863 rules with
+                            density, 0 markers
+chip slack on the views     setup +1.590 ns at slow, hold +1.355 ns at fast;
+                            shift +13.543 and +3.269 ns; ``hl_irq``
+                            +10.490 ns inside its 20 ns bound
+chip IR drop                0.396% (VDD), 0.312% (VSS) at 90.66 mW
+chip mutants                27 of 30, control 18 of 20
+``sgr_core_eco`` sign-off   SIGNOFF PASS, 30 checks; ``frozen`` 7 of 7; 37
+                            nets with changed wiring; setup +0.315 ns, hold
+                            +0.074 ns
+``sgr_chip_eco`` sign-off   SIGNOFF PASS, 31 checks; ``frozen`` 21 of 21;
+                            ``hl_irq`` +9.938 ns
+flat timing                 setup +0.073 ns at slow in func and bist (select
+                            free), +13.546 ns in shift; hold +0.046 ns at fast
+                            in every mode; 6 sessions in 98 s
+keep-out, routed core       0 cells, 0 rows, 0 signal wires; 757,603 boxes of
+                            45,824 routed nets
+keep-out, ECO's core        0 cells, 0 rows, 0 signal wires; 757,684 boxes of
+                            45,825 routed nets
+pin agreement               every pin within 0.05 ns at slow and fast; kindest
+                            view +0.021 ns (hold, ``hl_rx_data[1]``, slow) and
+                            +0.017 ns (setup, ``scan_out[3]``, slow)
+pinout                      ``doc/pinout.rst`` written again, unchanged
+==========================  =================================================
+
+The first call of the keep-out check in this run was made outside make,
+without ``THREADS`` in the environment, and stopped at its second line; it
+was run again with ``THREADS=4``.
+
+Flat timing reads the worst setup path 0.24 ns below the core's own run
+(+0.073 ns against +0.315 ns), at
+``u_fft.u_butterfly0.u_multiplier.partial[11]_reg``. 1.1 read +0.188 ns against +0.370 ns; the cause is the timer's
+reading of load-pin capacitance (``doc/integration.rst``).

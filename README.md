@@ -11,15 +11,18 @@ the chip places it in a ring of 52 pads.
 
 ![sgr_chip final](runs/images/sgr_chip_final.png)
 
-The picture is the final chip's merged GDS (`make chip-picture`): the pad
+The picture is the final chip's merged GDS (`make chip-picture`, run
+`release_v1_2_levels`): the pad
 ring, the core with its ten SRAM macros (yellow) and the empty keep-out in
 its north-west corner, and the top's power grid over it.
 
-All four levels gave SIGNOFF PASS in release 1.1, in one `make signoff` from
-a clean checkout (run `release_v1_1b`, `runs/release_1_1.rst`), with the
-project's own checks passing and the core's DRC judging the kit's extra
-rules, and again under `signoff run --release` on the same databases. Only SIGNOFF PASS from the `signoff`
-command counts as signed off.
+All four levels of release 1.2 give SIGNOFF PASS on one build (runs
+`release_v1_2_final` and `release_v1_2_levels`, `runs/release_1_2.rst`), with
+the project's own checks passing and the core's DRC judging the kit's extra
+rules. That build's steps ran with `make signoff`'s commands, partly by hand
+and over two sessions, not as one `make signoff`; release 1.1 gave the same
+in one `make signoff` from a clean checkout (run `release_v1_1b`). Only
+SIGNOFF PASS from the `signoff` command counts as signed off.
 
 ## Releases
 
@@ -27,36 +30,34 @@ command counts as signed off.
 |---|---|---|---|
 | 1.0 | `c712be3` on the databases of `758850c` | `release_v1`, `release_v1_release` | first signed-off release |
 | 1.1 | `49f0f25`, on the databases of `c5cdf8e` | `release_v1_1b`, `release_v1_1b_release` | extra DRC rules judged at the core, setup margin for flat timing, SRAM output buffers, views measured arc by arc, buffers at the chip's long outputs, so that the views agree with flat timing within 0.05 ns, seven more mutants caught |
+| 1.2 | `ed5f8df` (the core) and `67fd87b` (the rest; the same flow and checks), on the databases of `ed5f8df` | `release_v1_2_final`, `release_v1_2_levels` | four faults at the pins mended, `hl_rst_n` and `fe_rst_n` asserted into the core through synchronisers, the BIST select timed free, the keep-out checked on the routed layout, a clock-slew stage, the SRAM models' BIST count |
 
 ## Targets
 
 Timing targets hold at the slow corner (1.08 V, 125 C) with 5% OCV and 250 ps
 of setup uncertainty; hold is also checked at the fast corner. Every figure
-below is from run `release_v1_1b` (`runs/release_1_1.rst`), on the RTL and
-flow of release 1.1. Main now carries release 1.2, whose layout is not yet
-signed off (see Status). Two rows describe less than their 1.1 figures seem
-to say: the bist mode held the BIST select at 1, so its own paths were not
-timed, and the keep-out's signal-wire check read no wire on the placed core.
+below is from runs `release_v1_2_final` and `release_v1_2_levels`
+(`runs/release_1_2.rst`), on the RTL and flow of release 1.2.
 
 | target | measured | check |
 |---|---|---|
 | at most 21,000 cycles per hypothesis | 19,683 | sign-off `bench` |
-| about 31,000 cells (planned 33,000); two butterflies unless over 38,750 | 33,022 cells after synthesis, two butterflies; 46,906 placed on the routed core | sign-off `size` |
-| core clock 115 MHz (8.695 ns) in func and bist | `sgr_core`: setup +0.370 ns at slow, hold +0.082 ns at fast, in func, bist and shift; clock-pin slew 112 ps against 150 ps | sign-off `slack`, `clocks` |
-| host link 50 MHz, input 9 ns, output 8 ns into 10 pF | `sgr_chip` on the block's views: setup +1.866 ns at slow, hold +1.251 ns at fast; `hl_irq` +10.394 ns inside its 20 ns bound at slow (+10.402 ns flat). Flat timing of both levels: setup +0.188 ns at slow in func and bist, hold +0.056 ns at fast in every mode | sign-off `slack` at `sgr_chip`; `make flat-timing` |
+| about 31,000 cells (planned 33,000); two butterflies unless over 38,750 | 33,314 cells after synthesis, two butterflies; 46,779 placed on the routed core | sign-off `size` |
+| core clock 115 MHz (8.695 ns) in func and bist | `sgr_core`: setup +0.315 ns at slow, hold +0.074 ns at fast, in func, bist and shift; in bist the BIST select is free, and its own paths read setup +3.117 ns and hold +0.215 ns; clock-pin slew 90.5 ps against 150 ps | sign-off `slack`, `clocks` |
+| host link 50 MHz, input 9 ns, output 8 ns into 10 pF | `sgr_chip` on the block's views: setup +1.590 ns at slow, hold +1.355 ns at fast; `hl_irq` +10.490 ns inside its 20 ns bound at slow (+9.938 ns on the ECO'd block). Flat timing of both levels: setup +0.073 ns at slow in func and in bist with the select free, hold +0.046 ns at fast in every mode | sign-off `slack` at `sgr_chip`; `make flat-timing` |
 | front end 2.048 MHz, input 200 ns | as above | sign-off `slack` at `sgr_chip` |
-| scan shift 20 MHz on four chains | four chains of 1,310 flops flushed with 0 mismatches on the routed core; shift setup +18.547 ns and hold +0.082 ns at the core, +13.548 and +3.259 ns at the chip's pins | `scripts/scan_flush`, sign-off `slack` |
-| memory BIST at 115 MHz, passes and catches a faulty macro | BIST and both faulty-macro runs pass on the synthesis and routed netlists; bist setup +0.370 ns at slow with the BIST select held at 1 (1.2 leaves it free) | sign-off `gatesim`, `slack` |
-| core utilisation 53% | 54.13% (865,576 um2 of cells; 2,500.32 x 1,750.14 um, frozen outline) | sign-off `size` figures |
-| keep-out of W/6 at the north-west core corner | 416.72 um square on the placed core: no rows, no cells, routing blockage on Metal1 to Metal5. The signal-wire check of 1.1 could not fail; on 1.2's routed core before repair (`6_2_route.odb`, run `release_v1_2`) no cell and no signal wire lies in it, 746,836 boxes of 45,486 routed nets tested | `scripts/check_floorplan.tcl`, with `CHECKS=keepout` on a routed database |
+| scan shift 20 MHz on four chains | chains of 1,317, 1,317, 1,317 and 1,315 flops flushed with 0 mismatches on the routed core; shift setup +18.183 ns and hold +0.074 ns at the core, +13.543 and +3.269 ns at the chip's pins; port skew 1.304 ns against 1.5 ns | `scripts/scan_flush`, sign-off `slack`, `clocks` |
+| memory BIST at 115 MHz, passes and catches a faulty macro | BIST and both faulty-macro runs pass on the synthesis and routed netlists; the bench's BIST cut by `rst_n` ends with no model error; bist setup +0.315 ns at slow with the select free | sign-off `gatesim`, `bench`, `slack` |
+| core utilisation 53% | 54.10% (864,028 um2 of cells; 2,500.32 x 1,750.14 um, frozen outline) | sign-off `size` figures |
+| keep-out of W/6 at the north-west core corner | 416.72 um square: no rows, no cells, routing blockage on Metal1 to Metal5, and no signal wire on the routed core (757,603 boxes of 45,824 routed nets tested) or on its ECO (757,684 boxes of 45,825 nets) | `scripts/check_floorplan.tcl`, with `CHECKS=keepout` on each routed database |
 | pins on their planned sides, macros R0 or MX | pass | `scripts/check_floorplan.tcl` |
-| routing on Metal1 to Metal5, antenna clean, DRC and LVS | `sgr_core`: 0 router violations, antenna, DRC and LVS pass; no pin over its slew, capacitance or fanout limit (closest: 58.99 fF against 64 fF at an SRAM output, and one buffer at the fanout limit of 8) | sign-off `routing`, `antenna`, `drc`, `lvs`, `electrical` |
-| decap at least 5% of cell area, one spare cluster per 200 um square | 138.1% decap, 117 clusters (at least 110) | `scripts/check_spares.tcl` |
-| no control output unknown after reset | passes on the RTL and the routed netlist | `scripts/reset_xcheck` |
-| static IR drop at most 2% at 1.25 times peak power | core 0.094% (share 1.0%) at 86.98 mW; chip 0.409% (share 0.6%) at 93.26 mW; 0.50% in all, 0.63% at 1.25 times peak power, taking the drop as proportional to the current | sign-off `ir` at both levels |
-| fill and density, DRC and LVS on the merged GDS | `sgr_core` and `sgr_core_eco`: DRC with the kit's main and extra rules (862 rules), 0 markers. `sgr_chip` and `sgr_chip_eco`: DRC with density and the extra rules, 0 markers; LVS pass at every level. The 1,126 minimum-area markers of an earlier trial lay in the chip run's stand-in for the black-boxed core, not in the layout (`runs/drc_extra_rules.rst`) | sign-off `drc`, `lvs` |
-| metal-only ECO inverting `hl_irq` | through `spare_5_5_inverter`, 0 cells added, moved or resized, 3 nets routed to 0 violations; `sgr_core_eco` and the chip on it (`frozen` 21 of 21, the top unchanged) give SIGNOFF PASS, gate simulation of the patched bench included | `signoff/sgr_core_eco.toml`, `signoff/sgr_chip_eco.toml` |
-| testbench quality: 90% of lines and branches, 26 of 30 mutants | 99.28% of lines, 99.10% of branches; mutants 28 of 30 killed at the chip (93.3%) and 29 of 30 at the core (96.7%) | sign-off `coverage`, `mutants` |
+| routing on Metal1 to Metal5, antenna clean, DRC and LVS | `sgr_core`: 0 router violations, antenna, DRC and LVS pass; no pin over its slew, capacitance or fanout limit (closest: 296.7 fF against 300 fF at `hold28645/X`, slew 0.524 ns against 0.595 ns at an SRAM's `A_REN`, fanout 7 of 8) | sign-off `routing`, `antenna`, `drc`, `lvs`, `electrical` |
+| decap at least 5% of cell area, one spare cluster per 200 um square | 138.5% decap, 117 clusters (at least 110) | `scripts/check_spares.tcl` |
+| no control output unknown after reset | passes on the RTL and the routed netlist, with the core's two clears changing only at `clk` edges | `scripts/reset_xcheck` |
+| static IR drop at most 2% at 1.25 times peak power | core 0.096% (VDD) and 0.166% (VSS), share 1.0%, at 84.39 mW; chip 0.396% (VDD) and 0.312% (VSS), share 0.6%, at 90.66 mW; 0.49% in all on VDD, 0.62% at 1.25 times peak power, taking the drop as proportional to the current | sign-off `ir` at both levels |
+| fill and density, DRC and LVS on the merged GDS | `sgr_core` and `sgr_core_eco`: DRC with the kit's main and extra rules (862 rules), 0 markers. `sgr_chip` and `sgr_chip_eco`: DRC with density and the extra rules (863 rules), 0 markers; LVS pass at every level | sign-off `drc`, `lvs` |
+| metal-only ECO inverting `hl_irq` | through `spare_4_5_inverter`, 147.5 um from the register: 0 cells added, moved or resized, the script's 3 nets routed to 0 violations (sign-off counts 37 nets whose wiring changed); `sgr_core_eco` and the chip on it (`frozen` 21 of 21, the top unchanged) give SIGNOFF PASS, gate simulation of the patched bench included | `signoff/sgr_core_eco.toml`, `signoff/sgr_chip_eco.toml` |
+| testbench quality: 90% of lines and branches, 26 of 30 mutants | 99.29% of lines, 99.11% of branches; mutants 27 of 30 killed at the chip (90.0%) and 29 of 30 at the core (96.7%) | sign-off `coverage`, `mutants` |
 
 ## Tools
 
@@ -100,9 +101,10 @@ violation, buffer any input port that joins more than 8 pins, and route
 again the nets that the extraction reads partly (`6_9_fix.odb`), a
 last antenna repair that puts a buffer in front of any gate that the diode
 rounds leave over its ratio (`6_10_antenna_buffer.odb`), and a stage that,
-on sign-off's extraction of that core, puts a buffer halfway along any clock
-wire that leaves a register's or macro's clock pin over 150 ps at the slow
-corner (`flow/sgr_core/clock_slew.tcl`, `6_final.odb`).
+on sign-off's extraction of that core, buffers any register's or macro's
+clock pin over 150 ps at the slow corner, on the line from its driver at the
+point nearest halfway that lies at least 50 um from every macro
+(`flow/sgr_core/clock_slew.tcl`, `6_final.odb`).
 `make irq-eco` applies the metal-only ECO to the routed core and
 `make irq-eco-signoff` signs it off. `make chip-eco` builds the chip on the
 ECO'd block with the routed top unchanged, and `make chip-eco-signoff`
@@ -123,54 +125,53 @@ its power by group (`runs/recovery_1_2_baseline.rst`).
 
 ## Status
 
-Release 1.2 is on main and not yet signed off. Against 1.1 it mends four
-faults at the pins (a `READ_REG` queued behind another answer now reports the
-registers at its own last nibble, an `ABORT` that meets a capture's last word
-is carried out or refused, `STATUS` never shows a waiting hypothesis with none
-running, and the SRAM models accept a BIST cut by `rst_n`). It brings the
-assertion of `hl_rst_n` and `fe_rst_n` into the core through
-`sgr_clear_sync`, so that core logic sees each clear only at a `clk` edge,
-and resets the link's receive entries with `rst_n` alone. The bist mode and
-flat timing leave the BIST select free, the reset crossing entry lists the
-synchronisers' own flops, and `CHECKS=keepout` checks the keep-out on the
-routed core and its ECO. It also keeps the two SRAM enable fixes of the
-recovery work; the recovery's clock tree, ties and placement trees are not in
-the flow (`runs/recovery_1_2.rst`). The bench at both levels, coverage and
-mutants pass on its RTL, and its layout run is recorded in
-`runs/release_1_2.rst`.
-
-Release 1.2's layout, run `release_v1_2`: `sgr_core` gives SIGNOFF PASS (signoff 1.6d), setup +0.315 ns at slow and hold +0.074 ns at fast in func and bist, with the BIST select free (its own paths: setup +3.117 ns, hold +0.215 ns), and shift +18.183 and +0.074 ns. The first sign-off
-of that layout failed `clocks` at one pin (176.73 ps at typical against
-150 ps), where the tree left a flop 318 um from its driver across an SRAM; a
-new stage, `flow/sgr_core/clock_slew.tcl`, now buffers such a pin, and the
-worst clock pin reads 90.5 ps at typical. On the final core, scan flush (four
-chains of 1,317, 1,317, 1,317 and 1,315 flops, 0 mismatches), reset to known
-outputs with the clears watched, spares (117 clusters) and decap (138.5%),
-the floorplan targets and the keep-out on the routed core (757,603 boxes of
-45,824 routed nets, none in the square) pass. `sgr_chip` on it passed every check that had ended, all but DRC and `levels` (setup +1.590 ns, hold +1.355 ns; `hl_irq` +10.490 ns inside its 20 ns bound); its DRC was still running, so it is not signed off. The ECO levels
-`sgr_core_eco` and `sgr_chip_eco`, flat timing across both levels and the
-keep-out on the ECO's core were not reached in the session; their runs were
-going when it ended. No ECO script or patch is left that the new layout does
-not use: the metal-only `hl_irq` ECO in `eco/` is redone on it by
-`make signoff`. The paragraphs below describe release 1.1.
+Release 1.2 mends four faults at the pins against 1.1: a `READ_REG` queued
+behind another answer reports the registers at its own last nibble, an
+`ABORT` that meets a capture's last word is carried out or refused, `STATUS`
+never shows a waiting hypothesis with none running, and the SRAM models
+accept a BIST cut by `rst_n`. It brings the assertion of `hl_rst_n` and
+`fe_rst_n` into the core through `sgr_clear_sync`, so that core logic sees
+each clear only at a `clk` edge, and resets the link's receive entries with
+`rst_n` alone. The bist mode and flat timing leave the BIST select free, the
+reset crossing entry lists the synchronisers' own flops, and
+`CHECKS=keepout` checks the keep-out on the routed core and its ECO. It
+keeps the two SRAM enable fixes of the recovery work; the recovery's clock
+tree, ties and placement trees are not in the flow
+(`runs/recovery_1_2.rst`). A clock-slew stage buffers any clock pin that the
+tree leaves over 150 ps at slow; on this layout it buffered one.
 
 Closed: `sgr_core`, `sgr_chip`, the metal-only ECO's block `sgr_core_eco`
-and the final chip on it, `sgr_chip_eco`, each give SIGNOFF PASS in run
-`release_v1_1b`, one `make signoff` of 4 h 6 min from a clean checkout, and
-scan flush, reset to known outputs, spares and decap, flat timing and the
-floorplan targets pass in the same run. The core's DRC ran the kit's main
-and extra rules with 0 markers; a `--release` run leaves the extra rules out
-above 10,000 cells, so that run is the one that judged them. `make
+and the final chip on it, `sgr_chip_eco`, each give SIGNOFF PASS (signoff
+1.6d) on one build: the core in run `release_v1_2_final`, the other three in
+run `release_v1_2_levels`. Scan flush, reset to known outputs, spares and
+decap, flat timing, the floorplan targets on the placed core and the
+keep-out on the routed core and on its ECO pass on the same build. The
+core's DRC ran the kit's main and extra rules with 0 markers. `make
 pin-agreement` finds no pin whose view is kinder than flat timing by more
-than 0.05 ns, at slow or fast (kindest +0.021 ns, at `scan_out[3]`).
-`signoff/pending` is empty. The hand-off views build with `make handoff` and
+than 0.05 ns, at slow or fast (kindest +0.021 ns, hold at `hl_rx_data[1]`).
+`signoff/pending` is empty. The metal-only `hl_irq` ECO in `eco/` is redone
+on the new layout by `make signoff`, and no ECO script or patch is left that
+the layout does not use. The hand-off views build with `make handoff` and
 the pinout is `doc/pinout.rst`.
 
-Open, and written in `runs/surviving_mutants.rst` and `runs/release_1_1.rst`:
+Open, and written in `runs/release_1_2.rst` and `runs/surviving_mutants.rst`:
 
-- Four mutants survive at the chip (12, 14, 90, 91) and four in the core's
-  own draw (18, 93, 108, 112). None reaches a pin in legal use, and a check
-  at a clock gate's pins is refused by the sign-off's design check.
-- One pin sits at a limit: `fanout28556/X` drives 8 loads against the
-  kit's fanout limit of 8, which the limit allows. No slew or capacitance is
-  within 3% of its limit; the shift port skew is 1.204 ns against 1.5 ns.
+- The build was not made by one `make signoff` from a clean checkout: the
+  core's layout was resumed after stops and after two changes to its flow
+  (the last-fix stage's order of edits and the clock-slew stage), and the
+  sign-off steps ran by hand with `make signoff`'s commands over two
+  sessions. A
+  clean clone of `67fd87b` rebuilt the same databases, byte for byte, as far
+  as it ran (`runs/release_1_2.rst`). No `signoff run --release` was made
+  on release 1.2.
+- Three mutants survive at the chip (12, 14, 22) and two among its control
+  mutants (90, 91); one survives in the core's own draw (18) and two among
+  its control mutants (93, 105). None reaches a pin in legal use, and a
+  check at a clock gate's pins is refused by the sign-off's design check.
+- One pin sits near a limit: `hold28645/X` drives 296.7 fF against 300 fF
+  at slow, the worst capacitance. The worst slew is 12% inside its limit, the
+  largest fanout is 7 of 8, and the shift port skew is 1.304 ns against
+  1.5 ns.
+- Flat timing reads the core's worst setup path at +0.073 ns, 0.24 ns below
+  the core's own sign-off run (+0.315 ns), for the timer's reading of the
+  load pins' capacitance (`doc/integration.rst`).
