@@ -8,9 +8,9 @@ each signal pad, and each port connects to the pad of its name
 (``u_pad_PORT``). The block is 2,509.92 x 1,765.26 um, and its rows of
 2,500.32 x 1,750.14 um start at (4.80, 7.56) um. Coordinates below are in the
 block's frame, with the origin at its south-west corner. The block, the
-block after the metal-only ECO and the chip on each give SIGNOFF PASS in run
-``release_v1_1b`` (``runs/release_1_1.rst``), and each figure names the run
-that measured it.
+block after the metal-only ECO and the chip on each give SIGNOFF PASS in
+release 1.2 (runs ``release_v1_2_final`` and ``release_v1_2_levels``,
+``runs/release_1_2.rst``), and each figure names the run that measured it.
 
 Ports
 -----
@@ -64,10 +64,12 @@ levels add, and the specification's limit files share the 1.6% out.
 =========  ================================  =====  =================================  =========================
 level      limit file                        share  drop at peak power                 run
 =========  ================================  =====  =================================  =========================
-sgr_core   ``signoff/sgr_core.limits.toml``  1.0%   0.094% (VDD), 86.98 mW             ``release_v1_1b``
-sgr_chip   ``signoff/sgr_chip.limits.toml``  0.6%   0.409% (VDD), 0.321% (VSS),        ``release_v1_1b``
-                                                    93.26 mW
-sum                                          1.6%   0.50%, or 0.63% at 1.25 times      both
+sgr_core   ``signoff/sgr_core.limits.toml``  1.0%   0.096% (VDD), 0.166% (VSS),        ``release_v1_2_final``
+                                                    84.39 mW
+sgr_chip   ``signoff/sgr_chip.limits.toml``  0.6%   0.396% (VDD), 0.312% (VSS),        ``release_v1_2_levels``
+                                                    90.66 mW
+sum                                          1.6%   0.49% (VDD), or 0.62% at 1.25      both
+                                                    times
 =========  ================================  =====  =================================  =========================
 
 Keep-out
@@ -136,21 +138,21 @@ views, and you can list the latencies of a hand-off view with::
        getline; getline; getline; print pin, kind, "rise", rise, "fall", $2}' \
      build/handoff/sgr_core/lib/sgr_core_slow_1p08V_125C.lib
 
-The func views of run ``release_v1_1b`` give these latencies, in ns, rising
-edge (the falling edge is 0.02 to 0.08 ns later):
+The func views of run ``release_v1_2_final`` give these latencies, in ns,
+rising edge (the falling edge is 0.01 to 0.10 ns later):
 
 ==============  ==============  ==============  ==============
 pin             slow, min-max   typ, min-max    fast, min-max
 ==============  ==============  ==============  ==============
-``clk``         1.655 - 4.179   1.087 - 2.746   0.772 - 1.940
-``fe_clk``      0.675 - 1.453   0.433 - 0.939   0.298 - 0.647
-``hl_rx_clk``   0.662 - 1.194   0.413 - 0.759   0.273 - 0.506
+``clk``         1.736 - 4.302   1.156 - 2.854   0.831 - 2.036
+``fe_clk``      0.677 - 1.451   0.436 - 0.938   0.300 - 0.646
+``hl_rx_clk``   0.871 - 1.386   0.546 - 0.881   0.364 - 0.592
 ==============  ==============  ==============  ==============
 
-The block's sign-off run gives the mean arrival at its registers at slow as
-3.233 ns on ``clk``, 1.205 ns on ``fe_clk`` and 1.080 ns on ``hl_rx_clk``,
-and the spread of the registers that face ports on ``clk`` in shift as
-1.204 ns against the specification's 1.5 ns.
+The block's sign-off run (``release_v1_2_final``) gives the mean arrival at
+its registers at slow as 3.282 ns on ``clk``, 1.200 ns on ``fe_clk`` and
+1.360 ns on ``hl_rx_clk``, and the spread of the registers that face ports on
+``clk`` in shift as 1.304 ns against the specification's 1.5 ns.
 
 The block's port budgets count from its registers' mean clock arrival and
 the chip's from the pin, so the tree's latency needs hold delay at the block's
@@ -202,9 +204,9 @@ and ``fe_clk`` low, and clock ``clk`` at up to 20 MHz. The clock muxes then
 put every tree on ``clk``, and each reset synchroniser passes its pin
 straight through, so a shifted 0 cannot reset the chains. ``scan_en`` high
 shifts and low captures. The four chains run from ``scan_in[i]`` to
-``scan_out[i]`` in placement order, 1,310 flops each, and
-``scripts/scan_flush`` shifted them with 0 mismatches on the routed block
-(run ``release_v1_1b``). The chip's sign-off times every mode with the
+``scan_out[i]`` in placement order, of 1,317, 1,317, 1,317 and 1,315 flops,
+and ``scripts/scan_flush`` shifted them with 0 mismatches on the routed block
+(run ``release_v1_2_final``). The chip's sign-off times every mode with the
 func views. These carry the clock-to-output arc of each ``scan_out`` pin, which
 is the last flop's output in every mode, but no setup or hold arc at
 ``scan_in`` or ``scan_en``, which case analysis holds off in func. The chip's
@@ -216,7 +218,7 @@ Memory BIST has no pin. The ``BIST`` command over the host link starts it,
 and registers return the results. It takes about 10,300 ``clk`` cycles,
 destroys every macro's contents, and passes and catches a faulty macro on the
 synthesis and routed netlists (sign-off ``gatesim``, run
-``release_v1_1b``).
+``release_v1_2_final``).
 
 ==================  =========================================  ============================================
 ``sgr_mbist`` port  connected to                               seen at the pins as
@@ -234,7 +236,7 @@ Spare cells and metal-only ECOs
 of the rows, at the nearest row where the square lies on a macro or the
 keep-out. The cells are named ``spare_C_R_ROLE``, with ``C`` counting squares
 from the west and ``R`` from the south. The current block has 117 clusters on
-13 x 9 squares (``scripts/check_spares.tcl``, run ``release_v1_1b``).
+13 x 9 squares (``scripts/check_spares.tcl``, run ``release_v1_2_final``).
 
 =====================  =====================================  =========================================
 role                   cell                                   inputs
@@ -265,10 +267,10 @@ a script on the routed database, and ``eco/irq_polarity.tcl`` is the model.
 #. Stop on any routing or antenna violation left (a diode would add a cell),
    and on any cell added, removed, moved or resized.
 
-In run ``release_v1_1b`` the script found ``hl_irq`` behind ``wire24986``,
-``irq_hold28802`` and ``irq_drive28803``, took ``spare_5_5_inverter`` at
-101.7 um from the register, moved its input from ``spare_5_5_tie_low`` to
-``net24985``, and drove the port's branch from the new net ``irq_inverted``,
+In run ``release_v1_2_final`` the script found ``hl_irq`` behind
+``wire25204``, ``irq_hold28750`` and ``irq_drive28751``, took
+``spare_4_5_inverter`` at 147.54 um from the register, moved its input from
+``spare_4_5_tie_low`` to ``net25202``, and drove the port's branch from the new net ``irq_inverted``,
 so the scan chain keeps the register's true level. It added, moved and
 resized no cell, and routed the three changed nets to 0 violations
 (``runs/irq_eco.rst`` gives the method on an earlier block). ``make irq-eco-signoff`` signs the ECO off
@@ -349,22 +351,22 @@ that ``test_mode`` at 0 cuts off, where no check is made. An earlier form of
 the comparison took the worst of those against the view's recovery checks,
 which gave the reset inputs' 1.86 ns. The differences below are the view's
 slack minus flat timing's, so a positive one means the view is kinder (run
-``release_v1_1b``).
+``release_v1_2_levels``).
 
 ======================================  ================  ================  ================  ================
 pins                                    setup, slow       hold, slow        setup, fast       hold, fast
 ======================================  ================  ================  ================  ================
-``hl_rx_data[3:0]``, ``hl_rx_valid``    -0.014 to -0.009  +0.019 to +0.022  -0.003 to -0.001  +0.005 to +0.006
-``hl_tx_data[3:0]``, ``hl_tx_valid``    -0.058 to -0.039  -0.054 to -0.035  -0.023 to -0.018  -0.013 to -0.004
-``fe_i[1:0]``, ``fe_q[1:0]``            -0.031 to -0.003  +0.003 to +0.025  -0.021 to +0.002  -0.001 to +0.019
-``rst_n``, ``hl_rst_n``, ``fe_rst_n``   -0.042 to +0.014  none timed        -0.018 to +0.007  none timed
-``hl_irq`` (bounded, 20 ns)             -0.010 to -0.008  none timed        -0.005             none timed
-``scan_out[3:0]`` (bounded, 25 ns)      -0.017 to +0.021  none timed        -0.004 to +0.007  none timed
+``hl_rx_data[3:0]``, ``hl_rx_valid``    -0.013 to -0.008  +0.017 to +0.021  0.000 to +0.002   +0.002 to +0.004
+``hl_tx_data[3:0]``, ``hl_tx_valid``    -0.062 to -0.055  -0.072 to -0.058  -0.026 to -0.022  -0.020 to -0.013
+``fe_i[1:0]``, ``fe_q[1:0]``            -0.010 to -0.004  +0.004 to +0.009  -0.005 to +0.001  0.000 to +0.004
+``rst_n``, ``hl_rst_n``, ``fe_rst_n``   -0.021 to +0.014  none timed        -0.007 to +0.007  none timed
+``hl_irq`` (bounded, 20 ns)             -0.008 to -0.007  none timed        -0.002             none timed
+``scan_out[3:0]`` (bounded, 25 ns)      -0.011 to +0.017  none timed        -0.003 to +0.008  none timed
 ======================================  ================  ================  ================  ================
 
-Every pin is within 0.05 ns. The kindest setup figure is +0.021 ns at
-``scan_out[3]`` at slow, and the kindest hold figure +0.025 ns at
-``fe_i[0]``.
+Every pin is within 0.05 ns. The kindest setup figure is +0.017 ns at
+``scan_out[3]`` at slow, and the kindest hold figure +0.021 ns at
+``hl_rx_data[1]`` at slow.
 
 An output whose pad lies far from its pin needs a buffer beside the pin.
 ``scan_out[3:0]`` and ``hl_irq`` reach their pads over 749 to 1,430 um of
@@ -382,15 +384,16 @@ they are timed against the forwarded clock and their pads lie within
 about 510 um. Do the same at any top that places the block: give a long
 output a buffer at the pin, or time the top flat.
 
-The views are up to 0.058 ns more pessimistic than flat timing on the
+The views are up to 0.072 ns more pessimistic than flat timing on the
 link's outputs, because the chip cannot credit the clock path that the
 forwarded clock and the data share inside the block. The clock, scan and
 ``test_mode`` pins have no data path through them in func and are not
 compared.
 
-Flat timing reads the block's worst setup path about 0.18 ns slower than the
-block's own sign-off run (+0.188 ns against +0.370 ns at slow in run
-``release_v1_1b``, +0.003 ns against +0.249 ns in ``release_v1``, and
+Flat timing reads the block's worst setup path about 0.18 to 0.25 ns slower
+than the block's own sign-off run (+0.073 ns against +0.315 ns at slow in
+runs ``release_v1_2_levels`` and ``release_v1_2_final``, +0.188 ns against
++0.370 ns in ``release_v1_1b``, +0.003 ns against +0.249 ns in ``release_v1``, and
 +0.014 ns against +0.260 ns in run
 ``make_signoff_estimates``). The cause is the timer, not the hierarchy:
 OpenSTA alone on the block's netlist, SPEF and func constraints reads the
@@ -415,15 +418,16 @@ registers of each chain up to 4.26 ns after the chip's clock pin.
 Open items
 ----------
 
-Every level gives SIGNOFF PASS in run ``release_v1_1b`` and
-``signoff/pending`` is empty. What stays open for integration:
+Every level gives SIGNOFF PASS in release 1.2 (runs ``release_v1_2_final``
+and ``release_v1_2_levels``) and ``signoff/pending`` is empty. What stays
+open for integration:
 
-* Flat timing meets setup with 0.188 ns to spare at slow, on the block's
-  own worst path, which the block's last repair left for it. Anything the
-  top adds to the block's clock or supply eats into that, so time a changed
-  top flat.
-* Near their limits: ``fanout28556/X`` drives 8 loads against the kit's
-  limit of 8, and the port skew of ``clk`` in shift is 1.204 ns against
-  1.5 ns. The worst SRAM output load is 58.99 fF against 64 fF.
+* Flat timing meets setup with 0.073 ns to spare at slow, on the block's
+  own worst path. Anything the top adds to the block's clock or supply eats
+  into that, so time a changed top flat.
+* Near their limits (run ``release_v1_2_final``): ``hold28645/X`` drives
+  296.7 fF against 300 fF at slow, and the port skew of ``clk`` in shift is
+  1.304 ns against 1.5 ns. The worst SRAM output load is 48.87 fF against
+  64 fF at typical, and the largest fanout 7 against 8.
 * The keep-out's cut from the abstract and from the chip's block fill is
   left to the product group, as described under *Keep-out*.
