@@ -336,8 +336,9 @@ pad, as in the chip. Each input pin gives its capacitance as a range, so that
 hold at the chip loads the pin's driver as flat timing does. The log of each
 session (``views_MODE_CORNER.log``) lists every arc with the writer's value
 and the measured one, and a session takes about 3.5 minutes. The hand-off of
-run ``release_v1`` was written before this change; those of ``release_v1_1`` and
-``release_v1_1b`` carry the measured views.
+run ``release_v1`` was written before this change; those of ``release_v1_1``,
+``release_v1_1b`` and ``release_v1_2_levels`` (30 files) carry the measured
+views.
 
 ``make pin-agreement`` compares the chip timed on the block's func views
 with flat timing, pin by pin, at slow and fast. For each signal pin of

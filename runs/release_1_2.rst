@@ -259,6 +259,7 @@ pin agreement               every pin within 0.05 ns at slow and fast; kindest
                             view +0.021 ns (hold, ``hl_rx_data[1]``, slow) and
                             +0.017 ns (setup, ``scan_out[3]``, slow)
 pinout                      ``doc/pinout.rst`` written again, unchanged
+hand-off                    ``make handoff``: 30 files, with their manifest
 ==========================  =================================================
 
 The first call of the keep-out check in this run was made outside make,
@@ -269,3 +270,17 @@ Flat timing reads the worst setup path 0.24 ns below the core's own run
 (+0.073 ns against +0.315 ns), at
 ``u_fft.u_butterfly0.u_multiplier.partial[11]_reg``. 1.1 read +0.188 ns against +0.370 ns; the cause is the timer's
 reading of load-pin capacitance (``doc/integration.rst``).
+
+Reproduction from a clean clone
+-------------------------------
+
+``make signoff THREADS=8`` in a clean clone of ``67fd87b`` with an empty
+build folder, started at the beginning of the same session beside run
+``release_v1_2_levels``, rebuilt the layout stage by stage. Each database it
+had written when the release was recorded has the same SHA-256 as the build
+above: ``4_place.odb``, ``6_1_grt.odb``, ``6_2_route.odb`` after its antenna
+rounds, ``6_4_eco.odb`` after its antenna rounds and ``6_7_fix_shift.odb``.
+The last-fix stage's log matches the build's line for line but for the
+times. The run was then in the last fixes' antenna rounds, about five hours
+short of its end, and the session ends before it can finish, so release 1.2
+has no sign-off from one ``make signoff`` yet.
