@@ -121,12 +121,13 @@ $(CORE)/6_1_grt.odb: $(CORE)/grt.stamp
 # Detailed route, antenna repair and fill cells
 route: $(CORE)/6_final.odb
 
-$(CORE)/route.stamp: $(CORE)/6_1_grt.odb $(COMMON) flow/sgr_core/route.tcl flow/sgr_core/antennas.tcl FORCE
+# Antenna repair waits for the last fixes (6_9_fix.odb): each round reroutes most of the block, and the repair and the
+# last fixes route again after it in any case.
+$(CORE)/route.stamp: $(CORE)/6_1_grt.odb $(COMMON) flow/sgr_core/route.tcl FORCE
 	$(call stamp)
 
 $(CORE)/6_2_route.odb: $(CORE)/route.stamp
 	IN=$(CORE)/6_1_grt.odb OUT=$@ SDC=$(CORE_SDC) openroad -no_init -exit flow/sgr_core/route.tcl 2>&1 | tee $(CORE)/logs/6_2_route.log
-	IN=$@ OUT=$@ openroad -no_init -exit flow/sgr_core/antennas.tcl 2>&1 | tee $(CORE)/logs/6_2_antennas.log
 
 # Parasitics of the routed core as sign-off extracts them, one SPEF for each corner (max RC at slow, min RC at fast).
 # Only the SPEFs are used here: the verdict of this partial run is not read, since the whole sign-off judges the
@@ -144,18 +145,18 @@ $(ROUTE_RC)/spef.sha256: $(CORE)/route_rc.stamp
 
 # Repair on those parasitics, and routing of what the repair changed: slew, capacitance, setup and hold, the
 # hl_irq output's hold delay and driver, then legalisation with the other cells locked, a second repair where the
-# new cells stand, routing of the changed nets and antenna repair
-$(CORE)/eco.stamp: $(CORE)/6_2_route.odb $(ROUTE_RC)/spef.sha256 $(COMMON) flow/sgr_core/eco.tcl flow/sgr_core/pull_off.tcl flow/sgr_core/mend_hold.tcl flow/sgr_core/antennas.tcl $(CORE_SDC) flow/sgr_core/func.sdc FORCE
+# new cells stand, and routing of the changed nets
+$(CORE)/eco.stamp: $(CORE)/6_2_route.odb $(ROUTE_RC)/spef.sha256 $(COMMON) flow/sgr_core/eco.tcl flow/sgr_core/pull_off.tcl flow/sgr_core/mend_hold.tcl $(CORE_SDC) flow/sgr_core/func.sdc FORCE
 	$(call stamp)
 
 $(CORE)/6_4_eco.odb: $(CORE)/eco.stamp
 	IN=$(CORE)/6_2_route.odb SPEF_SLOW=$(word 1,$(ROUTE_SPEF)) SPEF_FAST=$(word 2,$(ROUTE_SPEF)) OUT=$@ SDC=$(CORE_SDC) \
 		openroad -no_init -exit flow/sgr_core/eco.tcl 2>&1 | tee $(CORE)/logs/6_4_eco.log
-	IN=$@ OUT=$@ openroad -no_init -exit flow/sgr_core/antennas.tcl 2>&1 | tee $(CORE)/logs/6_5_antennas.log
 
 # The last fixes, on sign-off's parasitics of the repaired core: hold in scan shift, a stronger driver at every slew
 # or capacitance violation, a buffer at each input port that joins more than 8 pins, nets that the extraction reads
-# partly routed again; then legalisation with the other cells locked, routing of what changed and antenna repair
+# partly routed again; then legalisation with the other cells locked, routing of what changed, and the block's only
+# antenna repair after detailed routing
 FIX_RC := $(CORE)/eco_rc
 FIX_SPEF := $(FIX_RC)/parasitics/slow_1p08V_125C.spef $(FIX_RC)/parasitics/fast_1p32V_m40C.spef
 
@@ -239,41 +240,59 @@ $(FINAL_RC)/spef.sha256: $(CORE)/6_final.odb $(CORE)/1_synth.v $(call src,signof
 	sha256sum $(FINAL_RC)/parasitics/{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.spef > $@
 
 VIEW_SOURCES := $(call src,flow/sgr_core/views.tcl flow/sgr_core/func.sdc flow/sgr_core/shift.sdc)
+# The six sessions run side by side, two threads each; each writes its own files.
 views: $(VIEW_DB) $(VIEW_SOURCES) $(if $(filter placed,$(VIEW_STAGE)),,$(FINAL_RC)/spef.sha256)
+	mkdir -p $(VIEWS)
+	failed=""; pids=""; \
 	for mode in func shift; do \
 		for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
 			IN=$(VIEW_DB) VIEWS=$(VIEWS) CORNER=$$corner MODE=$$mode STAGE=$(VIEW_STAGE) SPEF=$(FINAL_RC)/parasitics/$$corner.spef \
-				openroad -no_init -exit flow/sgr_core/views.tcl 2>&1 | tee $(CORE)/logs/views_$${mode}_$$corner.log; \
+				THREADS=2 openroad -no_init -exit flow/sgr_core/views.tcl > $(CORE)/logs/views_$${mode}_$$corner.log 2>&1 & \
+			pids="$$pids $$!:$${mode}_$$corner"; \
 		done; \
-	done
+	done; \
+	for entry in $$pids; do wait $${entry%%:*} || failed="$$failed $${entry#*:}"; done; \
+	tail -n 3 $(CORE)/logs/views_*.log; \
+	if [ -n "$$failed" ]; then echo "make views: failed:$$failed"; exit 1; fi
 
 # Sign-off run of the core on its final files
 SIGNOFF_CORE = signoff run signoff/sgr_core.toml -j $(1) --record --out build/signoff/sgr_core 2>&1 | tee $(CORE)/logs/signoff.log
 signoff-core: $(CORE)/1_synth.v $(CORE)/6_final.odb $(CORE)/6_final.gds
 	$(call SIGNOFF_CORE,$(THREADS))
 
-# Whole sign-off: both levels to GDS, the sign-off runs at sgr_core then sgr_chip, the ECO and the chip on the ECO's
-# block, and the project's own checks.
+# Whole sign-off: both levels to GDS, the sign-off runs at sgr_core, sgr_chip, the ECO and the chip on the ECO's block,
+# and the project's own checks.
 # Every step runs even when an earlier one fails, and the target fails if any did. Once the core is routed and its
-# views written, the chip's build, the core's sign-off and the ECO run side by side, then the chip's sign-off beside
-# the core checks. Only the chip's build goes through the core's stamps then: two makes that read them at once race
-# on their .new files, so the other steps call their commands directly.
+# views written, the ECO's build, the chip's build, the core's sign-off and the core checks run side by side. Once
+# the ECO is built and extracted, its sign-off starts; once the chip is built, its sign-off starts, and the chip on
+# the ECO is built on four other pinned cores and signed off. The four sign-off runs share the machine's 15 cores
+# (-j 5, 3, 4 and 3). Only one make runs at a time where two would read the same stamps: two makes that read them at
+# once race on their .new files, so the sign-off runs and checks call their commands directly.
 signoff:
 	$(MAKE) gds
 	$(MAKE) views
 	failed=""; \
-	$(MAKE) irq-eco-signoff THREADS=4 > $(CORE)/logs/irq_eco_signoff.log 2>&1 & eco=$$!; \
+	$(MAKE) irq-eco irq-eco-rc THREADS=4 > $(CORE)/logs/irq_eco_build.log 2>&1 & eco=$$!; \
 	$(MAKE) chip > $(CORE)/logs/chip_build.log 2>&1 & chip=$$!; \
-	$(call SIGNOFF_CORE,6) || failed="$$failed signoff-core"; \
-	wait $$chip || failed="$$failed chip"; \
+	$(call SIGNOFF_CORE,5) > /dev/null & core=$$!; \
 	$(CORE_CHECKS) > $(CORE)/logs/core_checks.log 2>&1 & checks=$$!; \
-	$(CHIP_SIGNOFF) || failed="$$failed chip-signoff"; \
+	wait $$eco || failed="$$failed irq-eco"; \
+	tail -n 5 $(CORE)/logs/irq_eco_build.log || true; \
+	$(call ECO_SIGNOFF,3) > /dev/null & eco_signoff=$$!; \
+	wait $$chip || failed="$$failed chip"; \
+	tail -n 5 $(CORE)/logs/chip_build.log || true; \
+	$(call CHIP_SIGNOFF_JOBS,4) > $(CORE)/logs/chip_signoff.log 2>&1 & chip_signoff=$$!; \
+	$(MAKE) chip-eco-signoff CHIP_CPUS=4-7 CHIP_ECO_JOBS=3 > $(CORE)/logs/chip_eco_signoff.log 2>&1 & chip_eco=$$!; \
 	wait $$checks || failed="$$failed core-checks"; \
-	cat $(CORE)/logs/core_checks.log; \
-	wait $$eco || failed="$$failed irq-eco-signoff"; \
-	tail -n 20 $(CORE)/logs/irq_eco_signoff.log; \
-	$(MAKE) chip-eco-signoff > $(CORE)/logs/chip_eco_signoff.log 2>&1 || failed="$$failed chip-eco-signoff"; \
-	tail -n 20 $(CORE)/logs/chip_eco_signoff.log; \
+	cat $(CORE)/logs/core_checks.log || true; \
+	wait $$core || failed="$$failed signoff-core"; \
+	tail -n 3 $(CORE)/logs/signoff.log || true; \
+	wait $$eco_signoff || failed="$$failed irq-eco-signoff"; \
+	tail -n 3 $(ECO)/logs/signoff.log || true; \
+	wait $$chip_signoff || failed="$$failed chip-signoff"; \
+	tail -n 3 $(CORE)/logs/chip_signoff.log || true; \
+	wait $$chip_eco || failed="$$failed chip-eco-signoff"; \
+	tail -n 3 $(CORE)/logs/chip_eco_signoff.log || true; \
 	$(MAKE) flat-timing || failed="$$failed flat-timing"; \
 	FLOW=flow IN=$(CORE)/4_place.odb openroad -no_init -exit scripts/check_floorplan.tcl || failed="$$failed check_floorplan"; \
 	for routed in $(CORE)/6_final.odb $(ECO)/6_final.odb; do \

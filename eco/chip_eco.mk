@@ -8,8 +8,8 @@ CHIP_ECO_LIBS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,
 
 chip-eco: $(CHIP_ECO)/1_synth.v $(CHIP_ECO_LIBS) $(CHIP_ECO)/6_final.gds
 
-# The block's views read the parasitics of the ECO's sign-off run
-ECO_RC := build/signoff/sgr_core_eco/parasitics
+# The block's views read sign-off's parasitics of the ECO (make irq-eco-rc)
+ECO_RC := $(ECO_FINAL_RC)/parasitics
 
 # Stop with the target to run when an input from another flow is missing
 chip_eco_input = @test -f $(1) || { echo "$(1) is missing: run $(2) first"; exit 1; }
@@ -19,7 +19,7 @@ chip_eco_input = @test -f $(1) || { echo "$(1) is missing: run $(2) first"; exit
 # core's flow
 $(CHIP_ECO)/block.stamp: flow/sgr_core/views.tcl flow/sgr_core/func.sdc flow/setup.tcl flow/sgr_chip/abstract.tcl FORCE
 	$(call chip_eco_input,$(ECO)/6_final.odb,make irq-eco)
-	$(call chip_eco_input,$(ECO_RC)/slow_1p08V_125C.spef,make irq-eco-signoff)
+	$(call chip_eco_input,$(ECO_RC)/slow_1p08V_125C.spef,make irq-eco-rc)
 	$(call stamp,$(shell sha256sum $(ECO)/6_final.odb $(ECO_RC)/*.spef 2>/dev/null))
 
 # The top's netlist is taken as it was routed, which holds only while the RTL patch leaves the top's RTL alone
@@ -102,6 +102,7 @@ $(CHIP_ECO)/6_final.gds: $(CHIP_ECO)/6_3_metal_fill.gds $(CHIP_ECO)/6_4_device_f
 		-rd filled="$(CHIP_ECO)/6_4_device_fill.gds $(CHIP_ECO_BLOCK_FILL)" -rd output=$@ 2>&1 | tee $(CHIP_ECO)/logs/6_final_gds.log
 
 # Sign-off run of the chip on the ECO'd block
+CHIP_ECO_JOBS ?= 4
 chip-eco-signoff: chip-eco
-	signoff run signoff/sgr_chip_eco.toml -D build=$(BUILD) -j 4 --record --out build/signoff/sgr_chip_eco 2>&1 \
+	signoff run signoff/sgr_chip_eco.toml -D build=$(BUILD) -j $(CHIP_ECO_JOBS) --record --out build/signoff/sgr_chip_eco 2>&1 \
 		| tee $(CHIP_ECO)/logs/signoff.log

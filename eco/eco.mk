@@ -1,6 +1,6 @@
 # Metal-only ECO of sgr_core: hl_irq active low on a spare inverter
 
-.PHONY: irq-eco irq-eco-signoff
+.PHONY: irq-eco irq-eco-rc irq-eco-signoff
 
 ECO_COPY := build/eco
 ECO := $(BUILD)/sgr_core_eco
@@ -47,6 +47,20 @@ $(ECO)/6_final.gds: $(ECO)/6_final.odb
 		-rd out_file=$@ -rd tech_file=$(ECO)/klayout.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO)/logs/6_gds.log
 
+# Sign-off's parasitics of the ECO, one SPEF for each corner, for the block's views in the chip built on it. Only the
+# SPEFs are used here, as for the core's views, so that the chip on the ECO need not wait for the ECO's whole run.
+ECO_FINAL_RC := $(ECO)/final_rc
+irq-eco-rc: $(ECO_FINAL_RC)/spef.sha256
+
+$(ECO)/final_rc.stamp: $(ECO)/6_final.odb $(ECO)/6_final.gds $(ECO)/1_synth.v signoff/sgr_core_eco.toml signoff/sgr_core.limits.toml FORCE
+	$(call stamp)
+
+$(ECO_FINAL_RC)/spef.sha256: $(ECO)/final_rc.stamp
+	signoff run signoff/sgr_core_eco.toml --only parasitics -D build=$(BUILD) --out $(ECO_FINAL_RC) \
+		> $(ECO)/logs/final_rc.log 2>&1 || tail -n 5 $(ECO)/logs/final_rc.log
+	sha256sum $(ECO_FINAL_RC)/parasitics/{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.spef > $@
+
 # Sign-off run of the ECO against the routed core
+ECO_SIGNOFF = signoff run signoff/sgr_core_eco.toml -j $(1) --record --out build/signoff/sgr_core_eco 2>&1 | tee $(ECO)/logs/signoff.log
 irq-eco-signoff: irq-eco
-	signoff run signoff/sgr_core_eco.toml -j $(THREADS) --record --out build/signoff/sgr_core_eco 2>&1 | tee $(ECO)/logs/signoff.log
+	$(call ECO_SIGNOFF,$(THREADS))

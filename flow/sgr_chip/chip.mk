@@ -134,7 +134,8 @@ $(CHIP)/6_final.gds: $(CHIP)/6_3_metal_fill.gds $(CHIP)/6_4_device_fill.gds $(CH
 
 # Sign-off: constraints on the placed top, and the whole run on this build's views and block GDS
 CHIP_SIGNOFF_VARS = -D build=$(BUILD) -D block_gds=$(CHIP_BLOCK_GDS)
-CHIP_SIGNOFF = signoff run signoff/sgr_chip.toml $(CHIP_SIGNOFF_VARS) -j 8 --record --out build/signoff/sgr_chip
+CHIP_SIGNOFF_JOBS = signoff run signoff/sgr_chip.toml $(CHIP_SIGNOFF_VARS) -j $(1) --record --out build/signoff/sgr_chip
+CHIP_SIGNOFF = $(call CHIP_SIGNOFF_JOBS,8)
 
 chip-early: $(CHIP)/4_place.odb
 	signoff run signoff/sgr_chip.toml $(CHIP_SIGNOFF_VARS) -j 4 --early $<
