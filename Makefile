@@ -262,33 +262,38 @@ signoff-core: $(CORE)/1_synth.v $(CORE)/6_final.odb $(CORE)/6_final.gds
 
 # Whole sign-off: both levels to GDS, the sign-off runs at sgr_core, sgr_chip, the ECO and the chip on the ECO's block,
 # and the project's own checks.
-# Every step runs even when an earlier one fails, and the target fails if any did. Once the core is routed and its
-# views written, the ECO's build, the chip's build, the core's sign-off and the core checks run side by side. Once
-# the ECO is built and extracted, its sign-off starts; once the chip is built, its sign-off starts, and the chip on
-# the ECO is built on four other pinned cores and signed off. The four sign-off runs share the machine's 15 cores
-# (-j 5, 3, 4 and 3). Only one make runs at a time where two would read the same stamps: two makes that read them at
-# once race on their .new files, so the sign-off runs and checks call their commands directly.
+# Every step runs even when an earlier one fails, and the target fails if any did. A level's sign-off reads its
+# block's finished sign-off run (its report), so sgr_chip's run waits for sgr_core's, and sgr_chip_eco's for
+# sgr_core_eco's. Once the core's GDS is written, the core's sign-off, the ECO's build and the core checks start side
+# by side with the core's views; the chip's build follows the views. The ECO's sign-off starts once it is built and
+# extracted (make irq-eco-rc), the chip on the ECO is built once the chip and the ECO are, on four other pinned cores,
+# and each chip's sign-off starts once its block's run has ended. Only one make runs at a time where two would read
+# the same stamps: two makes that read them at once race on their .new files, so the sign-off runs and checks call
+# their commands directly. Run it with THREADS=14 on 15 cores.
 signoff:
 	$(MAKE) gds
-	$(MAKE) views
 	failed=""; \
-	$(MAKE) irq-eco irq-eco-rc THREADS=4 > $(CORE)/logs/irq_eco_build.log 2>&1 & eco=$$!; \
-	$(MAKE) chip > $(CORE)/logs/chip_build.log 2>&1 & chip=$$!; \
 	$(call SIGNOFF_CORE,5) > /dev/null & core=$$!; \
+	$(MAKE) irq-eco irq-eco-rc THREADS=6 > $(CORE)/logs/irq_eco_build.log 2>&1 & eco=$$!; \
 	$(CORE_CHECKS) > $(CORE)/logs/core_checks.log 2>&1 & checks=$$!; \
+	$(MAKE) views || failed="$$failed views"; \
+	$(MAKE) chip > $(CORE)/logs/chip_build.log 2>&1 & chip=$$!; \
 	wait $$eco || failed="$$failed irq-eco"; \
 	tail -n 5 $(CORE)/logs/irq_eco_build.log || true; \
-	$(call ECO_SIGNOFF,3) > /dev/null & eco_signoff=$$!; \
+	$(call ECO_SIGNOFF,5) > /dev/null & eco_signoff=$$!; \
 	wait $$chip || failed="$$failed chip"; \
 	tail -n 5 $(CORE)/logs/chip_build.log || true; \
-	$(call CHIP_SIGNOFF_JOBS,4) > $(CORE)/logs/chip_signoff.log 2>&1 & chip_signoff=$$!; \
-	$(MAKE) chip-eco-signoff CHIP_CPUS=4-7 CHIP_ECO_JOBS=3 > $(CORE)/logs/chip_eco_signoff.log 2>&1 & chip_eco=$$!; \
-	wait $$checks || failed="$$failed core-checks"; \
-	cat $(CORE)/logs/core_checks.log || true; \
+	$(MAKE) chip-eco CHIP_CPUS=4-7 > $(CORE)/logs/chip_eco_build.log 2>&1 & chip_eco_build=$$!; \
 	wait $$core || failed="$$failed signoff-core"; \
 	tail -n 3 $(CORE)/logs/signoff.log || true; \
+	$(call CHIP_SIGNOFF_JOBS,6) > $(CORE)/logs/chip_signoff.log 2>&1 & chip_signoff=$$!; \
+	wait $$checks || failed="$$failed core-checks"; \
+	cat $(CORE)/logs/core_checks.log || true; \
+	wait $$chip_eco_build || failed="$$failed chip-eco"; \
+	tail -n 5 $(CORE)/logs/chip_eco_build.log || true; \
 	wait $$eco_signoff || failed="$$failed irq-eco-signoff"; \
 	tail -n 3 $(ECO)/logs/signoff.log || true; \
+	$(call CHIP_ECO_SIGNOFF,5) > $(CORE)/logs/chip_eco_signoff.log 2>&1 & chip_eco=$$!; \
 	wait $$chip_signoff || failed="$$failed chip-signoff"; \
 	tail -n 3 $(CORE)/logs/chip_signoff.log || true; \
 	wait $$chip_eco || failed="$$failed chip-eco-signoff"; \

@@ -102,7 +102,9 @@ $(CHIP_ECO)/6_final.gds: $(CHIP_ECO)/6_3_metal_fill.gds $(CHIP_ECO)/6_4_device_f
 		-rd filled="$(CHIP_ECO)/6_4_device_fill.gds $(CHIP_ECO_BLOCK_FILL)" -rd output=$@ 2>&1 | tee $(CHIP_ECO)/logs/6_final_gds.log
 
 # Sign-off run of the chip on the ECO'd block
-CHIP_ECO_JOBS ?= 4
+# It reads the ECO's finished sign-off run (build/signoff/sgr_core_eco/report.json) for the block's DRC, LVS, power
+# and level, so it follows make irq-eco-signoff.
+CHIP_ECO_SIGNOFF = signoff run signoff/sgr_chip_eco.toml -D build=$(BUILD) -j $(1) --record --out build/signoff/sgr_chip_eco 2>&1 \
+	| tee $(CHIP_ECO)/logs/signoff.log
 chip-eco-signoff: chip-eco
-	signoff run signoff/sgr_chip_eco.toml -D build=$(BUILD) -j $(CHIP_ECO_JOBS) --record --out build/signoff/sgr_chip_eco 2>&1 \
-		| tee $(CHIP_ECO)/logs/signoff.log
+	$(call CHIP_ECO_SIGNOFF,4)

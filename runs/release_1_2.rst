@@ -284,3 +284,124 @@ The last-fix stage's log matches the build's line for line but for the
 times. The run was then in the last fixes' antenna rounds, about five hours
 short of its end, and the session ends before it can finish, so release 1.2
 has no sign-off from one ``make signoff`` yet.
+
+Run ``release_v1_2_clean``
+--------------------------
+
+``make signoff THREADS=14`` in a clean clone of ``8bfd9f8`` with an empty
+build folder, on 15 cores, from 01:22. That commit changed the flow
+in three ways, so that the whole run fits in one session:
+
+* Antenna repair after detailed routing runs once, after the last fixes, with
+  a ratio margin of 10%. The sessions after the first detailed route and
+  after the repair stage are gone: in run ``release_v1_2_repro`` the three
+  sessions took eight rounds and three of its six hours and twenty minutes
+  to the last fixes, each round a detailed route of most of the block.
+* The six view sessions run side by side.
+* The ECO is extracted on its own (``make irq-eco-rc``), and the four
+  sign-off runs and the chips' builds run side by side.
+
+The thread count changes no database up to global route: ``4_place.odb``,
+``5_cts.odb`` and ``6_1_grt.odb`` have the same SHA-256 as at 8 threads in
+``release_v1_2``'s build.
+
+=====================================  =========================================
+stage                                  time and figures
+=====================================  =========================================
+synthesis to placement                 01:22 to 01:32
+tree (``5_cts.odb``)                   01:37
+global route (``6_1_grt.odb``)         01:50; setup +0.043 ns at slow, hold
+                                       +0.028 ns at fast after antenna repair
+detailed route (``6_2_route.odb``)     02:19, 0 violations, 25 minutes of
+                                       detailed routing (48 at 8 threads)
+sign-off extraction of that core       setup -0.187 ns at slow, hold -0.086 ns
+                                       at fast
+repair (``6_4_eco.odb``)               02:40; 312 cells placed or moved, 748
+                                       nets routed again; setup +0.135 ns,
+                                       hold +0.080 ns before legalising
+sign-off extraction of the repair      setup +0.066 ns at slow, hold +0.069 ns
+                                       at fast
+last fixes                             02:55; 11 pins over a slew or
+                                       capacitance limit (7 SRAM inputs within
+                                       3%): 3 buffers upsized, 6 inserted;
+                                       setup +0.169 ns before legalising
+antenna repair (``6_9_fix.odb``)       03:31; 63 nets, then 6, then 1, then
+                                       none, in three rounds: 161 diodes
+last antenna repair                    no gate left over its ratio
+clock slew (``6_final.odb``)           03:46; one pin over 150 ps at slow
+                                       (``u_fft.period_wr_data[99]_reg``,
+                                       280.1 ps), one ``sg13g2_buf_8``
+                                       43.6 um from its planned point, 0
+                                       violations
+GDS and views                          03:47 and 03:57
+=====================================  =========================================
+
+The layout took 2 h 35 min to the views, against about 6 h 20 min to the
+last fixes' antenna rounds at 8 threads in ``release_v1_2_repro``.
+
+The sign-off steps after the views:
+
+==========================  =================================================
+check or figure             result
+==========================  =================================================
+``sgr_core`` sign-off       SIGNOFF PASS, 29 checks, 03:57 to 05:25; DRC 862
+                            rules, 0 markers
+setup, slow                 +0.326 ns in func and bist, +18.252 ns in shift
+hold, fast                  +0.094 ns in func, bist and shift
+BIST select's own paths     worst from ``u_mbist.bist_en_reg``: setup
+(bist mode, select free)    +3.115 ns at slow, hold +0.220 ns at fast
+clock-pin slew, typical     103.5 ps at ``u_fft.result_valid_reg`` (at most
+                            150 ps)
+electrical                  0 pins over; closest capacitance 299.1 fF against
+                            300 fF at ``hold26999/X``, slew 0.524 ns against
+                            0.595 ns at ``u_code_store.u_sram1`` ``A_REN``,
+                            fanout 8 of 8 at ``fanout23722/X``
+IR drop                     0.095% (VDD), 0.166% (VSS) at 84.40 mW
+size                        46,738 placed cells, 863,448 um2, 54.08% of the
+                            core
+mutants, coverage           29 of 30, control 18 of 20; 99.29% of lines,
+                            99.11% of branches
+core checks                 scan flush: chains of 1,317, 1,317, 1,317 and
+                            1,315 flops, 0 mismatches; reset check passes on
+                            the RTL and the routed core; 117 spare clusters
+                            of 117; decap 138.7% of cell area
+ECO                         ``spare_4_5_inverter``, 147.54 um from
+                            ``u_packet.hl_irq_reg``, takes ``net25202``;
+                            its 3 nets routed to 0 violations in 45 minutes
+                            at 4 threads beside the core's sign-off; 0 cells
+                            added, moved or resized, 0 antenna violations
+``sgr_core_eco`` sign-off   SIGNOFF PASS, 30 checks, 04:46 to 06:45;
+                            ``frozen`` 7 of 7; setup +0.326 ns, hold
+                            +0.094 ns
+``sgr_chip`` sign-off       LVS failed at 624 s, 24 of 25 items: nothing
+                            showed the block clean (below); by 07:00 its
+                            other checks had passed as far as they had run,
+                            and its DRC was still running when this record
+                            was written
+``sgr_chip_eco`` sign-off   SIGNOFF FAIL, 05:27 to 05:55: 26 checks passed,
+                            ``frozen`` 21 of 21, setup +1.541 ns at slow,
+                            hold +1.345 ns at fast, mutants 27 of 30
+                            (survivors 12, 14, 22; control 90, 91); DRC,
+                            LVS, power, IR and levels found no report of
+                            ``sgr_core_eco``
+==========================  =================================================
+
+Cause of the failures: a chip's sign-off reads its block's finished run
+(``build/signoff/BLOCK/report.json``) for the block's DRC, LVS, power, IR
+and level. ``8bfd9f8`` started ``sgr_chip``'s run once the chip was built,
+at 04:28, an hour before ``sgr_core``'s run ended, and ``sgr_chip_eco``'s
+once the chip on the ECO was built, at 05:27, with ``sgr_core_eco``'s run an
+hour and a quarter from its end. ``sgr_chip``'s LVS ran at 624 s and found
+nothing to show the block clean; its power, at 7,108 s, found the report.
+
+Mend: ``make signoff`` starts ``sgr_chip``'s run once ``sgr_core``'s has
+ended, and ``sgr_chip_eco``'s once ``sgr_core_eco``'s has. The core's run
+starts at its GDS, beside the views, and the ECO is built at 6 threads. From
+this run's times, the next should end about 5 h 30 min after its start:
+2 h 25 min to the core's GDS, then the ECO's build and sign-off (about
+2 h 10 min) and the chip on it (30 min), beside the core's sign-off and the
+chip's.
+
+The run's last steps (flat timing, the floorplan targets and the keep-out on
+both routed cores) follow the chip's sign-off and had not run when this
+record was written. ``signoff/pending`` lists the misses.

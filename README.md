@@ -16,13 +16,20 @@ The picture is the final chip's merged GDS (`make chip-picture`, run
 ring, the core with its ten SRAM macros (yellow) and the empty keep-out in
 its north-west corner, and the top's power grid over it.
 
-All four levels of release 1.2 give SIGNOFF PASS on one build (runs
-`release_v1_2_final` and `release_v1_2_levels`, `runs/release_1_2.rst`), with
-the project's own checks passing and the core's DRC judging the kit's extra
-rules. That build's steps ran with `make signoff`'s commands, partly by hand
-and over two sessions, not as one `make signoff`; release 1.1 gave the same
-in one `make signoff` from a clean checkout (run `release_v1_1b`). Only
-SIGNOFF PASS from the `signoff` command counts as signed off.
+**Release 1.2 is not signed off.** The requirements sign a design off only
+when one `make signoff` from a clean checkout gives SIGNOFF PASS at every
+level and the project's scripts pass. The last such run,
+`release_v1_2_clean` (`runs/release_1_2.rst`), built both levels and the
+ECO to GDS and gave SIGNOFF PASS at `sgr_core` and `sgr_core_eco`, but it
+started the chips' sign-off runs before their blocks' runs had ended:
+`sgr_chip` failed LVS and `sgr_chip_eco` failed DRC, LVS, power, IR and
+levels, each for want of the block's finished report. `make signoff` now starts each chip's run once
+its block's run has ended; the misses stand in `signoff/pending`. The four
+SIGNOFF PASS verdicts of runs `release_v1_2_final` and `release_v1_2_levels`
+came from one build that no single `make signoff` made, and the flow has
+changed since. Release 1.1 is the last release signed off (run
+`release_v1_1b`). Only SIGNOFF PASS from the `signoff` command counts as
+signed off.
 
 ## Releases
 
@@ -30,14 +37,16 @@ SIGNOFF PASS from the `signoff` command counts as signed off.
 |---|---|---|---|
 | 1.0 | `c712be3` on the databases of `758850c` | `release_v1`, `release_v1_release` | first signed-off release |
 | 1.1 | `49f0f25`, on the databases of `c5cdf8e` | `release_v1_1b`, `release_v1_1b_release` | extra DRC rules judged at the core, setup margin for flat timing, SRAM output buffers, views measured arc by arc, buffers at the chip's long outputs, so that the views agree with flat timing within 0.05 ns, seven more mutants caught |
-| 1.2 | `ed5f8df` (the core) and `67fd87b` (the rest; the same flow and checks), on the databases of `ed5f8df` | `release_v1_2_final`, `release_v1_2_levels` | four faults at the pins mended, `hl_rst_n` and `fe_rst_n` asserted into the core through synchronisers, the BIST select timed free, the keep-out checked on the routed layout, a clock-slew stage, the SRAM models' BIST count |
+| 1.2 | not signed off: every level passed on the databases of `ed5f8df` (`release_v1_2_final`, `release_v1_2_levels`), but not in one `make signoff`; the clean run of the current flow failed at the chips (`release_v1_2_clean`) | `release_v1_2_final`, `release_v1_2_levels`, `release_v1_2_clean` | four faults at the pins mended, `hl_rst_n` and `fe_rst_n` asserted into the core through synchronisers, the BIST select timed free, the keep-out checked on the routed layout, a clock-slew stage, the SRAM models' BIST count |
 
 ## Targets
 
 Timing targets hold at the slow corner (1.08 V, 125 C) with 5% OCV and 250 ps
 of setup uncertainty; hold is also checked at the fast corner. Every figure
 below is from runs `release_v1_2_final` and `release_v1_2_levels`
-(`runs/release_1_2.rst`), on the RTL and flow of release 1.2.
+(`runs/release_1_2.rst`), on the RTL of release 1.2 and a build that no
+single `make signoff` made; the current flow's clean run
+(`release_v1_2_clean`) gave the core figures of `runs/release_1_2.rst`.
 
 | target | measured | check |
 |---|---|---|
@@ -86,9 +95,14 @@ to `runs/signoff.csv`), and runs the project's own checks: scan flush, reset
 to known outputs, with the core's link and front-end clears watched for any
 change off a `clk` edge (`scripts/reset_xcheck`), spares and decap, flat
 timing across both levels, the floorplan targets on the placed core, and the
-keep-out on the routed core and its ECO (`CHECKS=keepout`). Once the core is routed, the chip's build, the core's
-sign-off and the ECO with its sign-off run side by side, then the chip's
-sign-off beside the core checks. Single
+keep-out on the routed core and its ECO (`CHECKS=keepout`). Once the core's
+GDS is written, its sign-off, the ECO's build, the core checks and the
+views run side by side, and the chip's build follows the views. The ECO's
+sign-off starts once it is built and extracted (`make irq-eco-rc`), and the
+chip on the ECO is built once the chip and the ECO are. A chip's sign-off
+reads its block's finished run, so `sgr_chip`'s starts when `sgr_core`'s
+has ended, and `sgr_chip_eco`'s when `sgr_core_eco`'s has. Run it as
+`make signoff THREADS=14` on a machine of 15 cores. Single
 stages are `make route`, `make gds`, `make views`, `make chip`,
 `make signoff-core`, `make chip-signoff`, `make core-checks` and
 `make flat-timing`; `make pin-agreement` compares the block's views with
@@ -98,7 +112,8 @@ extraction (`signoff run --only parasitics`): a repair of the routed core
 (`6_4_eco.odb`), and the last fixes on the repaired core, which mend hold
 in scan shift, give a stronger driver to every slew or capacitance
 violation, buffer any input port that joins more than 8 pins, and route
-again the nets that the extraction reads partly (`6_9_fix.odb`), a
+again the nets that the extraction reads partly, then repair antennas with
+diodes, the only such repair after detailed routing (`6_9_fix.odb`); a
 last antenna repair that puts a buffer in front of any gate that the diode
 rounds leave over its ratio (`6_10_antenna_buffer.odb`), and a stage that,
 on sign-off's extraction of that core, buffers any register's or macro's
@@ -140,38 +155,39 @@ tree, ties and placement trees are not in the flow
 (`runs/recovery_1_2.rst`). A clock-slew stage buffers any clock pin that the
 tree leaves over 150 ps at slow; on this layout it buffered one.
 
-Closed: `sgr_core`, `sgr_chip`, the metal-only ECO's block `sgr_core_eco`
-and the final chip on it, `sgr_chip_eco`, each give SIGNOFF PASS (signoff
-1.6d) on one build: the core in run `release_v1_2_final`, the other three in
-run `release_v1_2_levels`. Scan flush, reset to known outputs, spares and
-decap, flat timing, the floorplan targets on the placed core and the
-keep-out on the routed core and on its ECO pass on the same build. The
-core's DRC ran the kit's main and extra rules with 0 markers. `make
-pin-agreement` finds no pin whose view is kinder than flat timing by more
-than 0.05 ns, at slow or fast (kindest +0.021 ns, hold at `hl_rx_data[1]`).
-`signoff/pending` is empty. The metal-only `hl_irq` ECO in `eco/` is redone
-on the new layout by `make signoff`, and no ECO script or patch is left that
-the layout does not use. The hand-off views build with `make handoff` and
-the pinout is `doc/pinout.rst`.
+Not signed off. On the build of `ed5f8df`, `sgr_core`, `sgr_chip`, the
+metal-only ECO's block `sgr_core_eco` and the final chip on it,
+`sgr_chip_eco`, each gave SIGNOFF PASS (signoff 1.6d; runs
+`release_v1_2_final` and `release_v1_2_levels`), with scan flush, reset to
+known outputs, spares and decap, flat timing, the floorplan targets and the
+keep-out on both routed cores passing, and `make pin-agreement` within
+0.05 ns; but that build was resumed and its sign-off steps run by hand. The
+current flow repairs antennas after detailed routing only once, after the
+last fixes, and runs the sign-off steps side by side. Its one clean
+`make signoff` (run `release_v1_2_clean`) laid the core out in 2 h 35 min;
+`sgr_core` gave SIGNOFF PASS there (setup +0.326 ns at slow, hold
++0.094 ns at fast, 862 DRC rules with 0 markers) and at `sgr_core_eco`
+(`frozen` 7 of 7, the ECO through `spare_4_5_inverter` with 0 cells
+changed), and the core checks passed, but the chips' runs failed as
+described above. The metal-only
+`hl_irq` ECO in `eco/` is redone on each new layout by `make signoff`, and
+no ECO script or patch is left that the layout does not use. The hand-off
+views build with `make handoff` and the pinout is `doc/pinout.rst`.
 
 Open, and written in `runs/release_1_2.rst` and `runs/surviving_mutants.rst`:
 
-- The build was not made by one `make signoff` from a clean checkout: the
-  core's layout was resumed after stops and after two changes to its flow
-  (the last-fix stage's order of edits and the clock-slew stage), and the
-  sign-off steps ran by hand with `make signoff`'s commands over two
-  sessions. A
-  clean clone of `67fd87b` rebuilt the same databases, byte for byte, as far
-  as it ran (`runs/release_1_2.rst`). No `signoff run --release` was made
-  on release 1.2.
+- No `make signoff` from a clean checkout has passed at every level
+  (above). `signoff/pending` holds the misses of run `release_v1_2_clean`.
+  No `signoff run --release` was made on release 1.2.
 - Three mutants survive at the chip (12, 14, 22) and two among its control
   mutants (90, 91); one survives in the core's own draw (18) and two among
   its control mutants (93, 105). None reaches a pin in legal use, and a
   check at a clock gate's pins is refused by the sign-off's design check.
-- One pin sits near a limit: `hold28645/X` drives 296.7 fF against 300 fF
-  at slow, the worst capacitance. The worst slew is 12% inside its limit, the
-  largest fanout is 7 of 8, and the shift port skew is 1.304 ns against
-  1.5 ns.
+- Pins near a limit: on the build of `ed5f8df`, `hold28645/X` drives
+  296.7 fF against 300 fF at slow, and the largest fanout is 7 of 8. In run
+  `release_v1_2_clean`, `hold26999/X` drives 299.1 fF against 300 fF and
+  `fanout23722/X` drives 8 pins of 8. In both the worst slew is 12% inside
+  its limit, and the shift port skew is 1.304 to 1.306 ns against 1.5 ns.
 - Flat timing reads the core's worst setup path at +0.073 ns, 0.24 ns below
   the core's own sign-off run (+0.315 ns), for the timer's reading of the
   load pins' capacitance (`doc/integration.rst`).
