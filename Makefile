@@ -39,7 +39,7 @@ $(BUILD)/src/%.sha256: % FORCE
 	@sha256sum $< > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: all synth floorplan place cts grt route gds views signoff signoff-core core-checks keepout-selftest flat-timing pin-agreement images route-image chip-picture clock-report cells-by-function power-split ci clean FORCE
+.PHONY: all synth floorplan place cts grt route gds views signoff signoff-core core-checks strict-antenna strict-antenna-selftest keepout-selftest flat-timing pin-agreement images route-image chip-picture clock-report cells-by-function power-split ci clean FORCE
 FORCE:
 
 all: place
@@ -112,7 +112,7 @@ $(CORE)/5_cts.odb: $(CORE)/cts.stamp
 # Global route, with repair on its parasitics and decap in the row gaps
 grt: $(CORE)/6_1_grt.odb
 
-$(CORE)/grt.stamp: $(CORE)/5_cts.odb $(COMMON) flow/sgr_core/grt.tcl flow/sgr_core/pull_off.tcl flow/sgr_core/mend_hold.tcl $(CORE_SDC) flow/sgr_core/func.sdc FORCE
+$(CORE)/grt.stamp: $(CORE)/5_cts.odb $(COMMON) flow/sgr_core/grt.tcl flow/sgr_core/sram_diodes.tcl flow/sgr_core/pull_off.tcl flow/sgr_core/mend_hold.tcl $(CORE_SDC) flow/sgr_core/func.sdc FORCE
 	$(call stamp)
 
 $(CORE)/6_1_grt.odb: $(CORE)/grt.stamp
@@ -264,23 +264,26 @@ signoff-core: $(CORE)/1_synth.v $(CORE)/6_final.odb $(CORE)/6_final.gds
 # and the project's own checks.
 # Every step runs even when an earlier one fails, and the target fails if any did. A level's sign-off reads its
 # block's finished sign-off run (its report), so sgr_chip's run waits for sgr_core's, and sgr_chip_eco's for
-# sgr_core_eco's. Once the core's GDS is written, the core's sign-off, the ECO's build and the core checks start side
-# by side with the core's views; the chip's build follows the views. The ECO's sign-off starts once it is built and
-# extracted (make irq-eco-rc), the chip on the ECO is built once the chip and the ECO are, on four other pinned cores,
-# and each chip's sign-off starts once its block's run has ended. Only one make runs at a time where two would read
-# the same stamps: two makes that read them at once race on their .new files, so the sign-off runs and checks call
-# their commands directly. Run it with THREADS=14 on 15 cores.
+# sgr_core_eco's. Once the core's GDS is written, the core's sign-off, the ECO's build, the core checks and the
+# strict antenna check start side by side with the core's views; the chip's build follows the views. The ECO's
+# sign-off and its strict antenna check start once it is built and extracted (make irq-eco-rc), the chip on the ECO
+# is built once the chip and the ECO are, on four other pinned cores, and each chip's sign-off starts once its
+# block's run has ended. Only one make runs at a time where two would read the same stamps: two makes that read them
+# at once race on their .new files, so the sign-off runs and checks call their commands directly. Run it with
+# THREADS=14 on 15 cores.
 signoff:
 	$(MAKE) gds
 	failed=""; \
 	$(call SIGNOFF_CORE,5) > /dev/null & core=$$!; \
 	$(MAKE) irq-eco irq-eco-rc THREADS=6 > $(CORE)/logs/irq_eco_build.log 2>&1 & eco=$$!; \
 	$(CORE_CHECKS) > $(CORE)/logs/core_checks.log 2>&1 & checks=$$!; \
+	$(call STRICT_ANTENNA,$(CORE)/6_final.gds,sgr_core) > $(CORE)/logs/strict_antenna.log 2>&1 & antenna=$$!; \
 	$(MAKE) views || failed="$$failed views"; \
 	$(MAKE) chip > $(CORE)/logs/chip_build.log 2>&1 & chip=$$!; \
 	wait $$eco || failed="$$failed irq-eco"; \
 	tail -n 5 $(CORE)/logs/irq_eco_build.log || true; \
 	$(call ECO_SIGNOFF,5) > /dev/null & eco_signoff=$$!; \
+	$(call STRICT_ANTENNA,$(ECO)/6_final.gds,sgr_core_eco) > $(CORE)/logs/strict_antenna_eco.log 2>&1 & antenna_eco=$$!; \
 	wait $$chip || failed="$$failed chip"; \
 	tail -n 5 $(CORE)/logs/chip_build.log || true; \
 	$(MAKE) chip-eco CHIP_CPUS=4-7 > $(CORE)/logs/chip_eco_build.log 2>&1 & chip_eco_build=$$!; \
@@ -298,6 +301,10 @@ signoff:
 	tail -n 3 $(CORE)/logs/chip_signoff.log || true; \
 	wait $$chip_eco || failed="$$failed chip-eco-signoff"; \
 	tail -n 3 $(CORE)/logs/chip_eco_signoff.log || true; \
+	wait $$antenna || failed="$$failed strict-antenna"; \
+	tail -n 5 $(CORE)/logs/strict_antenna.log || true; \
+	wait $$antenna_eco || failed="$$failed strict-antenna-eco"; \
+	tail -n 5 $(CORE)/logs/strict_antenna_eco.log || true; \
 	$(MAKE) flat-timing || failed="$$failed flat-timing"; \
 	FLOW=flow IN=$(CORE)/4_place.odb openroad -no_init -exit scripts/check_floorplan.tcl || failed="$$failed check_floorplan"; \
 	for routed in $(CORE)/6_final.odb $(ECO)/6_final.odb; do \
@@ -312,6 +319,15 @@ CORE_CHECKS = { scripts/scan_flush $(CORE)/6_final.odb && scripts/reset_xcheck r
 	FLOW=flow IN=$(CORE)/6_final.odb openroad -no_init -exit scripts/check_spares.tcl; }
 core-checks: $(CORE)/6_final.odb
 	$(CORE_CHECKS)
+
+# Antenna ratios on the routed blocks' GDS, counting the SRAMs' own gates and metal, which the sign-off command's
+# checks do not (scripts/strict_antenna.py), and the check's own test on small layouts
+STRICT_ANTENNA = $${PYTHON_EXE:-python3} scripts/strict_antenna.py $(1) sgr_core $(BUILD)/strict_antenna/$(2) 2
+strict-antenna:
+	$(call STRICT_ANTENNA,$(CORE)/6_final.gds,sgr_core)
+	$(call STRICT_ANTENNA,$(ECO)/6_final.gds,sgr_core_eco)
+strict-antenna-selftest:
+	scripts/strict_antenna_selftest.sh $(BUILD)/strict_antenna_selftest
 
 # Keep-out checks against copies of the placed core with a cell, a wire, a via or a patch in the square
 keepout-selftest: $(CORE)/4_place.odb

@@ -37,6 +37,7 @@ step synthesis make synth
 step placement make place
 step floorplan_targets env FLOW=flow IN=build/flow/sgr_core/4_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
 step keepout_selftest env FLOW=flow IN=build/flow/sgr_core/4_place.odb OUT=$out/keepout_selftest openroad -no_init -exit scripts/check_floorplan_selftest.tcl
+step strict_antenna_selftest scripts/strict_antenna_selftest.sh $out/strict_antenna_selftest
 step core_early signoff run signoff/sgr_core.toml --early build/flow/sgr_core/4_place.odb -j ${THREADS:-6} --out "$out/signoff_core_early"
 step chip_early signoff run signoff/sgr_chip.toml --early build/flow/sgr_chip/1_synth.v -j ${THREADS:-6} --out "$out/signoff_chip_early"
 

@@ -18,6 +18,10 @@ set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 
+# A diode in front of each SRAM input, before any route is made
+source $::env(FLOW)/sgr_core/sram_diodes.tcl
+sram_diodes
+
 # Let the router leave small overflow. Repair reroutes each net that it changes with the same router, and without this
 # hold repair stopped on congestion (GRT-0232) at the mouth of the sample store's upper channel.
 set reports [file dirname $::env(OUT)]/reports

@@ -86,19 +86,28 @@ mutants at the chip level, synthesis, the floorplan and global placement of `sgr
 floorplan-target script, the keep-out check's self-test
 (`scripts/check_floorplan_selftest.tcl`, which writes copies of the placed
 core with a cell, a wire, a via or a patch in the keep-out and expects each
-to fail) and `signoff run --early` at both levels, and ends with a line
-`N passed, N failed`.
+to fail), the strict antenna check's self-test
+(`scripts/strict_antenna_selftest.sh`, on four small layouts that
+`tests/cases/antenna_cases.py` writes) and `signoff run --early` at both
+levels, and ends with a line `N passed, N failed`.
 
 Past CI, `make signoff` builds both levels from the RTL to GDS, runs the
 whole sign-off of `sgr_core` and then of `sgr_chip` (each writes its figures
 to `runs/signoff.csv`), and runs the project's own checks: scan flush, reset
 to known outputs, with the core's link and front-end clears watched for any
 change off a `clk` edge (`scripts/reset_xcheck`), spares and decap, flat
-timing across both levels, the floorplan targets on the placed core, and the
-keep-out on the routed core and its ECO (`CHECKS=keepout`). Once the core's
-GDS is written, its sign-off, the ECO's build, the core checks and the
-views run side by side, and the chip's build follows the views. The ECO's
-sign-off starts once it is built and extracted (`make irq-eco-rc`), and the
+timing across both levels, the floorplan targets on the placed core, the
+keep-out on the routed core and its ECO (`CHECKS=keepout`), and the strict
+antenna check on the GDS of the core and its ECO (`scripts/strict_antenna.py`,
+`make strict-antenna`). That check runs the kit's antenna deck with the
+macros' own gates and metal, in a copy written at run time in which a
+diffusion protects a gate only from the layer that joins it; the sign-off
+command's checks do not measure this. A metal ratio up to 220 against the
+limit of 200 may stand, and any other marker fails. Once the core's
+GDS is written, its sign-off, the ECO's build, the core checks, the strict
+antenna check and the views run side by side, and the chip's build follows
+the views. The ECO's sign-off and its strict antenna check start once it is
+built and extracted (`make irq-eco-rc`), and the
 chip on the ECO is built once the chip and the ECO are. A chip's sign-off
 reads its block's finished run, so `sgr_chip`'s starts when `sgr_core`'s
 has ended, and `sgr_chip_eco`'s when `sgr_core_eco`'s has. Run it as
@@ -119,7 +128,10 @@ rounds leave over its ratio (`6_10_antenna_buffer.odb`), and a stage that,
 on sign-off's extraction of that core, buffers any register's or macro's
 clock pin over 150 ps at the slow corner, on the line from its driver at the
 point nearest halfway that lies at least 50 um from every macro
-(`flow/sgr_core/clock_slew.tcl`, `6_final.odb`).
+(`flow/sgr_core/clock_slew.tcl`, `6_final.odb`). Global routing
+(`6_1_grt.odb`) starts by putting an antenna diode in the first free row in
+front of each SRAM input that neither a clock nor a tie cell drives
+(`flow/sgr_core/sram_diodes.tcl`).
 `make irq-eco` applies the metal-only ECO to the routed core and
 `make irq-eco-signoff` signs it off. `make chip-eco` builds the chip on the
 ECO'd block with the routed top unchanged, and `make chip-eco-signoff`
