@@ -7,8 +7,8 @@ manufacture only once the metal that joins them has been made, so this check run
 OUT at run time, in which a diffusion of more than 0.16 um2 protects a gate only at the layers where it is joined to
 it, and which otherwise applies the unprotected limit (Ant.b, 200 for the cumulative metal of Metal1 to TopMetal2).
 A metal ratio (Ant.b) up to 220 may stand; every marker is listed, and the check fails on any marker over 220, on any marker whose
-ratio cannot be read, and on any other antenna rule's marker. A missing deck, input or report, a KLayout error, or a
-deck whose text does not match the expected lines also fails it.
+ratio cannot be read, and on any other antenna rule's marker (exit 1). A missing deck, input or report, a KLayout
+error, or a deck whose text does not match the expected lines also fails it (exit 2).
 
 The sign-off command's DRC does not run the antenna deck on the final GDS, so this check is the project's own.
 """
@@ -18,6 +18,12 @@ import subprocess
 import sys
 
 import klayout.rdb as rdb
+
+def die(message):
+    """A check that cannot run: exit 2, apart from the 1 of markers that fail"""
+    print(message, file=sys.stderr)
+    sys.exit(2)
+
 
 # Ratios of the unprotected limit (200) up to this value may stand
 STAND = 220.0
@@ -35,16 +41,16 @@ def write_deck(out):
     decks = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks")
     source = os.path.join(decks, "antenna.drc")
     if not os.path.isfile(source):
-        sys.exit(f"strict_antenna: no antenna deck at {source}")
+        die(f"strict_antenna: no antenna deck at {source}")
     with open(source) as handle:
         text = handle.read()
     for old, new in EDITS:
         if text.count(old) != 1:
-            sys.exit(f"strict_antenna: the deck holds {text.count(old)} copies of {old!r}, expected 1")
+            die(f"strict_antenna: the deck holds {text.count(old)} copies of {old!r}, expected 1")
         text = text.replace(old, new)
     lines = [line for line in text.split("\n") if re.match(r"^\s*script_dir\s*=", line)]
     if len(lines) != 1:
-        sys.exit(f"strict_antenna: the deck sets script_dir on {len(lines)} lines, expected 1")
+        die(f"strict_antenna: the deck sets script_dir on {len(lines)} lines, expected 1")
     text = text.replace(lines[0], f"script_dir = '{decks}'")
     deck = os.path.join(out, "strict_antenna.drc")
     with open(deck, "w") as handle:
@@ -70,11 +76,11 @@ def ratio_of(database, item, category):
 
 def main():
     if len(sys.argv) not in (4, 5):
-        sys.exit("usage: strict_antenna.py GDS TOP OUT [THREADS]")
-    gds, top, out = sys.argv[1:4]
+        die("usage: strict_antenna.py GDS TOP OUT [THREADS]")
+    gds, top, out = os.path.abspath(sys.argv[1]), sys.argv[2], os.path.abspath(sys.argv[3])
     threads = sys.argv[4] if len(sys.argv) == 5 else "2"
     if not os.path.isfile(gds):
-        sys.exit(f"strict_antenna: no GDS at {gds}")
+        die(f"strict_antenna: no GDS at {gds}")
     os.makedirs(out, exist_ok=True)
     deck = write_deck(out)
     report = os.path.join(out, "antenna.lyrdb")
@@ -88,15 +94,15 @@ def main():
         handle.write(run.stdout)
     if run.returncode != 0:
         print(run.stdout[-3000:])
-        sys.exit(f"strict_antenna: KLayout ended with {run.returncode}")
+        die(f"strict_antenna: KLayout ended with {run.returncode}")
     if not os.path.isfile(report):
-        sys.exit(f"strict_antenna: KLayout wrote no report at {report}")
+        die(f"strict_antenna: KLayout wrote no report at {report}")
 
     database = rdb.ReportDatabase("")
     database.load(report)
     categories = {category.rdb_id(): category.name() for category in database.each_category()}
     if not any(name.startswith("Ant.b_") for name in categories.values()):
-        sys.exit(f"strict_antenna: no Ant.b category in {report}; the deck did not run through")
+        die(f"strict_antenna: no Ant.b category in {report}; the deck did not run through")
     cells = {cell.rdb_id(): cell.name() for cell in database.each_cell()}
     failures = 0
     standing = 0

@@ -15,6 +15,10 @@ for pair in small:pass plate:fail diode_below:pass diode_above:fail; do
     expected=${pair##*:}
     "$python" scripts/strict_antenna.py "$out/$name.gds" antenna_case "$out/$name" 1 > "$out/$name.log" 2>&1
     status=$?
+    # A failing case must end with 1 and a count of failing markers, not with 2 for a check that could not run
+    if [ "$expected:$status" = fail:1 ] && ! tail -n 1 "$out/$name.log" | grep -Eq ": [1-9][0-9]* markers fail,"; then
+        status="1 without a count of failing markers"
+    fi
     case "$expected:$status" in
         pass:0 | fail:1) echo "strict_antenna_selftest: $name: $expected as expected: $(tail -n 1 "$out/$name.log")" ;;
         *) echo "strict_antenna_selftest: $name: expected to $expected, ended with $status:"; tail -n 5 "$out/$name.log"; failed=1 ;;
