@@ -170,17 +170,22 @@ if {[llength $over]} {
     pull_off
     pull_off_legalise $before
     check_placement
-    # Each buffer stays within 60 um of its planned point, or the stage stops: the timer's estimate does not follow
-    # a cell that legalising moves
+    # Legalising can move a buffer far from its planned point where the rows are full: in run release_v1_2_diodes,
+    # with the SRAM inputs' diodes in the first rows below the upper period-buffer bank, it took
+    # clock_slew_buffer_029060 63.5 um down. The clock pins are therefore timed again on the legal placement, and the
+    # stage stops if any is still over the limit.
     dict for {name point} $planned {
         set inst [[ord::get_db_block] findInst $name]
         lassign [$inst getLocation] x y
         set moved [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
         puts "clock_slew: $name at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) after legalising,\
             [ord::dbu_to_microns $moved] um from its planned point"
-        if {$moved > [ord::microns_to_dbu 60.0]} {
-            error "clock_slew: legalising moved $name [ord::dbu_to_microns $moved] um"
-        }
+    }
+    estimate_parasitics -placement
+    read_spef -corner slow $::env(SPEF_SLOW)
+    set over [over_limit $limit]
+    if {[llength $over]} {
+        error "clock_slew: over the limit after legalising: $over"
     }
 
     # Every net of a new or moved cell loses its wires and is taken by the incremental route
