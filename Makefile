@@ -146,7 +146,7 @@ $(ROUTE_RC)/spef.sha256: $(CORE)/route_rc.stamp
 # Repair on those parasitics, and routing of what the repair changed: slew, capacitance, setup and hold, the
 # hl_irq output's hold delay and driver, then legalisation with the other cells locked, a second repair where the
 # new cells stand, and routing of the changed nets
-$(CORE)/eco.stamp: $(CORE)/6_2_route.odb $(ROUTE_RC)/spef.sha256 $(COMMON) flow/sgr_core/eco.tcl flow/sgr_core/pull_off.tcl flow/sgr_core/mend_hold.tcl $(CORE_SDC) flow/sgr_core/func.sdc FORCE
+$(CORE)/eco.stamp: $(CORE)/6_2_route.odb $(ROUTE_RC)/spef.sha256 $(COMMON) flow/sgr_core/eco.tcl flow/sgr_core/floating.tcl flow/sgr_core/pull_off.tcl flow/sgr_core/mend_hold.tcl $(CORE_SDC) flow/sgr_core/func.sdc FORCE
 	$(call stamp)
 
 $(CORE)/6_4_eco.odb: $(CORE)/eco.stamp

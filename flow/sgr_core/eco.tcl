@@ -137,6 +137,8 @@ dict for {name place} $places_legal {
 eco_time "second pass: $moved_again cells moved by pull-off and legalisation"
 repair_steps "second pass" eco_hold2
 report_corners "second pass (before legalisation)"
+source $::env(FLOW)/sgr_core/floating.tcl
+remove_floating eco
 pull_off
 legalise_fresh $places_legal
 
