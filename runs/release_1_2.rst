@@ -405,3 +405,75 @@ chip's.
 The run's last steps (flat timing, the floorplan targets and the keep-out on
 both routed cores) follow the chip's sign-off and had not run when this
 record was written. ``signoff/pending`` lists the misses.
+
+Run ``release_v1_2_diodes``
+---------------------------
+
+The GDS of ``sgr_core`` and ``sgr_core_eco`` from run ``release_v1_2_clean``,
+measured with the kit's antenna deck in a copy in which a diffusion protects a
+gate only from the layer that joins it, and with the gates and metal inside
+the SRAMs counted, held three SRAM inputs over the limit of 200 on Metal4:
+``u_period_buffer.u_sram0`` ``A_BIST_ADDR[6]`` (255) and
+``u_period_buffer.u_sram2`` ``A_BIST_ADDR[8]`` (232) and ``A_BIST_ADDR[1]``
+(223). The flow's own checker counts the routed wire on a macro's input but
+not the macro's wire behind the pin.
+
+Mend (``916e647``, ``66d2224``): global routing starts by putting an
+``sg13g2_antennanp`` in the first free row in front of each SRAM input that
+neither a clock nor a tie cell drives (``flow/sgr_core/sram_diodes.tcl``),
+and ``make signoff`` runs ``scripts/strict_antenna.py`` on the GDS of the
+core and of its ECO; ``make ci`` runs its self-test on four small layouts.
+
+``make signoff THREADS=14`` ran in a clean clone of ``916e647`` with an empty
+build folder, from 10:10. A CI run beside it, at a lower priority, slowed
+its first stages. It stopped at 13:09 in the clock-slew stage, whose
+buffer legalising moved 63.5 um, over the stage's own bound of 60 um. That
+bound was replaced by timing the clock pins again on the legal placement
+(``739a416``), and the same build folder was resumed with ``make signoff``
+at that commit from 13:35, so this run is not a clean one.
+
+=====================================  =========================================
+stage                                  figures
+=====================================  =========================================
+SRAM diodes (start of ``6_1_grt``)     1,494 diodes, 42.4 to 90.4 um from
+                                       their pins (median 53.5 um)
+global route (``6_1_grt.odb``)         setup +0.051 ns at slow, hold
+                                       +0.050 ns at fast after repair; 0
+                                       antenna violations after 1 jumper
+detailed route (``6_2_route.odb``)     0 violations
+last fixes, sign-off extraction        setup +0.078 ns at slow, hold
+                                       +0.063 ns at fast before the fixes
+antenna repair (``6_9_fix.odb``)       95 nets, then 4, then none: 196
+                                       diodes; none left for the buffer stage
+clock slew (``6_final.odb``)           one ``sg13g2_buf_8``, 63.5 um from its
+                                       planned point; the worst clock pin
+                                       101.5 ps at slow after legalising; 0
+                                       violations
+GDS                                    13:53
+=====================================  =========================================
+
+==========================  =================================================
+check or figure             result
+==========================  =================================================
+strict antenna, core GDS    0 markers (``scripts/strict_antenna.py``, 2
+                            threads, 31 minutes)
+``sgr_core`` sign-off       structure failed: ``fanout28108`` (an
+                            ``sg13g2_buf_1`` of global route's repair) has
+                            both pins unconnected since the repair on the
+                            routed core (``6_4_eco.odb``), and its input
+                            counts as undriven; slack, clocks, electrical,
+                            antenna, LVS and the other checks that had ended
+                            passed (see below for the rest)
+setup, slow                 +0.351 ns in func and bist, +18.254 ns in shift
+hold, fast                  +0.064 ns in func, bist and shift
+core checks                 pass: scan flush on chains of 1,317, 1,317,
+                            1,317 and 1,315 flops, 0 mismatches; reset check
+                            on the RTL and the routed core; spares 117 of
+                            117; decap 135.9% of cell area
+==========================  =================================================
+
+Mend of the structure failure (``9bd463d``): ``eco.tcl`` removes, after its
+second repair pass, every cell whose signal pins are all unconnected
+(``flow/sgr_core/floating.tcl``). On this run's ``6_4_eco.odb`` and
+``6_final.odb`` it finds ``fanout28108`` and nothing else. No layout has
+been built with it yet.
