@@ -10,7 +10,7 @@ A metal ratio (Ant.b) up to 220 may stand; every marker is listed, and the check
 ratio cannot be read, and on any other antenna rule's marker (exit 1). A missing deck, input or report, a KLayout
 error, or a deck whose text does not match the expected lines also fails it (exit 2).
 
-The sign-off command's DRC does not run the antenna deck on the final GDS, so this check is the project's own.
+The sign-off command's checks do not measure this, so this check is the project's own.
 """
 import os
 import re

@@ -170,10 +170,9 @@ if {[llength $over]} {
     pull_off
     pull_off_legalise $before
     check_placement
-    # Legalising can move a buffer far from its planned point where the rows are full: in run release_v1_2_diodes,
-    # with the SRAM inputs' diodes in the first rows below the upper period-buffer bank, it took
-    # clock_slew_buffer_029060 63.5 um down. The clock pins are therefore timed again on the legal placement, and the
-    # stage stops if any is still over the limit.
+    # Legalising can move a buffer far from its planned point where the rows are full, as they are in front of the
+    # SRAMs' pins, so the clock pins are timed again on the legal placement, and the stage stops if any is still over
+    # the limit.
     dict for {name point} $planned {
         set inst [[ord::get_db_block] findInst $name]
         lassign [$inst getLocation] x y

@@ -1,6 +1,6 @@
-# Cells whose every signal pin is unconnected, which do nothing and which sign-off's structure check fails as
-# undriven. In run release_v1_2_diodes the repair on the routed core (eco.tcl) left fanout28108, an sg13g2_buf_1 of
-# global route's repair, with both pins free. Cells without signal pins (fillers, decap) are not counted.
+# Cells whose every signal pin is unconnected do nothing, and sign-off's structure check fails their inputs as
+# undriven. The repair on the routed core (eco.tcl) can leave a buffer so. Cells without signal pins (fillers,
+# decap) are not counted.
 proc floating_cells {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {

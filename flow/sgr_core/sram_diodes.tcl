@@ -1,12 +1,11 @@
 # sgr_core: an antenna diode for each SRAM input.
 #
-# The checker in the flow counts the wire that routing adds to a macro's input, but not the macro's own wire behind the
-# pin, which is up to 41% of the kit's ratio limit. Measured on the GDS with the macros' metal and gates, three
-# A_BIST_ADDR nets of the period buffer's SRAMs stood at 223 to 255 on Metal4 against 200, where repair_antennas had
-# passed them. Each SRAM input therefore gets an sg13g2_antennanp in the first free row in front of its pin, before
-# global routing, so that the short wire from the pin to the diode joins the diode to the gate on the low layers.
-# Clock pins, whose tree is built, and inputs that a tie cell drives are left out. The other cells are locked while
-# the diodes are legalised, so that nothing else moves.
+# The checker in the flow counts the wire that routing adds to a macro's input, but not the SRAM's own wire behind the
+# pin, so repair_antennas passes nets that break the limit on the GDS. Each SRAM input therefore gets an
+# sg13g2_antennanp in the first free row in front of its pin, before global routing, so that the short wire from the
+# pin to the diode joins the diode to the gate on the low layers. Clock pins, whose tree is built, and inputs that a
+# tie cell drives are left out. The other cells are locked while the diodes are legalised, so that nothing else moves.
+
 # A net that a tie cell drives has its diffusion already: the tied inputs (A_DLY, the byte masks) need no diode
 proc sram_diodes_tied {net} {
     foreach iterm [$net getITerms] {
