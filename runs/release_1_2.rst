@@ -457,13 +457,16 @@ check or figure             result
 ==========================  =================================================
 strict antenna, core GDS    0 markers (``scripts/strict_antenna.py``, 2
                             threads, 31 minutes)
+strict antenna, ECO's GDS   0 markers (the ECO built from this core at
+                            14:35, checked by 15:05)
 ``sgr_core`` sign-off       structure failed: ``fanout28108`` (an
                             ``sg13g2_buf_1`` of global route's repair) has
                             both pins unconnected since the repair on the
                             routed core (``6_4_eco.odb``), and its input
-                            counts as undriven; slack, clocks, electrical,
-                            antenna, LVS and the other checks that had ended
-                            passed (see below for the rest)
+                            counts as undriven. By 15:10, 25 other checks had
+                            passed (among them slack, clocks, electrical,
+                            antenna, LVS, routing, IR and gatesim), and DRC
+                            and the rest were still running
 setup, slow                 +0.351 ns in func and bist, +18.254 ns in shift
 hold, fast                  +0.064 ns in func, bist and shift
 core checks                 pass: scan flush on chains of 1,317, 1,317,
@@ -477,3 +480,8 @@ second repair pass, every cell whose signal pins are all unconnected
 (``flow/sgr_core/floating.tcl``). On this run's ``6_4_eco.odb`` and
 ``6_final.odb`` it finds ``fanout28108`` and nothing else. No layout has
 been built with it yet.
+
+When this record was written, the run was still going: ``sgr_core``'s DRC,
+the ECO's sign-off and the chip's build had not ended, and the chips'
+sign-off runs had not started. The chip levels' GDS were not measured with
+the strict antenna check.

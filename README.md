@@ -37,8 +37,8 @@ break the antenna rule on three SRAM inputs (ratios of 223 to 255 against
 sign-off command's checks do not do. The flow now puts a diode in front of
 each SRAM input before global routing, and `make signoff` measures both GDS
 with `scripts/strict_antenna.py`. On the core built so (run
-`release_v1_2_diodes`, `runs/release_1_2.rst`) that check found 0 markers,
-but the run was resumed after a stop and its `sgr_core` sign-off failed
+`release_v1_2_diodes`, `runs/release_1_2.rst`) that check found 0 markers
+on the GDS of both the core and its ECO, but the run was resumed after a stop and its `sgr_core` sign-off failed
 `structure` on a buffer that the routed repair left unconnected; the flow
 now removes such cells, and no layout has been built with that change.
 
@@ -71,7 +71,7 @@ single `make signoff` made; the current flow's clean run
 | core utilisation 53% | 54.10% (864,028 um2 of cells; 2,500.32 x 1,750.14 um, frozen outline) | sign-off `size` figures |
 | keep-out of W/6 at the north-west core corner | 416.72 um square: no rows, no cells, routing blockage on Metal1 to Metal5, and no signal wire on the routed core (757,603 boxes of 45,824 routed nets tested) or on its ECO (757,684 boxes of 45,825 nets) | `scripts/check_floorplan.tcl`, with `CHECKS=keepout` on each routed database |
 | pins on their planned sides, macros R0 or MX | pass | `scripts/check_floorplan.tcl` |
-| routing on Metal1 to Metal5, antenna clean, DRC and LVS | `sgr_core`: 0 router violations; sign-off's antenna, DRC and LVS pass. Counting the SRAMs' own gates and metal, the GDS of run `release_v1_2_clean` held three SRAM inputs at 223 to 255 against 200 on Metal4 (not met); with a diode at each SRAM input, the core's GDS of run `release_v1_2_diodes` gave 0 markers (`scripts/strict_antenna.py`). No pin over its slew, capacitance or fanout limit (closest: 296.7 fF against 300 fF at `hold28645/X`, slew 0.524 ns against 0.595 ns at an SRAM's `A_REN`, fanout 7 of 8) | sign-off `routing`, `antenna`, `drc`, `lvs`, `electrical`; `scripts/strict_antenna.py` |
+| routing on Metal1 to Metal5, antenna clean, DRC and LVS | `sgr_core`: 0 router violations; sign-off's antenna, DRC and LVS pass. Counting the SRAMs' own gates and metal, the GDS of run `release_v1_2_clean` held three SRAM inputs at 223 to 255 against 200 on Metal4 (not met); with a diode at each SRAM input, the GDS of the core and its ECO in run `release_v1_2_diodes` gave 0 markers (`scripts/strict_antenna.py`). No pin over its slew, capacitance or fanout limit (closest: 296.7 fF against 300 fF at `hold28645/X`, slew 0.524 ns against 0.595 ns at an SRAM's `A_REN`, fanout 7 of 8) | sign-off `routing`, `antenna`, `drc`, `lvs`, `electrical`; `scripts/strict_antenna.py` |
 | decap at least 5% of cell area, one spare cluster per 200 um square | 138.5% decap, 117 clusters (at least 110) | `scripts/check_spares.tcl` |
 | no control output unknown after reset | passes on the RTL and the routed netlist, with the core's two clears changing only at `clk` edges | `scripts/reset_xcheck` |
 | static IR drop at most 2% at 1.25 times peak power | core 0.096% (VDD) and 0.166% (VSS), share 1.0%, at 84.39 mW; chip 0.396% (VDD) and 0.312% (VSS), share 0.6%, at 90.66 mW; 0.49% in all on VDD, 0.62% at 1.25 times peak power, taking the drop as proportional to the current | sign-off `ir` at both levels |
@@ -202,8 +202,8 @@ Open, and written in `runs/release_1_2.rst` and `runs/surviving_mutants.rst`:
 - The SRAM inputs' diodes, the clock-slew stage's check after legalising and
   the removal of unconnected cells after the routed repair are in the flow,
   but no clean `make signoff` has run with all three. Run
-  `release_v1_2_diodes` (resumed) measured the core's GDS with 0 strict
-  antenna markers and failed `sgr_core`'s `structure` check on
+  `release_v1_2_diodes` (resumed) measured the GDS of the core and its ECO
+  with 0 strict antenna markers and failed `sgr_core`'s `structure` check on
   `fanout28108`.
 - No `make signoff` from a clean checkout has passed at every level
   (above). `signoff/pending` holds the misses of run `release_v1_2_clean`.
