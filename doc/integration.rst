@@ -8,11 +8,9 @@ each signal pad, and each port connects to the pad of its name
 (``u_pad_PORT``). The block is 2,509.92 x 1,765.26 um, and its rows of
 2,500.32 x 1,750.14 um start at (4.80, 7.56) um. Coordinates below are in the
 block's frame, with the origin at its south-west corner. Release 1.2 is not
-signed off: the block, the block after the metal-only ECO and the chip on
-each gave SIGNOFF PASS on one build (runs ``release_v1_2_final`` and
-``release_v1_2_levels``, ``runs/release_1_2.rst``), which no single ``make
-signoff`` made. The figures below come from that build, and each names the
-run that measured it.
+signed off (see *Open items*). The figures below come from the build of runs
+``release_v1_2_final`` and ``release_v1_2_levels`` (``runs/release_1_2.rst``),
+and each names the run that measured it.
 
 Ports
 -----
@@ -421,11 +419,8 @@ registers of each chain up to 4.26 ns after the chip's clock pin.
 Open items
 ----------
 
-Release 1.2 is not signed off: no ``make signoff`` from a clean checkout has
-yet passed at every level, and ``signoff/pending`` holds the misses of the
-last one (run ``release_v1_2_clean``, ``runs/release_1_2.rst``). Every level
-gave SIGNOFF PASS on the build of runs ``release_v1_2_final`` and
-``release_v1_2_levels``. What stays open for integration:
+Release 1.2 is not signed off. The README's *Status* gives its state and
+``signoff/pending`` lists its open items. What stays open for integration:
 
 * Flat timing meets setup with 0.073 ns to spare at slow, on the block's
   own worst path. Anything the top adds to the block's clock or supply eats

@@ -3,7 +3,7 @@
 
 Each GDS holds one NMOS gate (Activ 2 x 1 um crossed by GatPoly 0.13 um wide, gate area 0.13 um2) whose poly pad is
 contacted to Metal1, and the metal named by the case. Generated at test time; the expected outcome of each case is in
-tests/antenna/selftest.sh.
+scripts/strict_antenna_selftest.sh.
 
   small         a 1 x 1 um Metal1 plate on the gate: ratio about 8, passes
   plate         a 20 x 20 um Metal1 plate on the gate: ratio about 3,000 on Metal1, fails

@@ -18,29 +18,11 @@ its north-west corner, and the top's power grid over it.
 
 **Release 1.2 is not signed off.** The requirements sign a design off only
 when one `make signoff` from a clean checkout gives SIGNOFF PASS at every
-level and the project's scripts pass. The last such run,
-`release_v1_2_clean` (`runs/release_1_2.rst`), built both levels and the
-ECO to GDS and gave SIGNOFF PASS at `sgr_core` and `sgr_core_eco`, but it
-started the chips' sign-off runs before their blocks' runs had ended:
-`sgr_chip` failed LVS and `sgr_chip_eco` failed DRC, LVS, power, IR and
-levels, each for want of the block's finished report. `make signoff` now starts each chip's run once
-its block's run has ended; the misses stand in `signoff/pending`. The four
-SIGNOFF PASS verdicts of runs `release_v1_2_final` and `release_v1_2_levels`
-came from one build that no single `make signoff` made, and the flow has
-changed since. Release 1.1 is the last release signed off (run
-`release_v1_1b`). Only SIGNOFF PASS from the `signoff` command counts as
-signed off.
-
-The GDS of `sgr_core` and `sgr_core_eco` from run `release_v1_2_clean`
-break the antenna rule on three SRAM inputs (ratios of 223 to 255 against
-200 on Metal4) once the SRAMs' own gates and metal are counted, which the
-sign-off command's checks do not do. The flow now puts a diode in front of
-each SRAM input before global routing, and `make signoff` measures both GDS
-with `scripts/strict_antenna.py`. On the core built so (run
-`release_v1_2_diodes`, `runs/release_1_2.rst`) that check found 0 markers
-on the GDS of both the core and its ECO, but the run was resumed after a stop and its `sgr_core` sign-off failed
-`structure` on a buffer that the routed repair left unconnected; the flow
-now removes such cells, and no layout has been built with that change.
+level and the project's scripts pass, and none has yet. *Status* below gives
+the state of release 1.2, `signoff/pending` lists its open items and
+`runs/release_1_2.rst` records each run. Release 1.1 is the last release
+signed off (run `release_v1_1b`). Only SIGNOFF PASS from the `signoff`
+command counts as signed off.
 
 ## Releases
 
@@ -48,7 +30,7 @@ now removes such cells, and no layout has been built with that change.
 |---|---|---|---|
 | 1.0 | `c712be3` on the databases of `758850c` | `release_v1`, `release_v1_release` | first signed-off release |
 | 1.1 | `49f0f25`, on the databases of `c5cdf8e` | `release_v1_1b`, `release_v1_1b_release` | extra DRC rules judged at the core, setup margin for flat timing, SRAM output buffers, views measured arc by arc, buffers at the chip's long outputs, so that the views agree with flat timing within 0.05 ns, seven more mutants caught |
-| 1.2 | not signed off: every level passed on the databases of `ed5f8df` (`release_v1_2_final`, `release_v1_2_levels`), but not in one `make signoff`; the clean run of the current flow failed at the chips (`release_v1_2_clean`) | `release_v1_2_final`, `release_v1_2_levels`, `release_v1_2_clean` | four faults at the pins mended, `hl_rst_n` and `fe_rst_n` asserted into the core through synchronisers, the BIST select timed free, the keep-out checked on the routed layout, a clock-slew stage, the SRAM models' BIST count |
+| 1.2 | not signed off (see *Status*) | `release_v1_2_final`, `release_v1_2_levels`, `release_v1_2_clean` | four faults at the pins mended, `hl_rst_n` and `fe_rst_n` asserted into the core through synchronisers, the BIST select timed free, the keep-out checked on the routed layout, a clock-slew stage, the SRAM models' BIST count |
 
 ## Targets
 
@@ -56,8 +38,8 @@ Timing targets hold at the slow corner (1.08 V, 125 C) with 5% OCV and 250 ps
 of setup uncertainty; hold is also checked at the fast corner. Every figure
 below is from runs `release_v1_2_final` and `release_v1_2_levels`
 (`runs/release_1_2.rst`), on the RTL of release 1.2 and a build that no
-single `make signoff` made; the current flow's clean run
-(`release_v1_2_clean`) gave the core figures of `runs/release_1_2.rst`.
+single `make signoff` made (see *Status*), except where a row names another
+run.
 
 | target | measured | check |
 |---|---|---|
@@ -71,7 +53,7 @@ single `make signoff` made; the current flow's clean run
 | core utilisation 53% | 54.10% (864,028 um2 of cells; 2,500.32 x 1,750.14 um, frozen outline) | sign-off `size` figures |
 | keep-out of W/6 at the north-west core corner | 416.72 um square: no rows, no cells, routing blockage on Metal1 to Metal5, and no signal wire on the routed core (757,603 boxes of 45,824 routed nets tested) or on its ECO (757,684 boxes of 45,825 nets) | `scripts/check_floorplan.tcl`, with `CHECKS=keepout` on each routed database |
 | pins on their planned sides, macros R0 or MX | pass | `scripts/check_floorplan.tcl` |
-| routing on Metal1 to Metal5, antenna clean, DRC and LVS | `sgr_core`: 0 router violations; sign-off's antenna, DRC and LVS pass. Counting the SRAMs' own gates and metal, the GDS of run `release_v1_2_clean` held three SRAM inputs at 223 to 255 against 200 on Metal4 (not met); with a diode at each SRAM input, the GDS of the core and its ECO in run `release_v1_2_diodes` gave 0 markers (`scripts/strict_antenna.py`). No pin over its slew, capacitance or fanout limit (closest: 296.7 fF against 300 fF at `hold28645/X`, slew 0.524 ns against 0.595 ns at an SRAM's `A_REN`, fanout 7 of 8) | sign-off `routing`, `antenna`, `drc`, `lvs`, `electrical`; `scripts/strict_antenna.py` |
+| routing on Metal1 to Metal5, antenna clean, DRC and LVS | `sgr_core`: 0 router violations; sign-off's antenna, DRC and LVS pass. Counting the SRAMs' own gates and metal, the GDS of run `release_v1_2_clean` (the flow of `8bfd9f8`) held three SRAM inputs at 223 to 255 against 200 on Metal4 (not met); with a diode at each SRAM input, the GDS of the core and its ECO in run `release_v1_2_diodes` gave 0 markers (`scripts/strict_antenna.py`). No pin over its slew, capacitance or fanout limit (closest: 296.7 fF against 300 fF at `hold28645/X`, slew 0.524 ns against 0.595 ns at an SRAM's `A_REN`, fanout 7 of 8) | sign-off `routing`, `antenna`, `drc`, `lvs`, `electrical`; `scripts/strict_antenna.py` |
 | decap at least 5% of cell area, one spare cluster per 200 um square | 138.5% decap, 117 clusters (at least 110) | `scripts/check_spares.tcl` |
 | no control output unknown after reset | passes on the RTL and the routed netlist, with the core's two clears changing only at `clk` edges | `scripts/reset_xcheck` |
 | static IR drop at most 2% at 1.25 times peak power | core 0.096% (VDD) and 0.166% (VSS), share 1.0%, at 84.39 mW; chip 0.396% (VDD) and 0.312% (VSS), share 0.6%, at 90.66 mW; 0.49% in all on VDD, 0.62% at 1.25 times peak power, taking the drop as proportional to the current | sign-off `ir` at both levels |
@@ -178,36 +160,45 @@ tree, ties and placement trees are not in the flow
 (`runs/recovery_1_2.rst`). A clock-slew stage buffers any clock pin that the
 tree leaves over 150 ps at slow; on this layout it buffered one.
 
-Not signed off. On the build of `ed5f8df`, `sgr_core`, `sgr_chip`, the
-metal-only ECO's block `sgr_core_eco` and the final chip on it,
-`sgr_chip_eco`, each gave SIGNOFF PASS (signoff 1.6d; runs
-`release_v1_2_final` and `release_v1_2_levels`), with scan flush, reset to
-known outputs, spares and decap, flat timing, the floorplan targets and the
-keep-out on both routed cores passing, and `make pin-agreement` within
-0.05 ns; but that build was resumed and its sign-off steps run by hand. The
-current flow repairs antennas after detailed routing only once, after the
-last fixes, and runs the sign-off steps side by side. Its one clean
-`make signoff` (run `release_v1_2_clean`) laid the core out in 2 h 35 min;
-`sgr_core` gave SIGNOFF PASS there (setup +0.326 ns at slow, hold
-+0.094 ns at fast, 862 DRC rules with 0 markers) and at `sgr_core_eco`
-(`frozen` 7 of 7, the ECO through `spare_4_5_inverter` with 0 cells
-changed), and the core checks passed, but the chips' runs failed as
-described above. The metal-only
+Not signed off: no `make signoff` from a clean checkout has passed at every
+level, and the current flow has had no clean run.
+
+- On the build of `ed5f8df`, `sgr_core`, `sgr_chip`, the metal-only ECO's
+  block `sgr_core_eco` and the final chip on it, `sgr_chip_eco`, each gave
+  SIGNOFF PASS (signoff 1.6d; runs `release_v1_2_final` and
+  `release_v1_2_levels`), with scan flush, reset to known outputs, spares
+  and decap, flat timing, the floorplan targets and the keep-out on both
+  routed cores passing, and `make pin-agreement` within 0.05 ns; that build
+  was resumed and its sign-off steps run by hand.
+- The clean run of the flow of `8bfd9f8` (run `release_v1_2_clean`) gave
+  SIGNOFF PASS at `sgr_core` (setup +0.326 ns at slow, hold +0.094 ns at
+  fast, 862 DRC rules with 0 markers) and at `sgr_core_eco` (`frozen` 7 of
+  7), and its core checks passed. Its chips' runs failed, since it started
+  them before their blocks' runs had ended; `make signoff` now starts each
+  chip's run once its block's has ended. Counting the SRAMs' own gates and
+  metal, the GDS of its core and ECO hold three SRAM inputs over the antenna
+  limit (223 to 255 against 200 on Metal4).
+- The current flow puts a diode in front of each SRAM input, measures the
+  GDS of the core and its ECO with the strict antenna check, times the clock
+  pins again after the clock-slew stage's legalisation, and removes any cell
+  that the routed repair leaves with every signal pin unconnected. Its one
+  run, `release_v1_2_diodes`, was resumed after a stop: the strict check
+  found 0 markers on the GDS of the core and its ECO, and `sgr_core`'s
+  `structure` check failed on such a cell, built before its removal was in
+  the flow.
+
+`signoff/pending` holds two rows of the project's own: `make_signoff` (no
+clean `make signoff` has passed) and `strict_antenna` (the strict check has
+measured no clean run's GDS). The metal-only
 `hl_irq` ECO in `eco/` is redone on each new layout by `make signoff`, and
 no ECO script or patch is left that the layout does not use. The hand-off
 views build with `make handoff` and the pinout is `doc/pinout.rst`.
 
 Open, and written in `runs/release_1_2.rst` and `runs/surviving_mutants.rst`:
 
-- The SRAM inputs' diodes, the clock-slew stage's check after legalising and
-  the removal of unconnected cells after the routed repair are in the flow,
-  but no clean `make signoff` has run with all three. Run
-  `release_v1_2_diodes` (resumed) measured the GDS of the core and its ECO
-  with 0 strict antenna markers and failed `sgr_core`'s `structure` check on
-  `fanout28108`.
-- No `make signoff` from a clean checkout has passed at every level
-  (above). `signoff/pending` holds the misses of run `release_v1_2_clean`.
-  No `signoff run --release` was made on release 1.2.
+- No `make signoff` from a clean checkout has passed at every level, and
+  the current flow has had no clean run (above). No `signoff run --release`
+  was made on release 1.2.
 - Three mutants survive at the chip (12, 14, 22) and two among its control
   mutants (90, 91); one survives in the core's own draw (18) and two among
   its control mutants (93, 105). None reaches a pin in legal use, and a
