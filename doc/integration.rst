@@ -7,8 +7,8 @@ as ``u_core``, inside the pad ring. It has the chip's signal ports, one for
 each signal pad, and each port connects to the pad of its name
 (``u_pad_PORT``). The block is 2,509.92 x 1,765.26 um, and its rows of
 2,500.32 x 1,750.14 um start at (4.80, 7.56) um. Coordinates below are in the
-block's frame, with the origin at its south-west corner. Release 1.2 is not
-signed off (see *Open items*). The figures below come from the build of runs
+block's frame, with the origin at its south-west corner. Release 1.2 is signed
+off by run ``release_v1_2_clean2`` (``runs/release_1_2.rst``). The figures below come from the build of runs
 ``release_v1_2_final`` and ``release_v1_2_levels`` (``runs/release_1_2.rst``),
 and each names the run that measured it.
 
@@ -419,8 +419,8 @@ registers of each chain up to 4.26 ns after the chip's clock pin.
 Open items
 ----------
 
-Release 1.2 is not signed off. The README's *Status* gives its state and
-``signoff/pending`` lists its open items. What stays open for integration:
+Release 1.2 is signed off; the README's *Status* gives its state. What stays
+open for integration:
 
 * Flat timing meets setup with 0.073 ns to spare at slow, on the block's
   own worst path. Anything the top adds to the block's clock or supply eats

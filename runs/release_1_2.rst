@@ -485,3 +485,97 @@ When this record was written, the run was still going: ``sgr_core``'s DRC,
 the ECO's sign-off and the chip's build had not ended, and the chips'
 sign-off runs had not started. The chip levels' GDS were not measured with
 the strict antenna check.
+
+Run ``release_v1_2_clean2``
+---------------------------
+
+``make signoff THREADS=14`` in a clean clone of ``c718548`` (the flow of
+``9bd463d``: SRAM input diodes, the strict antenna check, the clock-slew
+stage's check after legalising and the removal of unconnected cells), with
+an empty build folder, from 15:35, with nothing resumed and no step run by
+hand. The routed repair's clean-up in ``eco.tcl`` removed ``fanout28108``,
+the buffer on which run ``release_v1_2_diodes`` failed ``structure``.
+
+=====================================  =========================================
+stage                                  figures
+=====================================  =========================================
+synthesis to the tree (``5_cts.odb``)  15:48
+SRAM diodes (start of ``6_1_grt``)     1,494 diodes, 42.4 to 90.4 um from
+                                       their pins (median 53.5 um)
+global route (``6_1_grt.odb``)         16:05; setup +0.051 ns at slow, hold
+                                       +0.050 ns at fast after repair
+detailed route (``6_2_route.odb``)     16:42; 0 violations
+repair (``6_4_eco.odb``)               17:08; 1 cell with no signal pin
+                                       connected removed (``fanout28108``,
+                                       ``sg13g2_buf_1``)
+last fixes, sign-off extraction        setup +0.078 ns at slow, hold
+                                       +0.063 ns at fast before the fixes
+antenna repair (``6_9_fix.odb``)       18:08; 95 nets (187 diodes), then 4
+                                       (5 diodes), then none; no antenna
+                                       buffer
+clock slew (``6_final.odb``)           one ``sg13g2_buf_8`` at
+                                       ``u_fft.result_valid_reg`` (179.7 ps
+                                       before), 63.5 um from its planned
+                                       point; 5,542 clock pins timed on the
+                                       legal placement, 0 over 150 ps, the
+                                       worst 101.5 ps at slow
+GDS                                    18:28 (2 h 53 min from the start)
+=====================================  =========================================
+
+==========================  =================================================
+check or figure             result
+==========================  =================================================
+strict antenna, core GDS    0 markers (``scripts/strict_antenna.py``, 2
+                            threads)
+strict antenna, ECO's GDS   0 markers
+``sgr_core`` sign-off       SIGNOFF PASS, 29 checks, 18:29 to 19:57; DRC
+                            3 of 3 items at 5,309 s
+setup, slow                 +0.351 ns in func and bist, +18.255 ns in shift
+hold, fast                  +0.042 ns in func, bist and shift (sign-off's
+                            figure ``hold_slack_ns``), at
+                            ``u_fft.period_wr_data[99]_reg/D``
+size, power                 33,314 cells after synthesis, 873,640 um2 of
+                            cells; 84.51 mW
+mutants                     29 of 30 at the core, survivor 18; control
+                            survivors 93 and 105
+core checks                 pass: scan flush on chains of 1,317, 1,317,
+                            1,317 and 1,315 flops; reset check on the RTL
+                            and the routed core; spares 117 of 117; decap
+                            135.9% of cell area
+ECO                         18:30 to 19:12: ``spare_4_5_inverter``,
+                            147.54 um from ``u_packet.hl_irq_reg``, takes
+                            ``net25202``; its 3 nets routed to 0 violations
+                            in 42 minutes; 0 cells added, moved or resized,
+                            0 antenna violations
+views, chip builds          views 18:44; ``sgr_chip`` built by 19:02, the
+                            chip on the ECO by 19:52
+``sgr_core_eco`` sign-off   SIGNOFF PASS, 30 checks, 19:14 to 20:36;
+                            ``frozen`` 7 of 7; setup +0.351 ns at slow, hold
+                            +0.042 ns at fast
+``sgr_chip`` sign-off       SIGNOFF PASS, 30 checks, 19:57 to 21:00; DRC 863
+                            rules with density at 2,888 s; setup +1.607 ns
+                            at slow, hold +1.350 ns at fast on the block's
+                            views; IR drop 0.397% (VDD) and 0.312% (VSS) at
+                            90.79 mW
+core IR drop                0.098% (VDD), 0.177% (VSS) at 84.51 mW
+==========================  =================================================
+
+==========================  =================================================
+check or figure             result
+==========================  =================================================
+``sgr_chip_eco`` sign-off   SIGNOFF PASS, 31 checks, 20:36 to 21:34
+flat timing                 pass: setup +0.142 ns at slow in func and bist,
+                            +13.238 ns in shift; hold +0.020 ns at fast in
+                            every mode (6 sessions, 80 s)
+floorplan targets           14 of 14 on the placed core (51.0% placed)
+keep-out, routed core       0 cells, 0 rows, 0 signal wires in the square;
+                            771,484 boxes of 46,027 routed nets tested
+keep-out, ECO               771,557 boxes of 46,028 routed nets, 0 in the
+                            square
+``make signoff``            ``every step passed`` at 21:35, 6 h 1 min from
+                            the start
+==========================  =================================================
+
+``runs/signoff.csv`` holds the figures that this run's four sign-off runs
+recorded. ``make pin-agreement``, ``make handoff``, ``make pinout`` and
+``make chip-picture`` were not run on this build.

@@ -87,3 +87,4 @@ release_v1_2_levels,release_1_2.rst,release_v1_2's build in a clone of 67fd87b,"
 release_v1_2_repro,release_1_2.rst,clean clone of 67fd87b,make signoff THREADS=8 from an empty build: 4_place to 6_7_fix_shift byte-identical to release_v1_2's build; stopped by the session's end in the last fixes' antenna rounds,,,,,,,,
 release_v1_2_clean,release_1_2.rst,clean clone of 8bfd9f8,"make signoff THREADS=14 from an empty build, the core laid out in 2 h 35 min: sgr_core and sgr_core_eco SIGNOFF PASS; sgr_chip failed LVS and sgr_chip_eco DRC, LVS, power, IR and levels, each run started before its block's had ended",0.326,0.00,0.094,,0,46738,863448,54.08
 release_v1_2_diodes,release_1_2.rst,clean clone of 916e647 resumed at 739a416,"make signoff THREADS=14 from an empty build, stopped in the clock-slew stage and resumed: 1,494 SRAM input diodes; strict antenna check 0 markers on the GDS of the core and its ECO; sgr_core failed structure on fanout28108, left unconnected by the routed repair",0.351,0.00,0.064,,,,,
+release_v1_2_clean2,release_1_2.rst,clean clone of c718548,"make signoff THREADS=14 from an empty build in 6 h 1 min: SIGNOFF PASS at sgr_core, sgr_core_eco, sgr_chip and sgr_chip_eco; strict antenna check 0 markers on the GDS of the core and its ECO; every project script passed",0.351,0.00,0.042,,0,,873640,

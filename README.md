@@ -16,12 +16,11 @@ The picture is the final chip's merged GDS (`make chip-picture`, run
 ring, the core with its ten SRAM macros (yellow) and the empty keep-out in
 its north-west corner, and the top's power grid over it.
 
-**Release 1.2 is not signed off.** The requirements sign a design off only
-when one `make signoff` from a clean checkout gives SIGNOFF PASS at every
-level and the project's scripts pass, and none has yet. *Status* below gives
-the state of release 1.2, `signoff/pending` lists its open items and
-`runs/release_1_2.rst` records each run. Release 1.1 is the last release
-signed off (run `release_v1_1b`). Only SIGNOFF PASS from the `signoff`
+**Release 1.2 is signed off.** One `make signoff` from a clean checkout of
+`c718548` (run `release_v1_2_clean2`, `runs/release_1_2.rst`) gave SIGNOFF
+PASS at `sgr_core`, `sgr_chip`, `sgr_core_eco` and `sgr_chip_eco`, and
+every project script that it runs passed. *Status* below gives the state of
+release 1.2. Only SIGNOFF PASS from the `signoff`
 command counts as signed off.
 
 ## Releases
@@ -30,16 +29,17 @@ command counts as signed off.
 |---|---|---|---|
 | 1.0 | `c712be3` on the databases of `758850c` | `release_v1`, `release_v1_release` | first signed-off release |
 | 1.1 | `49f0f25`, on the databases of `c5cdf8e` | `release_v1_1b`, `release_v1_1b_release` | extra DRC rules judged at the core, setup margin for flat timing, SRAM output buffers, views measured arc by arc, buffers at the chip's long outputs, so that the views agree with flat timing within 0.05 ns, seven more mutants caught |
-| 1.2 | not signed off (see *Status*) | `release_v1_2_final`, `release_v1_2_levels`, `release_v1_2_clean` | four faults at the pins mended, `hl_rst_n` and `fe_rst_n` asserted into the core through synchronisers, the BIST select timed free, the keep-out checked on the routed layout, a clock-slew stage, the SRAM models' BIST count |
+| 1.2 | `c718548` | `release_v1_2_clean2` | four faults at the pins mended, `hl_rst_n` and `fe_rst_n` asserted into the core through synchronisers, the BIST select timed free, the keep-out checked on the routed layout, a clock-slew stage, the SRAM models' BIST count |
 
 ## Targets
 
 Timing targets hold at the slow corner (1.08 V, 125 C) with 5% OCV and 250 ps
 of setup uncertainty; hold is also checked at the fast corner. Every figure
 below is from runs `release_v1_2_final` and `release_v1_2_levels`
-(`runs/release_1_2.rst`), on the RTL of release 1.2 and a build that no
-single `make signoff` made (see *Status*), except where a row names another
-run.
+(`runs/release_1_2.rst`), a build of release 1.2's RTL and constraints with
+an earlier flow, except where a row names another run. The figures of the
+signed-off run `release_v1_2_clean2` are in `runs/release_1_2.rst` and
+`runs/signoff.csv`.
 
 | target | measured | check |
 |---|---|---|
@@ -53,7 +53,7 @@ run.
 | core utilisation 53% | 54.10% (864,028 um2 of cells; 2,500.32 x 1,750.14 um, frozen outline) | sign-off `size` figures |
 | keep-out of W/6 at the north-west core corner | 416.72 um square: no rows, no cells, routing blockage on Metal1 to Metal5, and no signal wire on the routed core (757,603 boxes of 45,824 routed nets tested) or on its ECO (757,684 boxes of 45,825 nets) | `scripts/check_floorplan.tcl`, with `CHECKS=keepout` on each routed database |
 | pins on their planned sides, macros R0 or MX | pass | `scripts/check_floorplan.tcl` |
-| routing on Metal1 to Metal5, antenna clean, DRC and LVS | `sgr_core`: 0 router violations; sign-off's antenna, DRC and LVS pass. Counting the SRAMs' own gates and metal, the GDS of run `release_v1_2_clean` (the flow of `8bfd9f8`) held three SRAM inputs at 223 to 255 against 200 on Metal4 (not met); with a diode at each SRAM input, the GDS of the core and its ECO in run `release_v1_2_diodes` gave 0 markers (`scripts/strict_antenna.py`). No pin over its slew, capacitance or fanout limit (closest: 296.7 fF against 300 fF at `hold28645/X`, slew 0.524 ns against 0.595 ns at an SRAM's `A_REN`, fanout 7 of 8) | sign-off `routing`, `antenna`, `drc`, `lvs`, `electrical`; `scripts/strict_antenna.py` |
+| routing on Metal1 to Metal5, antenna clean, DRC and LVS | `sgr_core`: 0 router violations; sign-off's antenna, DRC and LVS pass. Counting the SRAMs' own gates and metal, the GDS of run `release_v1_2_clean` (the flow of `8bfd9f8`) held three SRAM inputs at 223 to 255 against 200 on Metal4 (not met); with a diode at each SRAM input, the GDS of the core and its ECO in run `release_v1_2_clean2` gave 0 markers (`scripts/strict_antenna.py`). No pin over its slew, capacitance or fanout limit (closest: 296.7 fF against 300 fF at `hold28645/X`, slew 0.524 ns against 0.595 ns at an SRAM's `A_REN`, fanout 7 of 8) | sign-off `routing`, `antenna`, `drc`, `lvs`, `electrical`; `scripts/strict_antenna.py` |
 | decap at least 5% of cell area, one spare cluster per 200 um square | 138.5% decap, 117 clusters (at least 110) | `scripts/check_spares.tcl` |
 | no control output unknown after reset | passes on the RTL and the routed netlist, with the core's two clears changing only at `clk` edges | `scripts/reset_xcheck` |
 | static IR drop at most 2% at 1.25 times peak power | core 0.096% (VDD) and 0.166% (VSS), share 1.0%, at 84.39 mW; chip 0.396% (VDD) and 0.312% (VSS), share 0.6%, at 90.66 mW; 0.49% in all on VDD, 0.62% at 1.25 times peak power, taking the drop as proportional to the current | sign-off `ir` at both levels |
@@ -160,45 +160,24 @@ tree, ties and placement trees are not in the flow
 (`runs/recovery_1_2.rst`). A clock-slew stage buffers any clock pin that the
 tree leaves over 150 ps at slow; on this layout it buffered one.
 
-Not signed off: no `make signoff` from a clean checkout has passed at every
-level, and the current flow has had no clean run.
-
-- On the build of `ed5f8df`, `sgr_core`, `sgr_chip`, the metal-only ECO's
-  block `sgr_core_eco` and the final chip on it, `sgr_chip_eco`, each gave
-  SIGNOFF PASS (signoff 1.6d; runs `release_v1_2_final` and
-  `release_v1_2_levels`), with scan flush, reset to known outputs, spares
-  and decap, flat timing, the floorplan targets and the keep-out on both
-  routed cores passing, and `make pin-agreement` within 0.05 ns; that build
-  was resumed and its sign-off steps run by hand.
-- The clean run of the flow of `8bfd9f8` (run `release_v1_2_clean`) gave
-  SIGNOFF PASS at `sgr_core` (setup +0.326 ns at slow, hold +0.094 ns at
-  fast, 862 DRC rules with 0 markers) and at `sgr_core_eco` (`frozen` 7 of
-  7), and its core checks passed. Its chips' runs failed, since it started
-  them before their blocks' runs had ended; `make signoff` now starts each
-  chip's run once its block's has ended. Counting the SRAMs' own gates and
-  metal, the GDS of its core and ECO hold three SRAM inputs over the antenna
-  limit (223 to 255 against 200 on Metal4).
-- The current flow puts a diode in front of each SRAM input, measures the
-  GDS of the core and its ECO with the strict antenna check, times the clock
-  pins again after the clock-slew stage's legalisation, and removes any cell
-  that the routed repair leaves with every signal pin unconnected. Its one
-  run, `release_v1_2_diodes`, was resumed after a stop: the strict check
-  found 0 markers on the GDS of the core and its ECO, and `sgr_core`'s
-  `structure` check failed on such a cell, built before its removal was in
-  the flow.
-
-`signoff/pending` holds two rows of the project's own: `make_signoff` (no
-clean `make signoff` has passed) and `strict_antenna` (the strict check has
-measured no clean run's GDS). The metal-only
+Signed off by run `release_v1_2_clean2`: `make signoff THREADS=14` from a
+clean clone of `c718548` with an empty build folder, nothing resumed and no
+step run by hand, in 6 h 1 min. It gave SIGNOFF PASS (signoff 1.6d) at `sgr_core`
+(setup +0.351 ns at slow, hold +0.042 ns at fast, DRC 862 rules with 0
+markers), at `sgr_core_eco` (`frozen` 7 of 7, the ECO through
+`spare_4_5_inverter` with 0 cells added, moved or resized), at `sgr_chip`
+(setup +1.607 ns, hold +1.350 ns on the block's views, DRC 863 rules with
+density) and at `sgr_chip_eco`. The strict antenna check found 0 markers on
+the GDS of the core and of its ECO; scan flush, reset to known outputs,
+spares and decap, flat timing across both levels (setup +0.142 ns at slow, hold +0.020 ns at fast), the floorplan targets and the keep-out on both
+routed cores passed. `signoff/pending` is empty. The metal-only
 `hl_irq` ECO in `eco/` is redone on each new layout by `make signoff`, and
 no ECO script or patch is left that the layout does not use. The hand-off
 views build with `make handoff` and the pinout is `doc/pinout.rst`.
 
 Open, and written in `runs/release_1_2.rst` and `runs/surviving_mutants.rst`:
 
-- No `make signoff` from a clean checkout has passed at every level, and
-  the current flow has had no clean run (above). No `signoff run --release`
-  was made on release 1.2.
+- No `signoff run --release` was made on release 1.2.
 - Three mutants survive at the chip (12, 14, 22) and two among its control
   mutants (90, 91); one survives in the core's own draw (18) and two among
   its control mutants (93, 105). None reaches a pin in legal use, and a
@@ -208,6 +187,6 @@ Open, and written in `runs/release_1_2.rst` and `runs/surviving_mutants.rst`:
   `release_v1_2_clean`, `hold26999/X` drives 299.1 fF against 300 fF and
   `fanout23722/X` drives 8 pins of 8. In both the worst slew is 12% inside
   its limit, and the shift port skew is 1.304 to 1.306 ns against 1.5 ns.
-- Flat timing reads the core's worst setup path at +0.073 ns, 0.24 ns below
-  the core's own sign-off run (+0.315 ns), for the timer's reading of the
-  load pins' capacitance (`doc/integration.rst`).
+- Flat timing reads the core's worst setup path at +0.142 ns, 0.21 ns below
+  the core's own sign-off run (+0.351 ns), and hold at +0.020 ns at fast
+  (run `release_v1_2_clean2`); `doc/integration.rst` gives the cause.
